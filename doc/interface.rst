@@ -100,8 +100,10 @@ The AXI4-Lite slave runs on ``clk_cfg`` and serves one transaction at a time.
 A write needs both the address and the data: ``axi_awready`` and
 ``axi_wready`` rise together, for one cycle, once both valids are high. When
 a write and a read are both waiting on the same edge, the write is served
-first. A register access completes one ``clk_cfg`` cycle after it is
-accepted. A window access completes within 16 ``clk_cfg`` cycles after it is
+first. The ready signals come from registers, so a handshake takes place
+in the second ``clk_cfg`` cycle after the valid signals rise at the earliest.
+A register access completes one ``clk_cfg`` cycle after it is accepted, and a
+written register changes on the edge at which ``axi_bvalid`` rises. A window access completes within 16 ``clk_cfg`` cycles after it is
 accepted, a prefetch or a restart load included. ``axi_wstrb`` selects the
 bytes written, in registers and in windows alike. An access outside the map
 below, or to a read-only register's write, completes with SLVERR, and a read

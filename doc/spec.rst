@@ -268,7 +268,8 @@ than in the cycle before. The link is down after reset. It comes up after
 256 successive steps, so that every word within the largest alignment was
 written after the cascade clock started, and no word or strobe from before a
 stop or a cascade reset is read. At link-up the read count r, also 9 bits,
-is set to ws - (A - 2), where A is the programmed alignment
+is loaded at the end of the cycle that sees the 256th step, so that from
+the next cycle on r = ws - (A - 2), where A is the programmed alignment
 ``CASC_ALIGN``, held between 3 and 251. r then steps by one in every cycle,
 so the latency stays fixed while the link stays up. The distance ws - r at
 link-up is reported in ``CASC_STATUS``.
@@ -280,10 +281,12 @@ In cycle j, port B reads address r[7:0], and the flop array is read at the
 same address. The word reaches the read data register CR in cycle j + 2,
 with its strobe and lap bits delayed to match. The word is stale when its lap
 bit differs from r[8] of the cycle in which it was read. In cycle j + 3 the
-cascade transit register CT holds the word if the link was up and the word
-not stale, and 0 otherwise. The strobe register CS is formed in the same way
+cascade transit register CT holds the word if the link was up in cycle j,
+is still up in cycle j + 2 with no loss condition in that cycle, and the word
+is not stale, and 0 otherwise. The strobe register CS is formed in the same way
 from the strobe bit, and is also set by a write of ``CTRL.STROBE`` (a local
-strobe, for the first chip of a row).
+strobe, for the first chip of a row): a write that takes effect in cycle R
+sets CS in cycle R + 2.
 
 The link is lost, and the cascade term is 0 from the next cycle on, when:
 
@@ -344,9 +347,9 @@ asserted. A tile's term is in the sum (term_t = 1) only after a commit
 6.2 Stop
 --------
 
-Writing 0 to ``TILE_RUN[t]`` takes effect in the ``clk_sample`` cycle R that
-starts on the ``clk_cfg`` edge of the write. term_t is 0 from cycle R on, so
-the beam leaves the tile out from cycle R + 6. The tile's clock gate closes
+Writing 0 to ``TILE_RUN[t]`` takes effect in the ``clk_sample`` cycle R of
+Section 8.1, the first in which ``axi_bvalid`` is 1 for the write. term_t is 0 from cycle R + 1 on,
+so the beam leaves the tile out from cycle R + 7. The tile's clock gate closes
 once no access or state load to the tile is in flight, and the tile's reset is
 then asserted while its clock is stopped. A stopped tile's outputs hold still.
 An access to the tile accepted after cycle R completes with SLVERR.
@@ -386,8 +389,9 @@ move.
 
 A write of 1 to ``CTRL.COMMIT`` in cycle C runs, in every running tile, the
 load and refill steps of Section 6.3 without the clock and reset steps: term
-is 0 from cycle C, the loads are issued in C + 5 and C + 6, and term is 1
-from C + 295. Software writes the beam states of a running tile and then
+is 0 from cycle C + 1, the loads are issued in C + 5 and C + 6, and term is 1
+from C + 295. A tile whose restart has released its reset is included, and
+its load and refill then start again from C. Software writes the beam states of a running tile and then
 commits, so a tile never adds states loaded from an uninitialized SRAM. A
 commit is also the way to take a new table or a rewritten current state into
 use at once.
@@ -396,7 +400,7 @@ use at once.
 --------------
 
 A write of 1 to ``TILE_RESET[t]`` while ``TILE_RUN[t]`` is 1 is carried out as
-a stop followed by a restart: term_t is 0 from cycle R, the tile's clock
+a stop followed by a restart: term_t is 0 from cycle R + 1, the tile's clock
 stops once no access or load is in flight, its reset is asserted, and a
 restart starts 4 cycles after the request when nothing was in flight. The
 restart then follows Section 6.3 with that cycle as its R. A tile reset of a
@@ -493,9 +497,11 @@ registers.
 
 The ``clk_cfg`` domain is synchronous to ``clk_sample``: every ``clk_cfg``
 rising edge is a ``clk_sample`` rising edge, and the ``clk_sample`` logic
-knows the phase from the divider register. A register written over AXI takes
-effect in the ``clk_sample`` cycle that starts on the ``clk_cfg`` edge of the
-write.
+knows the phase from the divider register. A register written over AXI
+changes on the ``clk_cfg`` edge at which ``axi_bvalid`` rises for that write,
+one ``clk_cfg`` cycle after the write's handshake. The write takes effect in
+the ``clk_sample`` cycle R that starts on that edge, which is the first
+``clk_sample`` cycle in which ``axi_bvalid`` is 1.
 
 8.2 Clock budgets
 -----------------

@@ -1,0 +1,221 @@
+// ----------------------------------------------------------------------------
+// dbf_casc_align.v : cascade capture, alignment buffer and link state
+// ----------------------------------------------------------------------------
+
+module dbf_casc_align (
+    input  wire        clk_casc,
+    input  wire        rst_n_casc,
+    input  wire [15:0] casc_i,
+    input  wire [15:0] casc_q,
+    input  wire        casc_valid,
+    input  wire        casc_strobe,
+    input  wire        clk_sample,
+    input  wire        rst_n_sample,
+    input  wire [7:0]  align,
+    input  wire        local_strobe,
+    output reg  [31:0] cascade_term,
+    output reg         cascade_strobe,
+    output reg         link_up,
+    output reg         loss,
+    output reg  [8:0]  distance
+);
+
+    // ------------------------------------------------------------------------
+    // Cascade clock domain
+    // ------------------------------------------------------------------------
+
+    reg  [15:0] capture_i;
+    reg  [15:0] capture_q;
+    reg         capture_valid;
+    reg         capture_strobe;
+    reg         write_enable;
+    reg  [8:0]  wcnt;
+    reg  [8:0]  wcnt_gray;
+
+    wire [8:0]  wcnt_next;
+    wire [31:0] write_data;
+
+    assign wcnt_next = wcnt + 9'd1;
+
+    // Capture and write count
+    always @(posedge clk_casc or negedge rst_n_casc) begin
+        if (!rst_n_casc) begin
+            capture_i      <= 16'd0;
+            capture_q      <= 16'd0;
+            capture_valid  <= 1'b0;
+            capture_strobe <= 1'b0;
+            write_enable   <= 1'b0;
+            wcnt           <= 9'd0;
+            wcnt_gray      <= 9'd0;
+        end else begin
+            capture_i      <= casc_i;
+            capture_q      <= casc_q;
+            capture_valid  <= casc_valid;
+            capture_strobe <= casc_strobe;
+            write_enable   <= 1'b1;
+            if (write_enable) begin
+                wcnt      <= wcnt_next;
+                wcnt_gray <= wcnt_next ^ (wcnt_next >> 1);
+            end
+        end
+    end
+
+    assign write_data = capture_valid ? {capture_i, capture_q} : 32'd0;
+
+    // ------------------------------------------------------------------------
+    // Alignment buffer
+    // ------------------------------------------------------------------------
+
+    reg  [8:0]  read_count;
+    wire [31:0] read_word;
+    wire [1:0]  read_flags;
+
+    dbf_sram_dp256x32 u_buffer (
+        .clk_write    (clk_casc),
+        .write_enable (write_enable),
+        .write_addr   (wcnt[7:0]),
+        .write_data   (write_data),
+        .clk_read     (clk_sample),
+        .read_enable  (link_up),
+        .read_addr    (read_count[7:0]),
+        .read_data    (read_word)
+    );
+
+    dbf_casc_flags u_flags (
+        .clk_write    (clk_casc),
+        .rst_n_write  (rst_n_casc),
+        .write_enable (write_enable),
+        .write_addr   (wcnt[7:0]),
+        .write_data   ({capture_strobe, wcnt[8]}),
+        .clk_read     (clk_sample),
+        .rst_n_read   (rst_n_sample),
+        .read_addr    (read_count[7:0]),
+        .read_data    (read_flags)
+    );
+
+    // ------------------------------------------------------------------------
+    // Count crossing
+    // ------------------------------------------------------------------------
+
+    wire [8:0] sync_gray;
+    reg  [8:0] ws;
+    reg  [8:0] ws_last;
+    wire       step;
+
+    dbf_sync2 #(
+        .WIDTH (9)
+    ) u_sync_count (
+        .clk   (clk_sample),
+        .rst_n (rst_n_sample),
+        .d     (wcnt_gray),
+        .q     (sync_gray)
+    );
+
+    // Gray to binary
+    integer bit_index;
+    always @(*) begin
+        ws[8] = sync_gray[8];
+        for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+            ws[bit_index] = ws[bit_index + 1] ^ sync_gray[bit_index];
+        end
+    end
+
+    assign step = (ws == ws_last + 9'd1);
+
+    // ------------------------------------------------------------------------
+    // Link state
+    // ------------------------------------------------------------------------
+
+    reg  [7:0] step_count;
+    reg  [8:0] expected;
+    wire       link_start;
+    wire       in_window;
+    wire       stale;
+    wire       lost_now;
+    wire       keep;
+
+    assign link_start = !link_up && step && (step_count == 8'd255);
+
+    // The window allows one missed or extra step so that a cascade edge on
+    // the sampling edge raises no false loss.
+    assign in_window = (ws == expected) || (ws == expected - 9'd1) || (ws == expected + 9'd1);
+
+    always @(posedge clk_sample or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            ws_last    <= 9'd0;
+            step_count <= 8'd0;
+            link_up    <= 1'b0;
+            loss       <= 1'b0;
+            read_count <= 9'd0;
+            expected   <= 9'd0;
+            distance   <= 9'd0;
+        end else begin
+            ws_last <= ws;
+
+            if (link_up || !step) begin
+                step_count <= 8'd0;
+            end else begin
+                step_count <= step_count + 8'd1;
+            end
+
+            link_up <= link_start || (link_up && !lost_now);
+            loss    <= lost_now;
+
+            // r is loaded one cycle ahead, so it equals ws - (A - 2) in the
+            // first linked cycle when ws steps as expected.
+            if (link_start) begin
+                read_count <= ws + 9'd3 - {1'b0, align};
+                expected   <= ws + 9'd1;
+                distance   <= {1'b0, align} - 9'd2;
+            end else begin
+                read_count <= read_count + 9'd1;
+                expected   <= expected + 9'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read pipeline
+    // ------------------------------------------------------------------------
+
+    reg        read_lap_d1;
+    reg        read_lap_d2;
+    reg        read_valid_d1;
+    reg        read_valid_d2;
+    reg  [1:0] flags_cr;
+    reg  [31:0] word_cr;
+
+    always @(posedge clk_sample or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            read_lap_d1   <= 1'b0;
+            read_lap_d2   <= 1'b0;
+            read_valid_d1 <= 1'b0;
+            read_valid_d2 <= 1'b0;
+            flags_cr      <= 2'b00;
+            word_cr       <= 32'd0;
+        end else begin
+            read_lap_d1   <= read_count[8];
+            read_lap_d2   <= read_lap_d1;
+            read_valid_d1 <= link_up;
+            read_valid_d2 <= read_valid_d1;
+            flags_cr      <= read_flags;
+            word_cr       <= read_word;
+        end
+    end
+
+    // Loss and cascade term
+    assign stale    = flags_cr[0] ^ read_lap_d2;
+    assign lost_now = link_up && ((read_valid_d2 && stale) || !in_window);
+    assign keep     = link_up && read_valid_d2 && !stale && in_window;
+
+    always @(posedge clk_sample or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            cascade_term   <= 32'd0;
+            cascade_strobe <= 1'b0;
+        end else begin
+            cascade_term   <= keep ? word_cr : 32'd0;
+            cascade_strobe <= (keep && flags_cr[1]) || local_strobe;
+        end
+    end
+
+endmodule
