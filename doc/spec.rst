@@ -263,13 +263,14 @@ Nothing is written while the cascade domain is in reset, and wcnt is then 0.
 ------------------------------
 
 wcnt crosses to ``clk_sample`` in Gray code through a two-flop synchronizer,
-giving the synchronized count ws. A step is a cycle in which ws is one more
+and is then converted to binary and registered, giving the synchronized
+count ws. A step is a cycle in which ws is one more
 than in the cycle before. The link is down after reset. It comes up after
 256 successive steps, so that every word within the largest alignment was
 written after the cascade clock started, and no word or strobe from before a
 stop or a cascade reset is read. At link-up the read count r, also 9 bits,
 is loaded at the end of the cycle that sees the 256th step, so that from
-the next cycle on r = ws - (A - 2), where A is the programmed alignment
+the next cycle on r = ws - (A - 3), where A is the programmed alignment
 ``CASC_ALIGN``, held between 3 and 251. r then steps by one in every cycle,
 so the latency stays fixed while the link stays up. The distance ws - r at
 link-up is reported in ``CASC_STATUS``.
@@ -412,7 +413,9 @@ stopped tile has no effect.
 An AXI access to a tile's window completes with SLVERR when the tile is
 stopped, has a stop, reset or restart in progress before its loads have
 completed, or is named by a stop or reset request written before the access
-was accepted. Otherwise it completes with OKAY.
+was accepted. Otherwise it completes with OKAY. The tile's state is judged
+in the ``clk_sample`` cycle in which the request reaches the access port,
+which starts one ``clk_cfg`` cycle after the access's handshake.
 
 7 State switch and sequencer
 ============================
@@ -553,7 +556,26 @@ domain is in reset, and a tile in reset ignores its elements.
 10 Size
 =======
 
-Each tile was planned at about 17,000 cells and the top at about 12,000. The
-counts of the first synthesis are recorded in the README with the run that
-gave them, and ``FIR_TAPS`` is the value in 3 to 6 that brings the tile
-nearest 17,000 cells.
+Each tile was planned at about 17,000 cells and the top at about 12,000.
+``FIR_TAPS`` was chosen from the cell counts in the following table. The
+first column comes from one plain Yosys script (``synth -flatten``, ``abc``
+with a 7.407 ns target, slow-corner library) run for each tap count, and the
+second from the project's flow synthesis (``ABC_AREA = 1``), counting the
+standard cells less buffers. The flow was run at 4
+taps only, and its other counts are scaled from the first column by the
+ratio at 4 taps (1.121), so they are estimates.
+
+=====  ==================  ==============================
+Taps   Plain Yosys cells   Flow synthesis cells
+=====  ==================  ==============================
+3      13,449              about 15,080 (scaled)
+4      15,358              17,221 (run)
+5      16,417              about 18,410 (scaled)
+6      16,530              about 18,530 (scaled)
+=====  ==================  ==============================
+
+At 4 taps the flow's count lies 221 cells from 17,000, nearer than any other
+tap count, so ``FIR_TAPS`` is 4. The flow's tile netlist holds 18,074 cells
+in all: the two SRAMs, 851 buffers and 17,221 other cells. The top's first
+flow synthesis holds 16,036 cells, the cascade SRAM and the four tiles
+included as single cells.

@@ -98,6 +98,7 @@ module dbf_casc_align (
     // ------------------------------------------------------------------------
 
     wire [8:0] sync_gray;
+    reg  [8:0] ws_binary;
     reg  [8:0] ws;
     reg  [8:0] ws_last;
     wire       step;
@@ -111,12 +112,20 @@ module dbf_casc_align (
         .q     (sync_gray)
     );
 
-    // Gray to binary
+    // Gray to binary, registered to keep the XOR chain out of the compares
     integer bit_index;
     always @(*) begin
-        ws[8] = sync_gray[8];
+        ws_binary[8] = sync_gray[8];
         for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
-            ws[bit_index] = ws[bit_index + 1] ^ sync_gray[bit_index];
+            ws_binary[bit_index] = ws_binary[bit_index + 1] ^ sync_gray[bit_index];
+        end
+    end
+
+    always @(posedge clk_sample or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            ws <= 9'd0;
+        end else begin
+            ws <= ws_binary;
         end
     end
 
@@ -161,12 +170,12 @@ module dbf_casc_align (
             link_up <= link_start || (link_up && !lost_now);
             loss    <= lost_now;
 
-            // r is loaded one cycle ahead, so it equals ws - (A - 2) in the
+            // r is loaded one cycle ahead, so it equals ws - (A - 3) in the
             // first linked cycle when ws steps as expected.
             if (link_start) begin
-                read_count <= ws + 9'd3 - {1'b0, align};
+                read_count <= ws + 9'd4 - {1'b0, align};
                 expected   <= ws + 9'd1;
-                distance   <= {1'b0, align} - 9'd2;
+                distance   <= {1'b0, align} - 9'd3;
             end else begin
                 read_count <= read_count + 9'd1;
                 expected   <= expected + 9'd1;
