@@ -133,12 +133,12 @@ reaches each chip one cascade latency L after the chip before. With the same
 alignment A on every chip, L = A + 6 (the specification, Section 5.4).
 
 If the strobe sets CS of chip 0 in cycle s, it sets CS of chip p in cycle
-s + pL. Chip p applies in cycle s + pL + 1 + ``SWITCH_DELAY`` (Section 7.1).
+s + pL. Chip p applies in cycle s + pL + 2 + ``SWITCH_DELAY`` (Section 7.1).
 With
 
     ``SWITCH_DELAY`` of chip p = (15 - p) x L
 
-every chip applies in cycle s + 15L + 1, on the sample where the strobe
+every chip applies in cycle s + 15L + 2, on the sample where the strobe
 reaches chip 15. ``SWITCH_DELAY`` is at most 255, so 15L must not exceed 255,
 and A must not exceed 11 in a row of 16 chips.
 

@@ -81,7 +81,8 @@ Port                 Dir  Width  Meaning
 ``acc_wdata``        in   32     write data
 ``acc_wstrb``        in   4      byte enables of a write
 ``acc_rdata``        out  32     read data in cycle c + 4, else 0
-``apply``            in   1      copy shadow to active at the end of this cycle
+``apply``            in   1      copy shadow to active at the end of the next
+                                 cycle
 ``scan_en``          in   1      scan shift enable
 ``scan_in``          in   1      scan chain input
 ``scan_out``         out  1      scan chain output

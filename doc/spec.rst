@@ -425,8 +425,10 @@ which starts one ``clk_cfg`` cycle after the access's handshake.
 
 A strobe is a cycle s in which CS is 1. If no switch is pending, the switch
 becomes pending and the apply pulse is sent to every running tile in cycle
-a = s + 1 + ``SWITCH_DELAY``. Since ``beam_strobe`` is 1 in cycle s + 2,
-a = b - 1 + ``SWITCH_DELAY``, where b is the cycle of ``beam_strobe``. A
+a = s + 2 + ``SWITCH_DELAY``. Since ``beam_strobe`` is 1 in cycle s + 2,
+a = b + ``SWITCH_DELAY``, where b is the cycle of ``beam_strobe``. The top
+drives the tiles' ``apply`` input in cycle a - 1, and each tile registers it,
+so the wire down the spine ends on a register. A
 strobe that meets a pending switch is ignored and sets the sticky bit
 ``SEQ_STATUS.OVERRUN``. Strobes are at least 512 samples apart, more than the
 largest switch delay of 255 plus the largest transient, so one counter holds

@@ -932,7 +932,7 @@ package dbf_model_pkg;
       end
       if (strobe) begin
         if (apply_at == NEVER)
-          apply_at = n + 1 + switch_delay;
+          apply_at = n + 2 + switch_delay;
         else
           overrun = 1;
       end

@@ -191,7 +191,7 @@ module dbf_casc_align (
     reg        read_lap_d2;
     reg        read_valid_d1;
     reg        read_valid_d2;
-    reg  [1:0] flags_cr;
+    wire [1:0] flags_cr;
     reg  [31:0] word_cr;
 
     always @(posedge clk_sample or negedge rst_n_sample) begin
@@ -200,17 +200,18 @@ module dbf_casc_align (
             read_lap_d2   <= 1'b0;
             read_valid_d1 <= 1'b0;
             read_valid_d2 <= 1'b0;
-            flags_cr      <= 2'b00;
             word_cr       <= 32'd0;
         end else begin
             read_lap_d1   <= read_count[8];
             read_lap_d2   <= read_lap_d1;
             read_valid_d1 <= link_up;
             read_valid_d2 <= read_valid_d1;
-            flags_cr      <= read_flags;
             word_cr       <= read_word;
         end
     end
+
+    // the flag array's own two-stage read already lands in cycle j + 2
+    assign flags_cr = read_flags;
 
     // Loss and cascade term
     assign stale    = flags_cr[0] ^ read_lap_d2;

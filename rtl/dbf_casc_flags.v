@@ -36,12 +36,39 @@ module dbf_casc_flags (
         end
     endgenerate
 
-    // Read register, timed like the macro output
+    // Two-stage read, timed like the macro's output register: sixteen groups
+    // are narrowed by the low address bits, then one group by the high bits.
+    // A single 256-way select from the read count did not fit one cycle.
+    reg [31:0] group_data;
+    reg [3:0]  group_select;
+    integer    group;
+    integer    slot;
+
+    always @(posedge clk_read or negedge rst_n_read) begin
+        if (!rst_n_read) begin
+            group_data   <= 32'd0;
+            group_select <= 4'd0;
+        end else begin
+            group_select <= read_addr[7:4];
+            for (group = 0; group < 16; group = group + 1) begin
+                for (slot = 0; slot < 16; slot = slot + 1) begin
+                    if (read_addr[3:0] == slot) begin
+                        group_data[2*group +: 2] <= flag_bits[2*(16*group+slot) +: 2];
+                    end
+                end
+            end
+        end
+    end
+
     always @(posedge clk_read or negedge rst_n_read) begin
         if (!rst_n_read) begin
             read_data <= 2'b00;
         end else begin
-            read_data <= flag_bits[2*read_addr +: 2];
+            for (group = 0; group < 16; group = group + 1) begin
+                if (group_select == group) begin
+                    read_data <= group_data[2*group +: 2];
+                end
+            end
         end
     end
 

@@ -46,6 +46,9 @@ module dbf_control (
     output wire        apply
 );
 
+    // sequencer
+    wire         apply_now;
+
     // register interface
     wire [4:0]   reg_address;
     wire         reg_write_access;
@@ -221,7 +224,8 @@ module dbf_control (
         .table_write_index (table_write_index),
         .len_written       (len_written),
         .overrun_clear     (overrun_clear),
-        .apply             (apply),
+        .apply_early       (apply),
+        .apply             (apply_now),
         .position          (seq_pos),
         .switch_count      (switch_count),
         .overrun           (overrun),
@@ -270,7 +274,7 @@ module dbf_control (
                 .reset_request  (tile_reset_pulse[tile] && cfg_phase),
                 .commit         (commit_now),
                 .committed      (committed),
-                .apply          (apply),
+                .apply          (apply_now),
                 .reload         (reload_all || reload_tile[tile]),
                 .bus_select     (acc_sel[tile]),
                 .grant_active   (grant_active[tile]),

@@ -61,6 +61,7 @@ module dbf_regs (
     localparam SCALE_RESET = 8'd128;
 
     reg [1:0] casc_reset_count;
+    integer   entry;
 
     wire       write_byte0;
     wire       write_byte2;
@@ -95,12 +96,22 @@ module dbf_regs (
     // Read data
     // ------------------------------------------------------------------------
 
+    // Table and scale entries are selected by loops over constant slices,
+    // because the mutation flow's Verilog of a variable slice simulates wrongly.
     always @(*) begin
         read_data = 32'd0;
         if (table_access) begin
-            read_data[7:0] = seq_table[8*address[3:0] +: 8];
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (address[3:0] == entry) begin
+                    read_data[7:0] = seq_table[8*entry +: 8];
+                end
+            end
         end else if (scale_access) begin
-            read_data[7:0] = tile_scale[8*address[1:0] +: 8];
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                if (address[1:0] == entry) begin
+                    read_data[7:0] = tile_scale[8*entry +: 8];
+                end
+            end
         end else begin
             case (address)
                 ADDR_ID:           read_data = ID_VALUE;
@@ -131,9 +142,17 @@ module dbf_regs (
             seq_table    <= 128'd0;
         end else if (write_byte0) begin
             if (table_access) begin
-                seq_table[8*address[3:0] +: 8] <= byte0_data;
+                for (entry = 0; entry < 16; entry = entry + 1) begin
+                    if (address[3:0] == entry) begin
+                        seq_table[8*entry +: 8] <= byte0_data;
+                    end
+                end
             end else if (scale_access) begin
-                tile_scale[8*address[1:0] +: 8] <= byte0_data;
+                for (entry = 0; entry < 4; entry = entry + 1) begin
+                    if (address[1:0] == entry) begin
+                        tile_scale[8*entry +: 8] <= byte0_data;
+                    end
+                end
             end else begin
                 case (address)
                     ADDR_TILE_RUN:     tile_run <= byte0_data[3:0];

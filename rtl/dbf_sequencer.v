@@ -14,6 +14,7 @@ module dbf_sequencer (
     input  wire [3:0]   table_write_index,
     input  wire         len_written,
     input  wire         overrun_clear,
+    output reg          apply_early,
     output reg          apply,
     output reg  [3:0]   position,
     output reg  [15:0]  switch_count,
@@ -79,25 +80,29 @@ module dbf_sequencer (
 
     assign strobe_taken = strobe && !pending;
 
+    // The tiles register their apply input, so they get it one cycle before
+    // the apply cycle a, and the sequencer's own apply follows it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending     <= 1'b0;
             delay_count <= 8'd0;
+            apply_early <= 1'b0;
             apply       <= 1'b0;
         end else begin
-            apply <= 1'b0;
+            apply_early <= 1'b0;
+            apply       <= apply_early;
             if (strobe_taken) begin
                 pending     <= 1'b1;
                 delay_count <= switch_delay;
                 if (switch_delay == 8'd0) begin
-                    apply <= 1'b1;
+                    apply_early <= 1'b1;
                 end
             end else if (apply) begin
                 pending <= 1'b0;
             end else if (pending && (delay_count != 8'd0)) begin
                 delay_count <= delay_count - 8'd1;
                 if (delay_count == 8'd1) begin
-                    apply <= 1'b1;
+                    apply_early <= 1'b1;
                 end
             end
         end

@@ -34,8 +34,24 @@ module dbf_tile #(
     wire [28:0] filtered_i;
     wire [28:0] filtered_q;
 
+    reg         apply_taken;
+
     // chain is stitched after synthesis
     assign scan_out = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Apply input
+    // ------------------------------------------------------------------------
+
+    // The top sends apply one cycle before the apply cycle, so the long
+    // spine wire ends on this register and not on the state muxes.
+    always @(posedge clk_tile or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_taken <= 1'b0;
+        end else begin
+            apply_taken <= apply;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Beam state
@@ -51,7 +67,7 @@ module dbf_tile #(
         .acc_wdata   (acc_wdata),
         .acc_wstrb   (acc_wstrb),
         .acc_rdata   (acc_rdata),
-        .apply       (apply),
+        .apply       (apply_taken),
         .active      (active),
         .active_next (active_next)
     );

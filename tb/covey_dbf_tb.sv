@@ -792,7 +792,7 @@ module covey_dbf_tb;
   task automatic local_strobe(output int apply);
     int effect;
     write_reg_r(ADDR_CTRL, 32'h2, effect);
-    apply = effect + 3 + model.switch_delay;
+    apply = effect + 4 + model.switch_delay;
   endtask
 
   // --------------------------------------------------------------------------
@@ -844,7 +844,7 @@ module covey_dbf_tb;
   task automatic strobe_at(int target, output int apply);
     int accepted;
     write_at(target, ADDR_CTRL, 32'h2, accepted);
-    apply = accepted + 3 + model.switch_delay;
+    apply = accepted + 4 + model.switch_delay;
   endtask
 
   task automatic run_restart();
