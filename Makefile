@@ -1,0 +1,272 @@
+# ----------------------------------------------------------------------------
+# Makefile : Covey-DBF flow, views and checks
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+MAKEFLAGS   += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+
+BUILD      := $(CURDIR)/build
+FLOW_BUILD := $(BUILD)/flow
+PLATFORM   := ihp-sg13g2
+
+.PHONY: all FORCE
+all: tile-place
+
+FORCE:
+
+# ============================================================================
+# ORFS invocation
+# ============================================================================
+
+# $(call orfs,DESIGN) runs the ORFS makefile on one design, with its own
+# work folder under build/flow/DESIGN
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+       WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base
+
+results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
+stamps  = $(FLOW_BUILD)/$(1)/stamps
+
+# $(call abstract_views,DESIGN) writes the LEF and one Liberty view a
+# corner, each in a session of its own, because with several corners loaded
+# every view gets the slow clock-to-output. Each library is renamed after
+# its corner, since OpenSTA keeps only the first library of a name.
+define abstract_views
+	for corner in slow typ fast; do \
+	  $(call orfs,$(1)) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  sed -i "1s/^library (\(.*\))/library (\1_$$corner)/" \
+	    $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
+	done
+endef
+
+# A stage runs again only when the content of its inputs changes. Each
+# stage keeps a hash of its inputs (the previous stage's results, which
+# repeat exactly at a fixed thread count, its settings and its scripts), and
+# the file is rewritten, and its date moved, only when the hash differs.
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+TILE        := dbf_tile
+TILE_CONFIG := flow/$(TILE)/config.mk
+TILE_SDC    := flow/sdc/$(TILE).sdc
+TILE_OUT    := $(call results,$(TILE))
+TILE_STAMPS := $(call stamps,$(TILE))
+
+$(TILE_STAMPS)/rtl.sum: FORCE
+	$(call content_sum,$(sort $(wildcard rtl/*.v)) $(TILE_CONFIG))
+
+$(TILE_STAMPS)/rtl.done: $(TILE_STAMPS)/rtl.sum
+	$(call orfs,$(TILE)) do-yosys-canonicalize
+	touch $@
+
+# The canonical RTLIL holds only what the tile reads, so edits to top-level
+# modules stop here
+$(TILE_STAMPS)/synth.sum: $(TILE_STAMPS)/rtl.done FORCE
+	$(call content_sum,$(TILE_OUT)/1_1_yosys_canonicalize.rtlil $(TILE_SDC) \
+	  flow/scripts/synth.tcl $(TILE_CONFIG))
+
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sum
+	$(call orfs,$(TILE)) do-yosys do-1_synth
+	touch $@
+
+$(TILE_STAMPS)/floorplan.sum: $(TILE_STAMPS)/synth.done FORCE
+	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/1_2_yosys.v $(TILE_OUT)/1_2_yosys.sdc \
+	  $(addprefix flow/scripts/,make_tracks.tcl fastroute.tcl scan_replace.tcl \
+	    pins_tile.tcl macro_place_tile.tcl blockages_tile.tcl pdn_tile.tcl))
+
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.sum
+	$(call orfs,$(TILE)) do-floorplan
+	touch $@
+
+$(TILE_STAMPS)/gpl.sum: $(TILE_STAMPS)/floorplan.done FORCE
+	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/2_floorplan.odb $(TILE_OUT)/2_floorplan.sdc \
+	  flow/scripts/scan_stitch.tcl)
+
+# Pins are placed and fixed with the floorplan. The io_placement step would
+# place them again, and stops on fixed pins in groups, so its result is a copy.
+$(TILE_STAMPS)/gpl.done: $(TILE_STAMPS)/gpl.sum
+	$(call orfs,$(TILE)) do-3_1_place_gp_skip_io
+	cp $(TILE_OUT)/3_1_place_gp_skip_io.odb $(TILE_OUT)/3_2_place_iop.odb
+	$(call orfs,$(TILE)) do-3_3_place_gp
+	touch $@
+
+$(TILE_STAMPS)/place.sum: $(TILE_STAMPS)/gpl.done FORCE
+	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/3_3_place_gp.odb)
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sum
+	$(call orfs,$(TILE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/place.done
+	$(call abstract_views,$(TILE))
+	touch $@
+
+# $(call placed_check,DESIGN,STAGE) holds the stage to its constraints,
+# macros and supplies, and writes its DEF. ORFS's run target ends in a pipe
+# to tee, so the verdict is the marker file that the script writes last.
+placed_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) && \
+	  test -f $(call results,$(1))/$(2).checked
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract tile-check-gpl
+tile-synth:     $(TILE_STAMPS)/synth.done
+tile-floorplan: $(TILE_STAMPS)/floorplan.done
+tile-gpl:       $(TILE_STAMPS)/gpl.done
+tile-place:     $(TILE_STAMPS)/place.done
+tile-abstract:  $(TILE_STAMPS)/abstract.done
+
+tile-check-gpl: tile-gpl
+	$(call placed_check,$(TILE),3_3_place_gp)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP        := covey_dbf
+TOP_CONFIG := flow/$(TOP)/config.mk
+TOP_SDC    := flow/sdc/$(TOP).sdc
+TOP_OUT    := $(call results,$(TOP))
+TOP_STAMPS := $(call stamps,$(TOP))
+
+$(TOP_STAMPS)/rtl.sum: FORCE
+	$(call content_sum,$(sort $(wildcard rtl/*.v)) $(TOP_CONFIG))
+
+$(TOP_STAMPS)/rtl.done: $(TOP_STAMPS)/rtl.sum
+	$(call orfs,$(TOP)) do-yosys-canonicalize
+	touch $@
+
+$(TOP_STAMPS)/synth.sum: $(TOP_STAMPS)/rtl.done FORCE
+	$(call content_sum,$(TOP_OUT)/1_1_yosys_canonicalize.rtlil $(TOP_SDC) \
+	  flow/scripts/synth.tcl $(TOP_CONFIG))
+
+# Synthesis sees the tile as a black box, so it needs no tile views
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
+	$(call orfs,$(TOP)) do-yosys
+	touch $@
+
+$(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.done $(TILE_STAMPS)/abstract.done FORCE
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_2_yosys.sdc \
+	  $(TILE_OUT)/$(TILE).lef $(TILE_OUT)/$(TILE)_slow.lib $(TILE_OUT)/$(TILE)_fast.lib \
+	  $(addprefix flow/scripts/,make_tracks.tcl scan_replace.tcl \
+	    macro_place_top.tcl pins_top.tcl pdn_top.tcl))
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum
+	$(call orfs,$(TOP)) do-1_synth do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/gpl.sum: $(TOP_STAMPS)/floorplan.done FORCE
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.sdc \
+	  flow/scripts/scan_stitch.tcl)
+
+$(TOP_STAMPS)/gpl.done: $(TOP_STAMPS)/gpl.sum
+	$(call orfs,$(TOP)) do-3_1_place_gp_skip_io
+	cp $(TOP_OUT)/3_1_place_gp_skip_io.odb $(TOP_OUT)/3_2_place_iop.odb
+	$(call orfs,$(TOP)) do-3_3_place_gp
+	touch $@
+
+$(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/gpl.done FORCE
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/3_3_place_gp.odb)
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
+	$(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/place.done
+	$(call abstract_views,$(TOP))
+	touch $@
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-abstract top-check-gpl
+top-synth:     $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-gpl:       $(TOP_STAMPS)/gpl.done
+top-place:     $(TOP_STAMPS)/place.done
+top-abstract:  $(TOP_STAMPS)/abstract.done
+
+top-check-gpl: top-gpl
+	$(call placed_check,$(TOP),3_3_place_gp)
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+.PHONY: check-floorplan-tile check-floorplan-top test-check-floorplan
+
+check-floorplan-tile: tile-check-gpl
+	$(PYTHON) scripts/check_floorplan.py --level tile --config $(TILE_CONFIG) \
+	  --def $(TILE_OUT)/3_3_place_gp.def
+
+check-floorplan-top: top-check-gpl
+	$(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_CONFIG) \
+	  --def $(TOP_OUT)/3_3_place_gp.def --tile-def $(TILE_OUT)/3_3_place_gp.def \
+	  --lef $(TILE_OUT)/$(TILE).lef
+
+# The check must fail on a floorplan that breaks its rules
+test-check-floorplan:
+	@if $(PYTHON) scripts/check_floorplan.py --level tile --config $(TILE_CONFIG) \
+	    --def tests/cases/floorplan_bad_tile.def; then \
+	  echo "FAIL check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  echo "PASS check_floorplan.py rejects a bad floorplan"; \
+	fi
+	@if $(PYTHON) scripts/check_floorplan.py --level tile --config $(TILE_CONFIG) \
+	    --def tests/cases/missing.def; then \
+	  echo "FAIL check_floorplan.py passed a missing file"; exit 1; \
+	else \
+	  echo "PASS check_floorplan.py rejects a missing file"; \
+	fi
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff-bench signoff-early-tile signoff-early-top
+
+signoff-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench
+
+signoff-early-tile: tile-check-gpl
+	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_OUT)/3_3_place_gp.odb
+
+# CI places only the tile, so the top is judged on its netlist
+signoff-early-top: top-synth
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_OUT)/1_2_yosys.v
+
+# ============================================================================
+# CI
+# ============================================================================
+
+.PHONY: ci-flow
+ci-flow: tile-check-gpl check-floorplan-tile test-check-floorplan
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# klayout's Python module draws cells, macros and blockages from the DEF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: tile-picture top-picture
+tile-picture: tile-check-gpl
+	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TILE_OUT)/3_3_place_gp.def \
+	  doc/images/$(TILE)_place.png
+
+top-picture: top-check-gpl
+	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TOP_OUT)/3_3_place_gp.def \
+	  doc/images/$(TOP)_place.png $(TILE_OUT)/$(TILE).lef
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)/$(TILE) $(FLOW_BUILD)/$(TOP)

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# config.mk : ORFS settings for the covey_dbf top level
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = covey_dbf
+export DESIGN_NICKNAME = covey_dbf
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME   := RM_IHPSG13_2P_256x32_c2_bm_bist
+TILE_VIEWS  := $(PROJECT_DIR)/build/flow/dbf_tile/results/ihp-sg13g2/dbf_tile/base
+
+# Thread count is part of the result, so it is fixed
+export NUM_CORES = 8
+
+# ============================================================================
+# Sources and constraints
+# ============================================================================
+
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SYNTH_BLACKBOXES = dbf_tile
+export SDC_FILE        ?= $(PROJECT_DIR)/flow/sdc/covey_dbf.sdc
+
+# The tile comes in as its abstract and one Liberty view a corner
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(TILE_VIEWS)/dbf_tile.lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
+                        $(TILE_VIEWS)/dbf_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
+                        $(TILE_VIEWS)/dbf_tile_fast.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib \
+                        $(TILE_VIEWS)/dbf_tile_typ.lib
+
+# Synthesis needs no tile views. It still reads the tile RTL before the
+# tile becomes a black box, so the tile's beam-state SRAM must resolve.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export REMOVE_ABC_BUFFERS     = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Four tiles of 1560 x 536.76 um (142 rows) are stacked west of the spine
+# with channels of 5 rows (18.9 um), under a north band of 53 rows
+# (200.34 um). A column of 19.2 um west of the tiles takes the element port
+# buffers, the spine is 110.4 um wide, and the margins are 9.6 um across
+# and 7.56 um up, so the core is 1689.6 um wide and 636 rows tall.
+export DIE_AREA  = 0 0 1708.8 2419.2
+export CORE_AREA = 9.6 7.56 1699.2 2411.64
+
+export MAKE_TRACKS          = $(PROJECT_DIR)/flow/scripts/make_tracks.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/scripts/macro_place_top.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pins_top.tcl
+export PDN_TCL              = $(PROJECT_DIR)/flow/scripts/pdn_top.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Every north-south net runs in the spine, which needs the Metal2 and
+# Metal3 tracks that the tile's pin-access reserve would take. The placed
+# top routed globally with no overflow at a flat 0.2, and with 2,264
+# overflows at the tile's 0.65 and 0.5.
+export ROUTING_LAYER_ADJUSTMENT = 0.2
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Band and spine hold about 60 % of their area in cells and SRAM.
+# Timing-driven placement stays off once scan flops are in on this kit.
+export PLACE_DENSITY          = 0.70
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Repair buffers on nets that cross the tiles can land over a tile, and the
+# nearest free row is then up to 1,600 sites away in the spine or the column
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1700 150}
+
+# Chain k collects the flops clocked through the first source named here
+# on the way up their clock. Chains 1 to 4 then run into tiles 0 to 3.
+export SCAN_CHAINS = *u_gate_tile0* 1 *u_gate_tile1* 2 *u_gate_tile2* 3 *u_gate_tile3* 4 \
+                     *u_cfg_mux* 5 *u_casc_mux* 6 *u_sample_mux* 0
+
+# ============================================================================
+# Clock tree and later stages
+# ============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Decap goes in ahead of detailed routing, so fill uses plain cells only
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# The stage reports stop OpenSTA with an assertion in its required-time
+# pass on this design, so they are skipped at the top
+export SKIP_REPORT_METRICS    = 1
+
+# Views of the top follow its placement until it is routed
+export ABSTRACT_SOURCE ?= 3_place
