@@ -14,7 +14,9 @@ module dbf_reset_sync (
     reg  stage1;
     reg  stage2;
 
-    assign async_n = rst_n & clear_n;
+    // The control bits are ignored in scan mode, so the synchronizer's own
+    // flops shift like any other chain register
+    assign async_n = scan_mode ? rst_n : (rst_n & clear_n);
 
     always @(posedge clk or negedge async_n) begin
         if (!async_n) begin
