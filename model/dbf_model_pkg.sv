@@ -18,14 +18,19 @@ package dbf_model_pkg;
   localparam int LOAD_ACTIVE   = 5;
   localparam int LOAD_SHADOW   = 6;
   localparam int LOAD_LATENCY  = 3;
+  localparam int LOADS_DONE    = 10;
   localparam int REPEAT_DONE   = 25;
   localparam int TERM_RETURN   = 295;
   localparam int RESET_RELEASE = 4;
   localparam int TILE_RESET_GAP = 4;
 
   // Shadow reloads after an AXI write have no fixed cycle, so the shadow is
-  // taken as unknown for this long and then read from the model's SRAM
-  localparam int RELOAD_WINDOW = 64;
+  // taken as unknown for this long and then read from the model's SRAM. A
+  // register write completes in the cycle it takes effect and its reload is
+  // issued within 16 cycles. A window write completes up to 16 clk_cfg
+  // cycles after it is judged.
+  localparam int RELOAD_WINDOW         = 64;
+  localparam int RELOAD_AFTER_REGISTER = 16 + LOAD_LATENCY;
 
   // Window access outcome
   localparam int RESP_OKAY   = 0;
@@ -469,6 +474,7 @@ package dbf_model_pkg;
     int  restart_at[TILES];
     int  reset_until[TILES];
     int  load_cmd[TILES];
+    bit  restart_open[TILES];
     int  resolve_at[TILES];
     int  shadow_resolve_at[TILES];
     int  term_on_at[TILES];
@@ -546,6 +552,7 @@ package dbf_model_pkg;
         restart_at[t] = NEVER;
         reset_until[t] = NEVER;
         load_cmd[t] = -1;
+        restart_open[t] = 0;
         resolve_at[t] = -1;
         shadow_resolve_at[t] = -1;
         term_on_at[t] = NEVER;
@@ -644,14 +651,14 @@ package dbf_model_pkg;
       return seq_table[(seq_pos + 1) % seq_len];
     endfunction
 
-    function void reload_shadow(int t, int from);
+    function void reload_shadow(int t, int from, int window);
       if (!tile_run[t] || !clocked[t])
         return;
       if (load_cmd[t] >= 0 || resolve_at[t] >= 0)
         return;
       tile[t].shadow_known = 0;
-      shadow_resolve_at[t] = from + RELOAD_WINDOW;
-      note_busy(t, from + RELOAD_WINDOW);
+      shadow_resolve_at[t] = from + window;
+      note_busy(t, from + window);
     endfunction
 
     function void start_loads(int t, int from);
@@ -660,13 +667,15 @@ package dbf_model_pkg;
       note_busy(t, from + LOAD_SHADOW + LOAD_LATENCY + 1);
     endfunction
 
+    // The shadow load completes at the end of R + 9, so a window access
+    // judged from R + 10 on is served
     function void start_restart(int t, int r);
       restart_at[t] = r;
       start_loads(t, r);
+      restart_open[t] = 1;
       term_on_at[t] = r + TERM_RETURN;
       access_set(t, r + 1, RESP_SLVERR);
-      access_set(t, r + LOAD_SHADOW + LOAD_LATENCY, RESP_EITHER);
-      access_set(t, r + LOAD_SHADOW + LOAD_LATENCY + 3, RESP_OKAY);
+      access_set(t, r + LOADS_DONE, RESP_OKAY);
     endfunction
 
     function void stop_tile(int t, int r);
@@ -675,6 +684,7 @@ package dbf_model_pkg;
       term_off_at[t] = r + 1;
       term_on_at[t] = NEVER;
       load_cmd[t] = -1;
+      restart_open[t] = 0;
       resolve_at[t] = -1;
       shadow_resolve_at[t] = -1;
       access_set(t, r + 1, RESP_SLVERR);
@@ -707,7 +717,7 @@ package dbf_model_pkg;
             state_known[t][index][half] = 1'b1;
         end
         if (index == tile[t].shadow_index)
-          reload_shadow(t, w.cycle);
+          reload_shadow(t, w.cycle, RELOAD_WINDOW);
         return;
       end
       case (addr)
@@ -768,7 +778,7 @@ package dbf_model_pkg;
             value = w.data[4:0];
             seq_len = value < 1 ? 1 : (value > 16 ? 16 : value);
             for (int t = 0; t < TILES; t++)
-              reload_shadow(t, w.cycle);
+              reload_shadow(t, w.cycle, RELOAD_AFTER_REGISTER);
           end
         end
         ADDR_SEQ_STATUS: begin
@@ -786,7 +796,7 @@ package dbf_model_pkg;
               seq_table[entry] = w.data[7:0];
               if (entry == (seq_pos + 1) % seq_len)
                 for (int t = 0; t < TILES; t++)
-                  reload_shadow(t, w.cycle);
+                  reload_shadow(t, w.cycle, RELOAD_AFTER_REGISTER);
             end
           end
         end
@@ -800,6 +810,10 @@ package dbf_model_pkg;
           term_on_at[t] = c + TERM_RETURN;
           start_loads(t, c);
           shadow_resolve_at[t] = -1;
+          if (restart_open[t]) begin
+            access_set(t, c + 1, RESP_SLVERR);
+            access_set(t, c + LOADS_DONE, RESP_OKAY);
+          end
         end
       end
       if (!committed && commit_done_at == NEVER)
@@ -874,13 +888,18 @@ package dbf_model_pkg;
         if (!tile_run[t] || !clocked[t])
           continue;
         if (load_cmd[t] >= 0 && a >= load_cmd[t] && a <= load_cmd[t] + 4) begin
-          // Loads met by the apply are repeated with the stepped position
+          // Loads met by the apply are repeated with the stepped position.
+          // The repeat has no fixed cycle before R + 25, so a restarting
+          // tile may answer either way until then. A committing tile that
+          // had finished its loads keeps answering OKAY.
           resolve_at[t] = load_cmd[t] + REPEAT_DONE - LOAD_ACTIVE + 1;
+          if (restart_open[t]) begin
+            access_set(t, load_cmd[t] - LOAD_ACTIVE + LOADS_DONE, RESP_EITHER);
+            access_set(t, resolve_at[t], RESP_OKAY);
+          end
           load_cmd[t] = -1;
           tile[t].active_known = 0;
           tile[t].shadow_known = 0;
-          access_set(t, a, RESP_EITHER);
-          access_set(t, resolve_at[t] + 3, RESP_OKAY);
           note_busy(t, resolve_at[t] + 1);
         end else begin
           tile[t].active = tile[t].shadow;
@@ -1004,18 +1023,21 @@ package dbf_model_pkg;
           index = seq_table[seq_pos];
           load_word(t, index, tile[t].active, tile[t].active_known);
         end
-        if (load_cmd[t] >= 0 && n == load_cmd[t] + 1 + LOAD_LATENCY) begin
+        // An apply on this edge meets the loads and takes them over
+        if (load_cmd[t] >= 0 && n == load_cmd[t] + 1 + LOAD_LATENCY && apply_at != n) begin
           int index;
           index = next_index();
           load_word(t, index, tile[t].shadow, tile[t].shadow_known);
           tile[t].shadow_index = index;
           load_cmd[t] = -1;
+          restart_open[t] = 0;
         end
         if (resolve_at[t] >= 0 && n == resolve_at[t]) begin
           load_word(t, seq_table[seq_pos], tile[t].active, tile[t].active_known);
           load_word(t, next_index(), tile[t].shadow, tile[t].shadow_known);
           tile[t].shadow_index = next_index();
           resolve_at[t] = -1;
+          restart_open[t] = 0;
         end
         if (shadow_resolve_at[t] >= 0 && n == shadow_resolve_at[t]) begin
           load_word(t, next_index(), tile[t].shadow, tile[t].shadow_known);

@@ -252,14 +252,16 @@ module dbf_model_test;
     model.reg_write(10, ADDR_TILE_RUN, 32'h1, 4'h1);
     model.reg_write(50, ADDR_CTRL, 32'h1, 4'h1);
 
-    // Local strobe at R = 500: CS in 502, apply in 503 with no switch delay
+    // Local strobe at R = 500: CS in 502, beam_strobe and apply in 504 with
+    // no switch delay
     model.reg_write(500, ADDR_CTRL, 32'h2, 4'h1);
     run_until(502);
-    check("position before apply", model.seq_pos, 0);
     check("no beam_strobe before R + 4", model.beam_strobe, 0);
     run_cycle();
-    check("position after apply", model.seq_pos, 1);
     check("beam_strobe at R + 4", model.beam_strobe, 1);
+    check("position before apply", model.seq_pos, 0);
+    run_cycle();
+    check("position after apply", model.seq_pos, 1);
     run_until(560);
     elem_i[7:0] = 8'd100;
     run_cycle();

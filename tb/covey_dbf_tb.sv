@@ -679,6 +679,21 @@ module covey_dbf_tb;
       fail($sformatf("write to %h placed in %0d, wanted %0d", addr, effect, target));
   endtask
 
+  // Present a read so that the access port judges it in cycle target
+  task automatic read_at(int target, logic [15:0] addr, output logic [31:0] data,
+                         output logic [1:0] resp);
+    int accepted;
+    if (write_latency < 0)
+      fail("write latency not measured");
+    while (cycle + 1 + write_latency + 2 < target)
+      @(posedge clk_sample);
+
+    #(look_ns);
+    axi_read(addr, data, accepted, resp);
+    if (accepted + 2 != target)
+      fail($sformatf("read of %h judged in %0d, wanted %0d", addr, accepted + 2, target));
+  endtask
+
   function automatic logic [15:0] state_addr(int t, int index, int half);
     return ADDR_STATE + 16'(t * 16'h800) + 16'(index << 3) + 16'(half << 2);
   endfunction
@@ -821,7 +836,7 @@ module covey_dbf_tb;
     figure_throughput = real'(valid_count) / 3000.0;
     read_model(ADDR_SEQ_POS);
     read_model(ADDR_SEQ_STATUS);
-    read_model(ADDR_TILE_STATUS, 32'h10FF);
+    read_model(ADDR_TILE_STATUS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -889,7 +904,22 @@ module covey_dbf_tb;
     casc_stop(base + 3050);
     casc_restart(base + 3150, 4.4, 9);
     strobe_at(base + 3600, apply[6]);
-    wait_until(base + 3700);
+
+    // Every tile restarts again so that an apply lands in R + 6 to R + 9
+    for (int i = 0; i < TILES; i++) begin
+      int slot;
+      int offset;
+      slot = base + 3600 + 600 * i;
+      offset = 6 + (i * 3 + 1) % 4;
+      stop_tile(i, slot + 100, mask);
+      write_reg(ADDR_SWITCH_DELAY, 20 + offset % 2);
+      strobe_at(slot + 600, apply[7]);
+      restart_tile(i, apply[7] - offset, mask);
+      if (restart_request[i] != apply[7] - offset)
+        fail($sformatf("tile %0d restart in %0d, wanted %0d", i, restart_request[i], apply[7] - offset));
+    end
+    strobe_at(base + 6600, apply[7]);
+    wait_until(base + 6700);
   endtask
 
   // --------------------------------------------------------------------------
@@ -898,6 +928,7 @@ module covey_dbf_tb;
 
   task automatic run_resets();
     int          commit;
+    int          effect;
     int          accepted;
     int          apply;
     logic [31:0] data;
@@ -907,13 +938,17 @@ module covey_dbf_tb;
     bring_up(0, 3, 3, 10, 128, 150, 90, 128, commit);
     plan_strobe(commit + 420);
 
-    // Tile reset of tile 2 with nothing in flight; first access once its reset ends
+    // Tile reset of every tile with nothing in flight. The read is judged in
+    // the last refused cycle, then on the second pass in the first served one.
     wait_until(commit + 600);
-    write_reg_r(ADDR_TILE_RESET, 32'h4, accepted);
-    wait_until(accepted + TILE_RESET_GAP + RESET_RELEASE);
-    axi_read(state_addr(2, state_index(0), 0), data, accepted, resp);
-    wait_until(accepted + 60);
-    axi_read(state_addr(2, state_index(0), 0), data, accepted, resp);
+    for (int pass = 0; pass < 2; pass++)
+      for (int t = 0; t < TILES; t++) begin
+        write_reg_r(ADDR_TILE_RESET, 32'(1 << t), effect);
+        read_at(effect + TILE_RESET_GAP + LOADS_DONE - 2 + 2 * pass,
+                state_addr(t, state_index(pass), pass), data, resp);
+        if (resp !== (pass ? 2'd0 : 2'd2))
+          fail($sformatf("tile %0d read after its reset answered %0d", t, resp));
+      end
     plan_strobe(commit + 1100);
 
     // Cascade reset alone, then the first access after it
@@ -959,6 +994,7 @@ module covey_dbf_tb;
   task automatic run_switch();
     int commit;
     int first;
+    int last_apply;
     chip_reset(8);
     start_cascade(5.0);
     bring_up(128, 3, 3, 255, 128, 96, 160, 128, commit);
@@ -974,6 +1010,34 @@ module covey_dbf_tb;
     read_model(ADDR_SEQ_POS);
     write_reg(ADDR_SEQ_STATUS, 32'h0001_0000, 4'h4);
     read_model(ADDR_SEQ_STATUS);
+
+    // Wraps at lengths 1, 2, 3, 5 and 16 over sixteen distinct states. The
+    // table is cut to one entry at position 9, so the next position is 0.
+    write_reg(ADDR_SWITCH_DELAY, 9);
+    for (int t = 0; t < TILES; t++)
+      for (int s = 3; s < 16; s++)
+        write_state(t, state_index(s), state_set[128 + 16 * t + s]);
+    for (int s = 0; s < 16; s++)
+      write_reg(ADDR_SEQ_TABLE + 16'(4 * s), state_index(s));
+    last_apply = cycle - 400;
+    step_table(16, 8, last_apply);
+    step_table(1, 2, last_apply);
+    step_table(2, 2, last_apply);
+    step_table(3, 3, last_apply);
+    step_table(16, 16, last_apply);
+    step_table(5, 5, last_apply);
+    read_model(ADDR_SEQ_STATUS);
+  endtask
+
+  // Sets the table length, then switches with strobes 520 cycles apart
+  task automatic step_table(int length, int switches, inout int last_apply);
+    write_reg(ADDR_SEQ_LEN, length);
+    for (int k = 0; k < switches; k++) begin
+      wait_until(last_apply + 520);
+      local_strobe(last_apply);
+      wait_until(last_apply + 4);
+      read_model(ADDR_SEQ_POS);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1143,10 +1207,11 @@ module covey_dbf_tb;
 
     // Running but never committed: the beam is the cascade alone
     wait_cycles(400);
-    read_expect(ADDR_TILE_STATUS, 32'h0000_000F, 32'h0000_10FF);
+    read_expect(ADDR_TILE_STATUS, 32'h0000_000F);
     write_reg_r(ADDR_CTRL, 32'h1, commit);
+    read_expect(ADDR_TILE_STATUS, 32'h0000_0F0F, 32'h0000_0FFF);
     wait_until(commit + 320);
-    read_expect(ADDR_TILE_STATUS, 32'h0000_10FF, 32'h0000_10FF);
+    read_expect(ADDR_TILE_STATUS, 32'h0000_10FF);
 
     // Rewrite the next state after its prefetch
     local_strobe(apply);
@@ -1271,6 +1336,48 @@ module covey_dbf_tb;
       fail($sformatf("read behind the restart accepted in R + %0d", accepted - effect));
   endtask
 
+  function automatic logic [31:0] walk_word(int t, int index, int half);
+    return {8'(index), ~8'(index), 8'(16 * t + half), 8'(index) ^ 8'h5A};
+  endfunction
+
+  task automatic index_walk(int t);
+    int          indices [18];
+    logic [31:0] data;
+    int          accepted;
+    logic [1:0]  resp;
+    indices[0] = 8'h00;
+    indices[1] = 8'hFF;
+    for (int b = 0; b < 8; b++) begin
+      indices[2 + b] = 1 << b;
+      indices[10 + b] = 8'hFF ^ (1 << b);
+    end
+    foreach (indices[i])
+      for (int half = 0; half < 2; half++)
+        write_reg(state_addr(t, indices[i], half), walk_word(t, indices[i], half));
+    foreach (indices[i])
+      for (int half = 0; half < 2; half++) begin
+        axi_read(state_addr(t, indices[i], half), data, accepted, resp);
+        if (resp !== 2'd0 || data !== walk_word(t, indices[i], half))
+          fail($sformatf("tile %0d index %h half %0d reads %h, response %0d",
+                         t, indices[i], half, data, resp));
+      end
+  endtask
+
+  task automatic restart_probe(int t);
+    int          effect;
+    int          accepted;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    write_reg(ADDR_TILE_RUN, 32'hF & ~(1 << t));
+    wait_cycles(40);
+    axi_read(state_addr(t, 8'h5A, 1), data, accepted, resp);
+    write_reg_r(ADDR_TILE_RUN, 32'hF, effect);
+    read_at(effect + LOADS_DONE, state_addr(t, 8'h5A, 0), data, resp);
+    if (resp !== 2'd0)
+      fail($sformatf("tile %0d read after its restart answered %0d", t, resp));
+    wait_cycles(40);
+  endtask
+
   task automatic run_axi();
     int          accepted;
     logic [31:0] data;
@@ -1371,9 +1478,18 @@ module covey_dbf_tb;
         fail($sformatf("tile %0d byte strobes gave %h", t, data));
     end
 
+    // Every index bit set and clear in every window
+    for (int t = 0; t < TILES; t++)
+      index_walk(t);
+
+    // Stop and restart of every tile, read in the first served cycle
+    for (int t = 0; t < TILES; t++)
+      restart_probe(t);
+
     // Stop and reset against a read and a write in flight
     write_reg(ADDR_SWITCH_DELAY, 6);
-    restart_access(1);
+    for (int t = 0; t < TILES; t++)
+      restart_access(t);
     for (int kind = 0; kind < 4; kind++)
       for (int offset = -4; offset <= 4; offset++)
         access_case(kind[1], kind[0], offset);
@@ -1413,10 +1529,10 @@ module covey_dbf_tb;
 
     case (test_name)
       "workload": run_cycles = 6000;
-      "restart":  run_cycles = 6000;
-      "resets":   run_cycles = 5500;
-      "switch":   run_cycles = 5500;
-      "axi":      run_cycles = 9000;
+      "restart":  run_cycles = 9500;
+      "resets":   run_cycles = 6500;
+      "switch":   run_cycles = 30000;
+      "axi":      run_cycles = 18000;
       "delays":   run_cycles = 6000;
       "cascade":  run_cycles = 26000;
       "prefetch": run_cycles = 6000;
