@@ -16,6 +16,15 @@ stops the block, and medium when it breaks a budget or a margin, or needs a
 narrow condition to appear. Sections cited are those of the Covey-DBF Receive
 Beamformer Specification unless another document is named.
 
+The "Covered by" column names what checks each fix as it stands today: a run
+of the testbench ``tb/covey_dbf_tb.sv`` (``+test=NAME``), a project script or
+a flow run. The testbench's eight runs passed under ``signoff run
+signoff/covey_dbf.toml --only bench,mutants,coverage`` at commit abdd9e1.
+Flow runs are cited by the numbers of their records in ``runs/``. The testbench
+simulates the RTL without delays, so it resolves a ``clk_casc`` edge near the
+``clk_sample`` edge the same way every time and never shows a synchronizer
+going metastable.
+
 2 Plan review
 =============
 
@@ -23,13 +32,14 @@ The findings of the plan review are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 27 7 23 24 14
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - The strobe's address reached the ``clk_sample`` side three to four
        cycles after it was written, later than the two-cycle lag of its data.
@@ -41,7 +51,11 @@ The findings of the plan review are given in the following table.
        with it (Section 5.1), so it leaves on ``beam_strobe`` with its own
        sample (Section 5.4). Strobes are at least 512 samples apart
        (Section 7.1).
-     - +test=cascade at the minimum and the maximum alignment, +test=switch
+     - +test=cascade checks ``beam_strobe`` against the model in every
+       cycle, with two strobes at A = 3, one at A = 251 and one after most
+       re-links of its phase sweep. +test=switch sends its strobes through
+       the cascade 512 cycles apart.
+     - passed, testbench at abdd9e1
    * - R2
      - After ``clk_casc`` stopped, the next word read still held the sample of
        one lap earlier and was added before a detector of clock toggles could
@@ -51,8 +65,14 @@ The findings of the plan review are given in the following table.
      - Each word carries its lap bit. A stale word is added as 0 and the link
        is lost from it, and the detector is not reset with the cascade domain
        (Sections 5.1 and 5.3).
-     - +test=cascade, stops at every offset of a 16-cycle window, phases on
-       the sampling edge, and a long run at the edge with no false loss
+     - +test=cascade stops ``clk_casc`` for 12 cycles at 38 successive write
+       offsets, the first sixteen around the lap boundary, and checks the
+       beam and ``CASC_STATUS`` after each stop. Eight of its link-ups are
+       at phases outside 0.5 to 6.5 ns, and each is checked for about 200
+       cycles with the cascade term expected. +test=resets reads LOST
+       set after a cascade reset. The bench has no long run at the edge.
+     - passed, testbench at abdd9e1, except the long run at the edge, which
+       does not exist
    * - R3
      - The read pointer was copied from the synchronized write pointer, so
        the lag was two or three cycles depending on the clock phase, which
@@ -64,7 +84,12 @@ The findings of the plan review are given in the following table.
        is up. The alignment is held to 3 to 251 and the latency is 9 cycles
        at A = 3 (Sections 5.2 and 5.4). The phase dependence near the sampling
        edge remains as case C3.
-     - +test=cascade, phase sweep in 0.2 ns steps with a relink at each step
+     - +test=cascade re-links at every phase from 0.2 to 7.2 ns in 0.2 ns
+       steps at A = 3, and at 3.1 ns with A = 100 and 251. The latency must
+       be exactly A + 6 at phases of 0.5 to 6.5 ns, and the ``CASC_STATUS``
+       distance must read A - 3. +test=axi and +test=cascade write 255 to
+       ``CASC_ALIGN`` and read back 251.
+     - passed, testbench at abdd9e1
    * - R4
      - A tile restarted at delay 10 rejoined after about 32 cycles, and a
        switch to delay 255 then read words written before the stop. A tile
@@ -75,8 +100,11 @@ The findings of the plan review are given in the following table.
        the restart loads the current state into active and the next into
        shadow, repeating both when an apply lands during them. The restart
        takes 301 cycles against 320 (Section 6.3).
-     - +test=restart, with restarts between a prefetch and its apply and
-       switches from delay 0 to 255 just after rejoining
+     - +test=restart stops and restarts every tile between a prefetch and
+       its apply, with applies landing in R + 6 to R + 9, and tile 3
+       rejoining five cycles before an apply that switches it from D = 0 to
+       255. The bench reports 301 restart cycles.
+     - passed, testbench at abdd9e1
    * - R5
      - The ``clk_cfg`` divider register sat on a scan chain, so in shift mode
        ``clk_cfg`` followed the scan data. Reset synchronizer stages on the
@@ -85,8 +113,13 @@ The findings of the plan review are given in the following table.
      - ``clk_cfg`` has its own test multiplexer after the divider
        (Section 8.1). In ``scan_mode`` every domain's reset comes straight
        from ``rst_n`` (Section 9.1).
-     - scan flush simulation through every chain, shift-mode timing with
-       ``clk_cfg`` at 40 ns from ``clk_scan``
+     - Scan flush (``scripts/scan_flush.sh``) of 0011 through all seven
+       chains of the stitched netlists, and shift-mode flat timing
+       (``scripts/flat_timing.sh``) with ``clk_scan`` at 40 ns. The
+       testbench has no scan run.
+     - not run yet, because the flush has run only on placed netlists,
+       where it found chains 1 to 4 stuck before the reset synchronizer
+       change, and flat timing needs a routed top
    * - R6
      - A state read accepted on the same ``clk_cfg`` edge as the tile's stop
        bit reached the SRAM after the clock gate had closed, so
@@ -95,9 +128,12 @@ The findings of the plan review are given in the following table.
      - The gate closes only once no access or state load to the tile is in
        flight, and later accesses complete with SLVERR (Sections 6.2 and 6.6,
        and the interface, Section 4).
-     - +test=axi, stop and reset written at every offset from -4 to +4 cycles
-       against a read and a write to that tile with a prefetch in flight,
-       +test=resets
+     - +test=axi writes the stop and the reset of tile 2 at -4 to +4
+       ``clk_cfg`` cycles from a read and from a write to that tile, each
+       case just after a local strobe so that its prefetch falls near the
+       access. +test=resets reads every tile in the last refused and the
+       first served cycle after its reset.
+     - passed, testbench at abdd9e1
    * - R7
      - A switch from delay 0 to 200 changed the weights, read address, FIR
        phase and gain on one edge, and the beam mixed the two states for up
@@ -106,17 +142,22 @@ The findings of the plan review are given in the following table.
      - The transient is defined sample by sample and the model follows it
        (Section 4.2). Strobes are at least 512 samples apart, so transients
        never overlap (Section 7.1).
-     - +test=switch and +test=delays, switches between delays 0 and 255 both
-       ways at the minimum strobe spacing
+     - +test=switch alternates delays 0 and 255 both ways with strobes 512
+       cycles apart and ``SWITCH_DELAY`` = 255. +test=delays steps through
+       delays 0, 1, 254, 255, 0, 255 and back to 0 with full-scale
+       elements.
+     - passed, testbench at abdd9e1
    * - R8
      - The tile abstracts block every layer over the tiles, and an 80 um
        spine had fewer usable vertical tracks than north-south top nets.
      - medium
-     - The spine is 110 um wide from a count of nets and tracks per layer,
+     - The spine is 110.4 um wide from a count of nets and tracks per layer,
        with one shared access bus and one combined return (Section 4.3). The
        final sum sits at the north-east end of the band, so the cascade does
        not use the spine (Covey-DBF Floorplan, Clocks and Power, Section 4).
-     - top global route with tile abstracts, with no overflow
+     - top global route with the tile abstracts and a 110.4 um spine
+     - passed, no overflow in runs 006 (placed top) and 016 (trial tree,
+       not kept)
    * - R9
      - ``clk_beam`` was forwarded from the root. With insertion above about
        3.8 ns the beam data left up to 3 ns after their clock and failed the
@@ -124,8 +165,9 @@ The findings of the plan review are given in the following table.
      - medium
      - ``clk_beam`` is taken from a leaf balanced with the beam registers
        (Section 8.1).
-     - flat timing (make signoff) of the ``beam_*`` outputs against
-       ``clk_beam`` at the slow and fast corners
+     - flat timing (``scripts/flat_timing.sh``) of the ``beam_*`` outputs
+       against ``clk_beam`` at the slow and fast corners
+     - not run yet, because flat timing needs a routed top
    * - R10
      - An SRAM clock tapped 0.7 ns early broke the 0.6 ns skew limit, and data
        from a nearby register still missed the SRAM's 1.05 ns input hold at
@@ -134,8 +176,11 @@ The findings of the plan review are given in the following table.
      - SRAMs are clocked with their registers, the skew counts SRAM clock
        pins, and delay cells close input hold. Read data is registered with
        no logic in between (Section 8.2).
-     - skew and insertion report (make signoff), SRAM input hold in flat
-       timing (make signoff) at both corners
+     - flat timing (``scripts/flat_timing.sh``) at both corners: skew and
+       insertion with the 13 SRAM clock pins of the sample tree counted, and
+       SRAM input hold
+     - not run yet, because flat timing needs a routed top. The routed tile
+       alone met hold (run 017).
    * - R11
      - The tile clock and reset pins were on the west edge while their
        drivers sat in the spine, so each branch crossed 1,560 um of blocked
@@ -143,7 +188,11 @@ The findings of the plan review are given in the following table.
      - medium
      - ``clk_tile`` and ``rst_n`` are on the east edge at the same offset on
        every tile (the interface, Section 2).
-     - floorplan check (CI), skew and insertion report (make signoff)
+     - floorplan check (``scripts/check_floorplan.py``) of the tile pin
+       sides in CI and of the tile stack at the top, and the skew and
+       insertion of flat timing
+     - pin sides passed (CI and run 015). Skew and insertion not run yet,
+       because no top clock tree is kept (run 014).
 
 3 Second review
 ===============
@@ -152,13 +201,14 @@ The cases of the second review are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 27 7 23 24 14
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - C1
      - ``clk_casc`` stopped for 20 cycles at a lag of 100. Every word read
        afterwards still carried the lap bit that the read side expected, so
@@ -169,7 +219,10 @@ The cases of the second review are given in the following table.
        A stop of exactly one cycle still shifts the cascade term by one
        sample until the next realignment, which Section 5.3 states as a
        limitation.
-     - +test=cascade
+     - +test=cascade stops ``clk_casc`` for 20 cycles at A = 100 and reads
+       LOST set 8 cycles after the restart. A stop of exactly one cycle
+       is not tested.
+     - passed, testbench at abdd9e1
    * - C2
      - After a long stop of ``clk_casc`` the link came up after 16 steps while
        words and a strobe written before the stop still lay within the
@@ -177,7 +230,11 @@ The cases of the second review are given in the following table.
      - high
      - Link-up needs 256 successive steps, so every word within the largest
        alignment was written after the clock restarted (Section 5.2).
-     - +test=cascade
+     - +test=cascade and +test=resets expect no cascade term until 262
+       cycles after each restart or cascade reset, to within 20 cycles, at
+       A = 3, 100 and 251. No strobe lies in the buffer at a stop with a
+       large alignment.
+     - passed, testbench at abdd9e1
    * - C3
      - Any measurement of the clock phase has a decision point. With jitter
        at that point, two link-ups can choose lags one cycle apart, so the
@@ -185,9 +242,12 @@ The cases of the second review are given in the following table.
      - medium
      - None. Every phase measurement has such a point, and a programmed phase
        setting was proposed but is not built. The specification states the
-       limitation (Section 5.4). Open.
-     - +test=cascade phase sweep, at fixed phases only. Jitter at the
-       decision point is not tested.
+       limitation (Section 5.4).
+     - +test=cascade re-links at fixed phases outside 0.5 to 6.5 ns,
+       accepts A + 6 or A + 7 there, and requires the same latency on a
+       repeat at 0.2 and 7.2 ns. Jitter at the decision point is not
+       tested.
+     - open, no fix
    * - C4
      - A beam-state write after the prefetch, or a change of the table,
        did not reach the shadow, so the next switch applied the old state. At
@@ -198,7 +258,11 @@ The cases of the second review are given in the following table.
        (Section 7.2). ``CTRL.COMMIT`` reloads every running tile, and the
        tiles stay out of the sum until the first commit (Sections 6.4 and
        6.1).
-     - +test=prefetch
+     - +test=prefetch rewrites the next state after its prefetch, the next
+       table entry and ``SEQ_LEN``, reads a window with a prefetch in
+       flight, and runs 400 cycles with the tiles running before the first
+       commit. A rewritten current state waits for a commit.
+     - passed, testbench at abdd9e1
    * - C5
      - A ``TILE_RESET`` write to a running tile cleared its pipeline while its
        term was still in the sum, and the tile then ran with cleared state
@@ -206,4 +270,27 @@ The cases of the second review are given in the following table.
      - high
      - A tile reset is carried out as a stop followed by a restart
        (Section 6.5).
-     - +test=resets
+     - +test=resets resets every running tile twice in traffic, and
+       +test=axi resets tile 2 with an access in flight.
+     - passed, testbench at abdd9e1
+
+4 Coverage still missing
+========================
+
+The checks that the tables name but that do not exist or have not run are
+listed in the following table.
+
+=========================================================  ===========  =============================================
+Check                                                      Cases        State
+=========================================================  ===========  =============================================
+Long run with ``clk_casc`` near the sampling edge, LOST    R2, C3       no testbench run, and the RTL simulation
+read back at its end                                                    cannot show metastability
+Stop of ``clk_casc`` for exactly one cycle                 C1           no testbench run
+Strobe in the buffer at a stop with a large alignment      C2           no testbench run
+Jitter at the phase decision point                         C3           none, the case is open
+Scan flush of the changed netlists                         R5           not repeated since the reset synchronizer
+                                                                        change
+Flat timing in both modes (beam outputs, SRAM input hold,  R5, R9,      needs a routed top with its clock tree
+skew and insertion)                                        R10, R11
+Top global route with a kept clock tree                    R8           needs a top clock tree (run 014)
+=========================================================  ===========  =============================================

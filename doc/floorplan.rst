@@ -5,13 +5,14 @@ Covey-DBF Floorplan, Clocks and Power
 1 Floorplan
 ===========
 
-The block is a rectangle about 1,700 um wide and 2,400 um tall. A band across
+The block is a rectangle 1,708.8 um wide and 2,419.2 um tall. A band across
 the north edge holds the cascade buffer, the AXI4-Lite slave, the registers,
 the sequencer and the final sum. A spine along the east edge, below the band,
 holds the clock root, the tile clock gates, the reset synchronizers, the tile
 sample registers and pair sums, and the beam-state access bus. The four tiles
 are stacked north to south, tile 0 at the north, west of the spine and in the
-same orientation.
+same orientation. A narrow column west of the tiles holds the element port
+buffers.
 
 The data flow sets this arrangement. Elements enter on the west edge beside
 their tile, each tile's sum leaves its east edge into the spine, the pair sums
@@ -23,19 +24,21 @@ The regions are listed in the following table.
 ===============  ===================================  ===================  ===================================================
 Region           Place                                Size (um)            Contents
 ===============  ===================================  ===================  ===================================================
-North band       full width, north edge               1,700 x 193.2        cascade SRAM at the west end, capture and read
+North band       full width, north edge               1,689.6 x 200.34     cascade SRAM at the west end, capture and read
                                                                            logic below it, AXI slave, registers and
                                                                            sequencer in the middle, final sum, beam
                                                                            registers and the ``clk_beam`` leaf at the east end
-East spine       east edge, below the band            110 x 2,206.8        clock root and tile gates at mid-height, reset
-                                                                           synchronizers, tile sample registers, scales and
-                                                                           pair sums beside the tiles, access bus
-Tiles 0 to 3     west of the spine, north to south    1,560 x 529.2 each   20 um channels between them
+East spine       east edge, below the band            110.4 x 2,203.74     clock root and tile gates, reset synchronizers,
+                                                                           tile sample registers, scales and pair sums
+                                                                           beside the tiles, access bus
+West column      west edge, below the band            19.2 x 2,203.74      element port buffers beside each tile's element
+                                                                           pins
+Tiles 0 to 3     between the column and the spine     1,560 x 536.76 each  18.9 um channels between them
 ===============  ===================================  ===================  ===================================================
 
-The sizes below are derived from the planning estimates of 250,000 um2 of
-cell area in each tile and 160,000 um2 at the top, because the first synthesis
-figures are not yet known. They will be refined from the first synthesis.
+The tile is sized from its first synthesis (Section 2), and the band and the
+spine from the cascade SRAM and the routing (Sections 3 and 4). Every edge
+and height lies on the grid of 0.48 um sites and 3.78 um rows.
 
 2 Tile outline
 ==============
@@ -55,23 +58,27 @@ Macro                                 Width     Height     Area (um2)
 Pair                                  1,487.31             189,447.2
 ====================================  ========  =========  ===========
 
-With a 10 um keep-out at each end and at least 20 um between the macros, the
-row needs 1,527.31 um. The tile is made 1,560 um wide (3,250 sites of
-0.48 um), which brings the die to the required aspect ratio (Section 3). The
-extra 32.7 um widens the gap between the macros to 52.7 um.
+With a 9.6 um margin at each end and at least 20 um between the macros, the
+row needs 1,526.51 um. The tile is made 1,560 um wide (3,250 sites), which
+brings the die to the required aspect ratio (Section 3). The macros sit at
+the two north corners of the core, so the gap between them is 53.49 um. The
+gap is blocked, since it is too narrow for logic.
 
 2.2 Height
 ----------
 
 Starting utilization is the area of the cells and the SRAMs over the area of
-the outline. At 53 % the tile needs (250,000 + 189,447) / 0.53 = 829,146 um2,
-which at 1,560 um wide is 531.5 um. The height is set to 140 rows of 3.78 um,
-529.2 um, which gives 53.2 %.
+the core. The first synthesis gave about 224,000 um2 of cells, and 238,100
+um2 once the 1,277 flops take their scan twins. With the SRAMs, 138 rows
+(521.64 um) in a core 1,540.8 um wide give (238,100 + 189,447) / 803,743 =
+53.2 %. A margin of two rows (7.56 um) at the south and the north makes
+the tile 536.76 um tall (142 rows).
 
-The two SRAMs are placed against the north edge, so the pin edge of the
-256x64 lies 118.78 um below it and that of the 256x32 136.97 um below it.
-Below the 256x32 and its 10 um keep-out, 382.2 um of rows remain across the
-full width, so the cells fill at most 42 % of the area left for logic.
+The two SRAMs are placed against the north edge of the core, so the pin edge
+of the 256x64 lies at y = 410.42 um and that of the 256x32 at y = 392.23 um.
+Two rows under each SRAM are kept free for pin access. Below that keep-out of
+the 256x32, 377.11 um of rows remain across the full width, so the cells fill
+about 41 % of the area left for logic.
 
 2.3 Macro placement
 -------------------
@@ -82,8 +89,8 @@ table. Both use orientation R0, so their pins face south into the logic.
 ====================================  ===========  ===========  ===========
 Macro                                 x (um)       y (um)       Orientation
 ====================================  ===========  ===========  ===========
-``RM_IHPSG13_1P_256x64_c2_bm_bist``   10.00        410.42       R0
-``RM_IHPSG13_2P_256x32_c2_bm_bist``   847.17       392.23       R0
+``RM_IHPSG13_1P_256x64_c2_bm_bist``   9.60         410.42       R0
+``RM_IHPSG13_2P_256x32_c2_bm_bist``   847.57       392.23       R0
 ====================================  ===========  ===========  ===========
 
 Elements enter the west edge, the weighted sum is placed at the west, the
@@ -100,44 +107,48 @@ following two tables.
 =========================================  ===========
 Across, west to east                       Width (um)
 =========================================  ===========
-Margin for the element connections         10
+Margin                                     9.6
+Column for the element port buffers        19.2
 Tile                                       1,560
-Gap between the tiles and the spine        20
-East spine                                 110
-Total                                      1,700
+East spine                                 110.4
+Margin                                     9.6
+Total                                      1,708.8
 =========================================  ===========
 
 =========================================  ===========
 Up, south to north                         Height (um)
 =========================================  ===========
-Margin                                     10
-Four tiles, 4 x 529.2                      2,116.8
-Three channels, 3 x 20                     60
-Channel under the band                     20
-North band                                 193.2
-Total                                      2,400
+Margin                                     7.56
+Four tiles, 4 x 536.76                     2,147.04
+Three channels, 3 x 18.9                   56.7
+North band, 53 rows                        200.34
+Margin                                     7.56
+Total                                      2,419.2
 =========================================  ===========
 
-The aspect ratio is 2,400 / 1,700 = 1.41, taller than wide. The band takes
-what remains of the height. It holds the 136.97 um tall cascade SRAM at the
-north edge with a 10 um keep-out and 46 um of rows below it for the capture
-logic, the 256x2 strobe and lap array and the read side.
+The aspect ratio is 2,419.2 / 1,708.8 = 1.42, taller than wide. The tiles
+abut the spine and the band, so no channel lies beside the spine or under the
+band. The band holds the 136.97 um tall cascade SRAM at the north edge of the
+core, two free rows below it, and 55.81 um of rows below those for the
+capture logic, the 256x2 strobe and lap array and the read side.
 
 The tiles are held at 53 %, and the band and the spine give way. The spine's
-width is set by its routing (Section 4) and the band's height by its SRAM, so
-the top's 160,000 um2 of cells fill 34 % of the band and spine (474,921 um2
-after the cascade SRAM). Over the whole die, cells and SRAMs fill 49 %.
+width is set by its routing (Section 4) and the band's height by its SRAM.
+The top's synthesis gives about 226,000 um2 of cells before the scan swap,
+which with the cascade SRAM fills about 55 % of the band and spine
+(581,788 um2). After placement, the cells and SRAMs of both levels fill
+51.1 % of the core (run 015).
 
 The vertical positions of the tiles are given in the following table, with
-their lower-left corners at x = 10 um.
+their lower-left corners at x = 28.8 um.
 
 ======  ==============  ==============
 Tile    South edge      North edge
 ======  ==============  ==============
-0       1,657.6         2,186.8
-1       1,108.4         1,637.6
-2       559.2           1,088.4
-3       10.0            539.2
+0       1,674.54        2,211.30
+1       1,118.88        1,655.64
+2       563.22          1,099.98
+3       7.56            544.32
 ======  ==============  ==============
 
 4 East spine
@@ -181,24 +192,30 @@ The north-south nets use the vertical layers Metal2, Metal4 and TopMetal1. The
 pitches are those of the kit's technology LEF. Each layer is derated for what
 the spine itself uses: half of Metal2 for the pin access and local nets of the
 spine's own cells, 30 % of Metal4 for the power grid's via stacks, and half of
-TopMetal1 for the top's power straps. The usable tracks in a 110 um spine are
-given in the following table.
+TopMetal1 for the top's power straps. The usable tracks in the 110.4 um spine
+(230 sites) are given in the following table.
 
-==========  ==========  ==========  ===============  ===========  ==========
-Layer       Direction   Pitch (um)  Tracks (110 um)  Adjustment   Usable
-==========  ==========  ==========  ===============  ===========  ==========
-Metal2      vertical    0.48        229              0.5          114
-Metal4      vertical    0.48        229              0.3          160
-TopMetal1   vertical    3.28        33               0.5          16
-Total                               491                           290
-==========  ==========  ==========  ===============  ===========  ==========
+==========  ==========  ==========  =================  ===========  ==========
+Layer       Direction   Pitch (um)  Tracks (110.4 um)  Adjustment   Usable
+==========  ==========  ==========  =================  ===========  ==========
+Metal2      vertical    0.48        230                0.5          115
+Metal4      vertical    0.48        230                0.3          161
+TopMetal1   vertical    2.28        48                 0.5          24
+Total                               508                             300
+==========  ==========  ==========  =================  ===========  ==========
 
-The 248 nets take 86 % of the 290 usable tracks, which leaves 42 spare. The
-same derating gives 211 usable tracks at 80 um and 264 at 100 um, so 110 um is
+The 248 nets take 83 % of the 300 usable tracks, which leaves 52 spare. The
+same derating gives 216 usable tracks at 80 um and 270 at 100 um, so 110 um is
 the narrowest width, in steps of 10 um, that leaves more than a tenth of the
 usable tracks spare. The east-west nets of the band (the cascade term and the
-access and register buses) have Metal3 and Metal5 over its full 193.2 um,
-about 900 tracks.
+access and register buses) have Metal3 and Metal5 over its full 200.34 um,
+about 950 tracks.
+
+The flow does not reserve tracks layer by layer at the top. Its global route
+takes one adjustment of 0.2 on every layer, because the tile's pin-access
+reserve (0.65 on Metal2 and 0.5 on Metal3) gave 2,264 overflows at the top.
+With 0.2 the spine routed globally with no overflow, on the placed top
+(run 006) and on a trial clock tree (run 016).
 
 The final sum is placed at the north-east end of the band, so the cascade does
 not run down the spine. The cascade read register CR lies at the SRAM's pin
@@ -208,13 +225,16 @@ ZS at the east end, so that no hop is longer than about 900 um.
 5 Channels
 ==========
 
-The channels between the tiles and under the band are 20 um wide, below the
+The channels between the tiles are five rows (18.9 um) wide, below the
 specification's limit of 40 um. They are plain: placement blockages keep cells
 out of them, and no signal needs them because the spine and the band carry
-every top net. The 20 um width keeps the top's rows and rails clear of the tile edges
-with room for the spacing rules of every layer. The gap between the tiles and
-the spine is also 20 um and carries only the short east-west wires from the
-spine to the tile pins.
+every top net. Five rows keep the top's rails clear of the tile edges with
+room for the spacing rules of every layer. The tiles abut the band and the
+spine, so the tile pins on the east edge lie on the spine's west edge.
+
+The west column is blocked except within 20 um of each tile's element pins,
+so that band logic does not spill down it. Two rows under the cascade SRAM
+are kept free for pin access.
 
 6 Pins
 ======
@@ -223,31 +243,34 @@ spine to the tile pins.
 ------------
 
 The top's pins are placed by edge as in the following table. Pins on the west
-and east edges are on Metal3, and pins on the north edge on Metal2.
+and east edges are on Metal3, and pins on the north and south edges on
+Metal2.
 
 ======  =====  ======================================  ==============================================
 Edge    Pins   Ports                                   Place
 ======  =====  ======================================  ==============================================
-West    256    ``elem_i``, ``elem_q``                  64 beside each tile, each at the height of the
-                                                       tile's matching pin
+West    256    ``elem_i``, ``elem_q``                  64 beside each tile, within 20 um of the span of
+                                                       the tile's own element pins
 West    35     ``clk_casc``, ``casc_*``                band, beside the cascade capture registers
-North   115    ``axi_*``, ``clk_cfg``                  middle of the band, above the AXI slave
-East    2      ``clk_sample``, ``rst_n``               mid-height, at the clock root (y = 1,098.4 um)
-East    35     ``clk_beam``, ``beam_*``                north end, beside the beam registers
-East    17     ``clk_scan``, ``scan_*``                south end of the spine
+North   115    ``axi_*``, ``clk_cfg``                  30 % to 80 % of the width, above the AXI slave
+East    2      ``clk_sample``, ``rst_n``               mid-height, at the clock root (y = 1,208.8 um)
+East    35     ``clk_beam``, ``beam_*``                band, beside the beam registers
+South   17     ``clk_scan``, ``scan_*``                below the spine
 ======  =====  ======================================  ==============================================
 
-Each element pin faces its tile pin across the 10 um margin, so each element
-input is a straight wire into the tile's input register.
+Each element pin faces its tile pin across the margin and the west column,
+28.8 um in all. The column holds the element port buffers, so each element
+input is a short, almost straight wire into the tile's input register.
 
 6.2 Tile pins
 -------------
 
 The tile has 64 pins on its west edge (``elem_i``, ``elem_q``) and 118 on its
 east edge, all on Metal3. The east pins lie below the macro row, where the
-logic is. ``clk_tile`` and ``rst_n`` are placed at the tile's mid-height,
-264.6 um above its south edge. Since every copy has the same orientation,
-every pin is at the same offset on every tile.
+logic is, from 27.56 um to 372.23 um above the south edge. ``clk_tile`` and
+``rst_n`` are placed in the middle of that span, 239.4 um and 240.24 um above
+the south edge. Since every copy has the same orientation, every pin is at the
+same offset on every tile.
 
 7 Clocks
 ========
@@ -256,23 +279,25 @@ every pin is at the same offset on every tile.
 --------------
 
 ``clk_sample`` enters at mid-height on the east edge and passes its test
-multiplexer to the root, in the spine at y = 1,098.4 um, the middle of the
-channel between tiles 1 and 2. The four tile clock gates sit beside the root.
-From them four trunks run up and down the spine to the tile clock pins. The
-trunk lengths are given in the following table.
+multiplexer to the root, in the spine beside the pin at y = 1,208.8 um. The
+four tile clock gates are to sit beside the root, and four trunks run from
+them up and down the spine to the tile clock pins. The trunk lengths, taken
+from the height of the ``clk_sample`` pin, are given in the following table.
 
 ======  ==========================  ==================
 Tile    Clock pin height (um)       Trunk length (um)
 ======  ==========================  ==================
-0       1,922.2                     823.8
-1       1,373.0                     274.6
-2       823.8                       274.6
-3       274.6                       823.8
+0       1,913.94                    705.1
+1       1,358.28                    149.5
+2       802.62                      406.1
+3       246.96                      961.8
 ======  ==========================  ==================
 
-A clock pin at the tile's mid-height makes the longest trunk as short as it
-can be. The trunks of tiles 1 and 2 are padded with delay to match the other
-two, so that the four branches have equal insertion.
+The trunks of tiles 0 to 2 are padded with delay to match that of tile 3, so
+that the four branches have equal insertion. The gates are not yet fixed at
+the root. In the placed top of run 015 the placer put them and the tile reset
+synchronizers at the east end of the band, at y = 2,220 um to 2,250 um, and no
+top clock tree is kept yet (run 014).
 
 The ``clk_cfg`` divider register sits at the root. Its clock passes a gate and
 its own test multiplexer and runs north to the AXI slave. The top's own
@@ -306,11 +331,15 @@ Margin                                                   0.4
 Total                                                    4.6             0.6
 =======================================================  ==============  ===========
 
+The trunk share was set for a longest trunk of 823.8 um, and the pins as
+placed give 961.8 um, which the margin has to cover. The tile's own tree came
+out at 1.56 ns from ``clk_tile`` at the slow corner (run 009).
+
 8 Resets
 ========
 
-Each tile's reset synchronizer lies in the spine beside that tile's clock
-gate, on the gated branch. Its output reaches the tile's ``rst_n`` pin and
+Each tile's reset synchronizer is to lie in the spine beside that tile's
+clock gate, on the gated branch. Its output reaches the tile's ``rst_n`` pin and
 then every tile register in one cycle. The reset tree of a tile is built to
 lie between the two bounds of the following table, where d is the delay from
 the synchronizer's clock pin to a tile register's reset pin, L_reg the clock
@@ -349,6 +378,7 @@ Tile   Metal5      horizontal  2.0         12.0         over the SRAM row, acros
 Tile   TopMetal1   vertical    2.2         75.6         across the tile, joined to Metal1 and Metal5, the
                                                         tile's supply pins
 Top    Metal1      horizontal  0.44        7.56         rails in the band and spine
+Top    Metal5      horizontal  2.0         12.0         over the cascade SRAM, across its Metal4 supply pins
 Top    TopMetal1   vertical    2.2         75.6         in the band and spine
 Top    TopMetal2   horizontal  2.2         75.6         across the die, joined to the tiles' TopMetal1
                                                         pins and the top's own TopMetal1
@@ -392,9 +422,15 @@ table.
 ======  ===================  ===========================================
 Level   Signal routing       Supply
 ======  ===================  ===========================================
-Tile    Metal1 to Metal5     Metal1, Metal5, TopMetal1
-Top     Metal2 to TopMetal1  Metal1, TopMetal1, TopMetal2 (power only)
+Tile    Metal2 to Metal5     Metal1, Metal5, TopMetal1
+Top     Metal2 to TopMetal1  Metal1, Metal5 over the cascade SRAM,
+                             TopMetal1, TopMetal2 (power only)
 ======  ===================  ===========================================
+
+Tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um across and
+0.42 um up, because the platform's own tracks miss it. Global routing in the
+tile keeps 0.65 of Metal2 and 0.5 of Metal3 for pin access and 0.15 of every
+layer above, and the top uses 0.2 on every layer (Section 4.2).
 
 The tile abstract blocks Metal1 to TopMetal1 over the whole outline, apart
 from its pins, so the top crosses a tile only on TopMetal2, with its supply.

@@ -92,8 +92,8 @@ Step  Action                                        Done when
       ``STATE3``
 8     Write 1 to ``CTRL.COMMIT``                    ``TILE_STATUS`` bit 12 and bits 7:4 read 1, about
                                                     300 cycles later
-9     Wait for the link (chips 1 to 15)             ``CASC_STATUS`` bit 0 reads 1, then write 1 to
-                                                    bit 1 to clear ``LOST``
+9     Wait for the link (chips 1 to 15)             ``CASC_STATUS`` bit 0 reads 1 and bits 16:8 read
+                                                    A - 3, then write 1 to bit 1 to clear ``LOST``
 10    Once every link of the row is up, write 1     ``SEQ_STATUS`` switch count steps
       to ``CTRL.STROBE`` of chip 0 for each switch
 ====  ============================================  ===================================================
@@ -170,26 +170,35 @@ which leaves 120 for steering.
 6 Hand-off views
 ================
 
-``make handoff`` builds both levels and collects the views in
-``build/handoff/``, from the flow results under
-``build/flow/<design>/results/ihp-sg13g2/<design>/base/``. The views are
-listed in the following table. The slow corner is 1.08 V and 125 C, and the
-fast corner 1.32 V and -40 C.
+No hand-off target exists yet. The views that the Makefile writes today are
+listed in the following table. Each lies in
+``build/flow/<design>/results/ihp-sg13g2/<design>/base/``. The slow corner is
+1.08 V and 125 C, the typical 1.2 V and 25 C, and the fast 1.32 V and -40 C.
 
-=======  ================================================  =============================================
-View     Files                                             Notes
-=======  ================================================  =============================================
-GDS      ``covey_dbf.gds``                                 tiles and SRAMs merged
-LEF      ``covey_dbf.lef``                                 abstract, every layer blocked but the pins
-Liberty  ``covey_dbf_slow.lib``, ``covey_dbf_fast.lib``    timing model, one per corner
-Netlist  ``covey_dbf.v``, ``dbf_tile.v``                   the top instantiates ``dbf_tile`` four times
-SPEF     ``covey_dbf.spef``, ``dbf_tile.spef``             the tile's is read at each tile instance
-SDC      ``covey_dbf_func.sdc``, ``covey_dbf_shift.sdc``   one per mode
-=======  ================================================  =============================================
+================  ==============================================  =======================  ==============================================
+View              Files                                           Target                   Source
+================  ==============================================  =======================  ==============================================
+Tile GDS          ``6_final.gds``                                 ``make tile-gds``        routed tile, SRAMs merged
+Tile netlist      ``6_final.v``, ``6_final.spef``                 ``make tile-gds``        routed tile
+and SPEF
+Tile abstract     ``dbf_tile.lef``, ``dbf_tile_slow.lib``,        ``make tile-abstract``   routed tile, or the tile after its clock tree
+                  ``dbf_tile_typ.lib``, ``dbf_tile_fast.lib``                              with ``TILE_VIEW_STAGE=cts``
+Top abstract      ``covey_dbf.lef``, ``covey_dbf_slow.lib``,      ``make top-abstract``    placed top only
+                  ``covey_dbf_typ.lib``, ``covey_dbf_fast.lib``
+================  ==============================================  =======================  ==============================================
+
+The abstracts block every layer up to TopMetal1 apart from the pins. The
+constraints of both modes are one file, ``flow/sdc/covey_dbf.sdc``, which
+reads the mode from ``SIGNOFF_MODE`` and takes ``func`` when it is unset.
+
+The top's flow ends at global routing (``make top-grt``). Its detailed
+route, fill and GDS, views of the routed top, and a target that collects the
+views of both levels are still to come.
 
 The Liberty views count the tiles as their own timing models. For timing
 through the tiles, the netlists and SPEF files of both levels are read and
-linked flat.
+linked flat (``scripts/flat_timing.sh``), from the folders that the sign-off
+tool writes under ``build/signoff/<design>/``.
 
 7 Test mode
 ===========
