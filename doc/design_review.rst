@@ -117,9 +117,10 @@ The findings of the plan review are given in the following table.
        chains of the stitched netlists, and shift-mode flat timing
        (``scripts/flat_timing.sh``) with ``clk_scan`` at 40 ns. The
        testbench has no scan run.
-     - not run yet, because the flush has run only on placed netlists,
-       where it found chains 1 to 4 stuck before the reset synchronizer
-       change, and flat timing needs a routed top
+     - flush passed on the placed netlists of run 015 (all seven chains,
+       after the reset synchronizer change that freed chains 1 to 4); not
+       yet run on a netlist after the clock tree. Shift-mode flat timing not
+       run yet, because it needs a routed top
    * - R6
      - A state read accepted on the same ``clk_cfg`` edge as the tile's stop
        bit reached the SRAM after the clock gate had closed, so
@@ -288,8 +289,7 @@ read back at its end                                                    cannot s
 Stop of ``clk_casc`` for exactly one cycle                 C1           no testbench run
 Strobe in the buffer at a stop with a large alignment      C2           no testbench run
 Jitter at the phase decision point                         C3           none, the case is open
-Scan flush of the changed netlists                         R5           not repeated since the reset synchronizer
-                                                                        change
+Scan flush after the clock tree                            R5           passed on placed netlists (run 015) only
 Flat timing in both modes (beam outputs, SRAM input hold,  R5, R9,      needs a routed top with its clock tree
 skew and insertion)                                        R10, R11
 Top global route with a kept clock tree                    R8           needs a top clock tree (run 014)
