@@ -651,6 +651,14 @@ package dbf_model_pkg;
       return seq_table[(seq_pos + 1) % seq_len];
     endfunction
 
+    // Books the switch of a cascade strobe that was not passed to step(),
+    // because its latency was measured only afterwards. Use it only while
+    // every tile is stopped, since no apply reaches the tiles here.
+    function void book_switch();
+      seq_pos = (seq_pos + 1) % seq_len;
+      switch_count++;
+    endfunction
+
     function void reload_shadow(int t, int from, int window);
       if (!tile_run[t] || !clocked[t])
         return;

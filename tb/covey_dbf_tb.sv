@@ -98,6 +98,7 @@ module covey_dbf_tb;
   localparam int ELEM_ZERO   = 0;
   localparam int ELEM_RANDOM = 1;
   localparam int ELEM_FULL   = 2;
+  localparam int ELEM_EDGE   = 3;
   localparam int RELINK      = 262;
 
   string  test_name;
@@ -115,7 +116,7 @@ module covey_dbf_tb;
   dbf_chip_model model;
 
   logic [15:0]  unmapped [6] = '{16'h002C, 16'h0080, 16'h00FC, 16'h4000, 16'hA000, 16'hFFFC};
-  logic [255:0] elem_mem [0:2047];
+  logic [255:0] elem_mem [0:2303];
   logic [31:0]  casc_mem [0:1023];
   logic [63:0]  state_set [0:191];
 
@@ -209,6 +210,7 @@ module covey_dbf_tb;
   int          casc_pointer = 0;
   bit          casc_full_scale = 0;
   int          epoch_latency = 9;
+  int          slip_from = NEVER;
   int          link_from = NEVER;
   int          link_until = NEVER;
   int          mute_from [$];
@@ -266,6 +268,8 @@ module covey_dbf_tb;
     if (m < link_from || m >= link_until || epoch_latency < 0)
       return;
     n = m + 2 - epoch_latency;
+    if (m >= slip_from)
+      n++;
     if (n < 0 || rec_cycle[n % RING] != n)
       return;
     term_i = signed_field(longint'(rec_word[n % RING][31:16]), 16);
@@ -283,6 +287,7 @@ module covey_dbf_tb;
     link_from = first_edge + RELINK;
     link_until = NEVER;
     epoch_latency = latency;
+    slip_from = NEVER;
     mute_slots(first_edge + RELINK - 20, first_edge + RELINK + 20);
   endfunction
 
@@ -299,6 +304,7 @@ module covey_dbf_tb;
     case (elem_mode)
       ELEM_RANDOM: word = elem_mem[n % 1536];
       ELEM_FULL:   word = elem_mem[1536 + n % 512];
+      ELEM_EDGE:   word = elem_mem[2048 + n % 256];
       default:     word = '0;
     endcase
     if (n == impulse_cycle) begin
@@ -789,6 +795,18 @@ module covey_dbf_tb;
     expect_relink(restart, latency);
   endtask
 
+  // Leaves out the clk_casc edge of cycle skip alone. The words written
+  // after it sit one address lower, so they reach the beam one cycle sooner.
+  task automatic casc_skip(int skip);
+    wait_until(skip - 1);
+    #(drive_ns);
+    casc_running = 0;
+    wait_until(skip);
+    #(drive_ns);
+    casc_running = 1;
+    slip_from = skip + epoch_latency - 2;
+  endtask
+
   task automatic plan_strobe(int n);
     strobe_plan.push_back(n);
     latency_seen.push_back(n);
@@ -1049,12 +1067,17 @@ module covey_dbf_tb;
     int apply;
     chip_reset(8);
     start_cascade(1.3);
-    bring_up(64, 6, 6, 0, 255, 1, 128, 200, commit);
+    bring_up(64, 7, 7, 0, 255, 1, 128, 200, commit);
     elem_mode = ELEM_ZERO;
     impulse(commit + 560);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 7; k++) begin
       elem_mode = (k % 2) ? ELEM_RANDOM : ELEM_FULL;
       casc_full_scale = (k % 3 == 1);
+
+      // Position 6 takes each tile just inside and just past both
+      // saturation limits before the output register, one tile at a time
+      if (k == 5)
+        elem_mode = ELEM_EDGE;
       local_strobe(apply);
       if (k == 2)
         write_reg(ADDR_TILE_SCALE, 32'd0);
@@ -1063,7 +1086,8 @@ module covey_dbf_tb;
       if (k == 4)
         write_reg(ADDR_TILE_SCALE + 8, 32'd255);
       wait_until(apply + 300);
-      elem_mode = ELEM_FULL;
+      if (k != 5)
+        elem_mode = ELEM_FULL;
       wait_until(apply + 520);
     end
   endtask
@@ -1092,6 +1116,8 @@ module covey_dbf_tb;
       fail($sformatf("cascade latency %0d at phase %0.1f ns", probe_found, phase));
     end
     epoch_latency = latency;
+    if (probe_found >= 0)
+      model.book_switch();
     if (trace)
       $display("trace %0d: latency %0d at phase %0.1f ns, A = %0d", cycle, latency, phase, model.casc_align);
     if (model.casc_align == 3 && latency > figure_cascade_latency)
@@ -1109,6 +1135,9 @@ module covey_dbf_tb;
     write_reg(ADDR_CASC_STATUS, 32'h2);
   endtask
 
+  localparam int EDGE_RUN = 2000;
+  real edge_phase [2] = '{0.1, 7.3};
+
   task automatic run_cascade();
     int  latency;
     int  first_latency [2];
@@ -1119,12 +1148,19 @@ module covey_dbf_tb;
     bit  probing;
     chip_reset(8);
     casc_phase_ns = 3.1;
+    write_reg(ADDR_SEQ_LEN, 3);
     relink_at(cycle + 4, 3.1, first_latency[0]);
 
     // Strobes at A = 3
     plan_strobe(cycle + 30);
     plan_strobe(cycle + 200);
     wait_cycles(300);
+
+    // One missing edge at A = 3
+    casc_skip(cycle + 20);
+    plan_strobe(cycle + 60);
+    wait_cycles(300);
+    read_expect(ADDR_CASC_STATUS, 32'h1, 32'h0001_FF03);
 
     // Each step stops clk_casc 513 edges after the last restart, one write
     // offset further on, and re-links at the next phase of the sweep. The
@@ -1157,6 +1193,22 @@ module covey_dbf_tb;
       stop = restart + 513;
     end
 
+    // Long runs with the clk_casc edge 0.1 ns after and 0.107 ns before the
+    // clk_sample edge. A zero-delay simulation resolves the synchronizer the
+    // same way in every cycle and cannot show metastability, so these runs
+    // check only the logic at that phase.
+    wait_cycles(200);
+    foreach (edge_phase[i]) begin
+      stop = cycle + 20;
+      casc_stop(stop);
+      relink_at(stop + 12, edge_phase[i], latency);
+      write_reg(ADDR_CASC_STATUS, 32'h2);
+      for (int k = 0; k < 3; k++)
+        plan_strobe(cycle + 500 + 600 * k);
+      wait_cycles(EDGE_RUN);
+      read_expect(ADDR_CASC_STATUS, 32'h1, 32'h0001_FF03);
+    end
+
     // A = 100: a 20-cycle stop is shorter than the lag but still a loss
     stop = cycle + 20;
     casc_stop(stop);
@@ -1164,13 +1216,23 @@ module covey_dbf_tb;
     relink_at(stop + 12, 3.1, latency);
     write_reg(ADDR_CASC_STATUS, 32'h2);
     wait_cycles(200);
+
+    // One missing edge at A = 100
+    casc_skip(cycle + 20);
+    wait_cycles(300);
+    read_expect(ADDR_CASC_STATUS, 32'h1 | (97 << 8), 32'h0001_FF03);
+
+    // The strobe still in the buffer at the stop must never leave
     stop = cycle + 130;
+    strobe_plan.push_back(stop - 40);
     casc_stop(stop);
     casc_restart(stop + 20, 3.1, -1);
     wait_cycles(8);
     read_expect(ADDR_CASC_STATUS, 32'h2, 32'h3);
     write_reg(ADDR_CASC_STATUS, 32'h2);
     probe_latency(stop + 20, 3.1, latency);
+    read_model(ADDR_SEQ_STATUS);
+    read_model(ADDR_SEQ_POS);
 
     // A = 251 with strobes
     stop = cycle + 280;
@@ -1180,6 +1242,23 @@ module covey_dbf_tb;
     plan_strobe(cycle + 20);
     wait_cycles(600);
     read_expect(ADDR_CASC_ALIGN, 32'd251);
+
+    // Strobe in the buffer at a stop, A = 251. It was due 155 cycles after
+    // the stop, and every word and strobe after the re-link is checked. The
+    // stop is planned more than A cycles ahead so that its words can be muted.
+    stop = cycle + 300;
+    strobe_plan.push_back(stop - 100);
+    casc_stop(stop);
+    casc_restart(stop + 20, 3.1, model.casc_align + 6);
+    wait_until(stop + 20 + RELINK + 300);
+    read_expect(ADDR_CASC_STATUS, 32'h3 | (248 << 8), 32'h0001_FF03);
+    write_reg(ADDR_CASC_STATUS, 32'h2);
+    read_model(ADDR_SEQ_STATUS);
+    read_model(ADDR_SEQ_POS);
+    plan_strobe(cycle + 20);
+    wait_cycles(300);
+    read_model(ADDR_SEQ_STATUS);
+    read_model(ADDR_SEQ_POS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1533,8 +1612,8 @@ module covey_dbf_tb;
       "resets":   run_cycles = 6500;
       "switch":   run_cycles = 30000;
       "axi":      run_cycles = 18000;
-      "delays":   run_cycles = 6000;
-      "cascade":  run_cycles = 26000;
+      "delays":   run_cycles = 7000;
+      "cascade":  run_cycles = 36000;
       "prefetch": run_cycles = 6000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
