@@ -19,7 +19,7 @@ Beamformer Specification unless another document is named.
 The "Covered by" column names what checks each fix as it stands today: a run
 of the testbench ``tb/covey_dbf_tb.sv`` (``+test=NAME``), a project script or
 a flow run. The testbench's eight runs passed under ``signoff run
-signoff/covey_dbf.toml --only bench,mutants,coverage`` at commit abdd9e1.
+signoff/covey_dbf.toml --only bench,mutants,coverage`` at commit 1ea434f.
 Flow runs are cited by the numbers of their records in ``runs/``. The testbench
 simulates the RTL without delays, so it resolves a ``clk_casc`` edge near the
 ``clk_sample`` edge the same way every time and never shows a synchronizer
@@ -55,7 +55,7 @@ The findings of the plan review are given in the following table.
        cycle, with two strobes at A = 3, one at A = 251 and one after most
        re-links of its phase sweep. +test=switch sends its strobes through
        the cascade 512 cycles apart.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
    * - R2
      - After ``clk_casc`` stopped, the next word read still held the sample of
        one lap earlier and was added before a detector of clock toggles could
@@ -70,9 +70,11 @@ The findings of the plan review are given in the following table.
        beam and ``CASC_STATUS`` after each stop. Eight of its link-ups are
        at phases outside 0.5 to 6.5 ns, and each is checked for about 200
        cycles with the cascade term expected. +test=resets reads LOST
-       set after a cascade reset. The bench has no long run at the edge.
-     - passed, testbench at abdd9e1, except the long run at the edge, which
-       does not exist
+       set after a cascade reset. Two runs of 2,000 cycles put the
+       ``clk_casc`` edge 0.1 ns and 7.3 ns after the sampling edge, with the
+       beam exact and LOST read back as 0. A zero-delay simulation cannot
+       show metastability, so these check the logic at that phase only.
+     - passed, testbench at 1ea434f
    * - R3
      - The read pointer was copied from the synchronized write pointer, so
        the lag was two or three cycles depending on the clock phase, which
@@ -89,7 +91,7 @@ The findings of the plan review are given in the following table.
        be exactly A + 6 at phases of 0.5 to 6.5 ns, and the ``CASC_STATUS``
        distance must read A - 3. +test=axi and +test=cascade write 255 to
        ``CASC_ALIGN`` and read back 251.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
    * - R4
      - A tile restarted at delay 10 rejoined after about 32 cycles, and a
        switch to delay 255 then read words written before the stop. A tile
@@ -104,7 +106,7 @@ The findings of the plan review are given in the following table.
        its apply, with applies landing in R + 6 to R + 9, and tile 3
        rejoining five cycles before an apply that switches it from D = 0 to
        255. The bench reports 301 restart cycles.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
    * - R5
      - The ``clk_cfg`` divider register sat on a scan chain, so in shift mode
        ``clk_cfg`` followed the scan data. Reset synchronizer stages on the
@@ -134,7 +136,7 @@ The findings of the plan review are given in the following table.
        case just after a local strobe so that its prefetch falls near the
        access. +test=resets reads every tile in the last refused and the
        first served cycle after its reset.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
    * - R7
      - A switch from delay 0 to 200 changed the weights, read address, FIR
        phase and gain on one edge, and the beam mixed the two states for up
@@ -147,7 +149,7 @@ The findings of the plan review are given in the following table.
        cycles apart and ``SWITCH_DELAY`` = 255. +test=delays steps through
        delays 0, 1, 254, 255, 0, 255 and back to 0 with full-scale
        elements.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
    * - R8
      - The tile abstracts block every layer over the tiles, and an 80 um
        spine had fewer usable vertical tracks than north-south top nets.
@@ -221,9 +223,10 @@ The cases of the second review are given in the following table.
        sample until the next realignment, which Section 5.3 states as a
        limitation.
      - +test=cascade stops ``clk_casc`` for 20 cycles at A = 100 and reads
-       LOST set 8 cycles after the restart. A stop of exactly one cycle
-       is not tested.
-     - passed, testbench at abdd9e1
+       LOST set 8 cycles after the restart. One missing ``clk_casc`` edge
+       at A = 3 and A = 100 leaves the link up with LOST clear, and the
+       beam is checked exactly through the one-sample slip of the term.
+     - passed, testbench at 1ea434f
    * - C2
      - After a long stop of ``clk_casc`` the link came up after 16 steps while
        words and a strobe written before the stop still lay within the
@@ -233,9 +236,10 @@ The cases of the second review are given in the following table.
        alignment was written after the clock restarted (Section 5.2).
      - +test=cascade and +test=resets expect no cascade term until 262
        cycles after each restart or cascade reset, to within 20 cycles, at
-       A = 3, 100 and 251. No strobe lies in the buffer at a stop with a
-       large alignment.
-     - passed, testbench at abdd9e1
+       A = 3, 100 and 251. A strobe lies in the buffer when the clock stops
+       at A = 100 and A = 251, and ``SEQ_STATUS``, ``SEQ_POS`` and
+       ``beam_strobe`` show that it never switches the chip.
+     - passed, testbench at 1ea434f
    * - C3
      - Any measurement of the clock phase has a decision point. With jitter
        at that point, two link-ups can choose lags one cycle apart, so the
@@ -263,7 +267,7 @@ The cases of the second review are given in the following table.
        table entry and ``SEQ_LEN``, reads a window with a prefetch in
        flight, and runs 400 cycles with the tiles running before the first
        commit. A rewritten current state waits for a commit.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
    * - C5
      - A ``TILE_RESET`` write to a running tile cleared its pipeline while its
        term was still in the sum, and the tile then ran with cleared state
@@ -273,7 +277,7 @@ The cases of the second review are given in the following table.
        (Section 6.5).
      - +test=resets resets every running tile twice in traffic, and
        +test=axi resets tile 2 with an access in flight.
-     - passed, testbench at abdd9e1
+     - passed, testbench at 1ea434f
 
 4 Coverage still missing
 ========================
@@ -284,10 +288,7 @@ listed in the following table.
 =========================================================  ===========  =============================================
 Check                                                      Cases        State
 =========================================================  ===========  =============================================
-Long run with ``clk_casc`` near the sampling edge, LOST    R2, C3       no testbench run, and the RTL simulation
-read back at its end                                                    cannot show metastability
-Stop of ``clk_casc`` for exactly one cycle                 C1           no testbench run
-Strobe in the buffer at a stop with a large alignment      C2           no testbench run
+Metastability at the sampling edge                         R2, C3       not shown by a zero-delay RTL simulation
 Jitter at the phase decision point                         C3           none, the case is open
 Scan flush after the clock tree                            R5           passed on placed netlists (run 015) only
 Flat timing in both modes (beam outputs, SRAM input hold,  R5, R9,      needs a routed top with its clock tree
