@@ -32,13 +32,16 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 stamps  = $(FLOW_BUILD)/$(1)/stamps
 
-# $(call abstract_views,DESIGN) writes the LEF and one Liberty view a
+# $(call abstract_views,DESIGN,STAGE) writes the LEF and one Liberty view a
 # corner, each in a session of its own, because with several corners loaded
 # every view gets the slow clock-to-output. Each library is renamed after
 # its corner, since OpenSTA keeps only the first library of a name.
 define abstract_views
 	for corner in slow typ fast; do \
-	  $(call orfs,$(1)) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  rm -f $(call results,$(1))/$(1)_$$corner.lib; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(2) || exit 1; \
+	  test -f $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
 	  sed -i "1s/^library (\(.*\))/library (\1_$$corner)/" \
 	    $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
 	done
@@ -75,7 +78,7 @@ $(TILE_STAMPS)/rtl.done: $(TILE_STAMPS)/rtl.sum
 # modules stop here
 $(TILE_STAMPS)/synth.sum: $(TILE_STAMPS)/rtl.done FORCE
 	$(call content_sum,$(TILE_OUT)/1_1_yosys_canonicalize.rtlil $(TILE_SDC) \
-	  flow/scripts/synth.tcl $(TILE_CONFIG))
+	  flow/scripts/scan_enable_free.sdc flow/scripts/synth.tcl $(TILE_CONFIG))
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sum
 	$(call orfs,$(TILE)) do-yosys do-1_synth
@@ -103,14 +106,50 @@ $(TILE_STAMPS)/gpl.done: $(TILE_STAMPS)/gpl.sum
 	touch $@
 
 $(TILE_STAMPS)/place.sum: $(TILE_STAMPS)/gpl.done FORCE
-	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/3_3_place_gp.odb)
+	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/3_3_place_gp.odb \
+	  flow/scripts/repair_place.tcl flow/scripts/corner_slack.tcl)
 
 $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sum
 	$(call orfs,$(TILE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/place.done
-	$(call abstract_views,$(TILE))
+$(TILE_STAMPS)/cts.sum: $(TILE_STAMPS)/place.done FORCE
+	$(call content_sum,$(TILE_CONFIG) $(TILE_SDC) flow/scripts/scan_enable_free.sdc \
+	  $(TILE_OUT)/3_place.odb \
+	  flow/scripts/post_cts.tcl flow/scripts/corner_slack.tcl)
+
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.sum
+	$(call orfs,$(TILE)) do-4_1_cts do-4_cts
+	touch $@
+
+$(TILE_STAMPS)/grt.sum: $(TILE_STAMPS)/cts.done FORCE
+	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/4_cts.odb flow/scripts/fastroute.tcl)
+
+$(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.sum
+	$(call orfs,$(TILE)) do-5_1_grt
+	touch $@
+
+$(TILE_STAMPS)/route.sum: $(TILE_STAMPS)/grt.done FORCE
+	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/5_1_grt.odb)
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sum
+	$(call orfs,$(TILE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/route.done
+	$(call orfs,$(TILE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Views of the routed tile by default. TILE_VIEW_STAGE=cts gives views of
+# the tile with its clock tree, so that the top can be placed before the
+# tile is routed. Views of the placed tile are unfit for that, because its
+# unbuffered clock net puts about 3.5 ns of latency into every arc.
+TILE_VIEW_STAGE ?= gds
+view_source_cts := 4_cts
+view_source_gds := 6_final
+
+$(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/$(TILE_VIEW_STAGE).done
+	$(call abstract_views,$(TILE),$(view_source_$(TILE_VIEW_STAGE)))
 	touch $@
 
 # $(call placed_check,DESIGN,STAGE) holds the stage to its constraints,
@@ -120,11 +159,16 @@ placed_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_pla
 	  RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) && \
 	  test -f $(call results,$(1))/$(2).checked
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract tile-check-gpl
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route \
+  tile-gds tile-abstract tile-check-gpl
 tile-synth:     $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-gpl:       $(TILE_STAMPS)/gpl.done
 tile-place:     $(TILE_STAMPS)/place.done
+tile-cts:       $(TILE_STAMPS)/cts.done
+tile-grt:       $(TILE_STAMPS)/grt.done
+tile-route:     $(TILE_STAMPS)/route.done
+tile-gds:       $(TILE_STAMPS)/gds.done
 tile-abstract:  $(TILE_STAMPS)/abstract.done
 
 tile-check-gpl: tile-gpl
@@ -149,7 +193,7 @@ $(TOP_STAMPS)/rtl.done: $(TOP_STAMPS)/rtl.sum
 
 $(TOP_STAMPS)/synth.sum: $(TOP_STAMPS)/rtl.done FORCE
 	$(call content_sum,$(TOP_OUT)/1_1_yosys_canonicalize.rtlil $(TOP_SDC) \
-	  flow/scripts/synth.tcl $(TOP_CONFIG))
+	  flow/scripts/scan_enable_free.sdc flow/scripts/synth.tcl $(TOP_CONFIG))
 
 # Synthesis sees the tile as a black box, so it needs no tile views
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
@@ -177,21 +221,40 @@ $(TOP_STAMPS)/gpl.done: $(TOP_STAMPS)/gpl.sum
 	touch $@
 
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/gpl.done FORCE
-	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/3_3_place_gp.odb)
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/3_3_place_gp.odb flow/scripts/repair_place_top.tcl \
+	  flow/scripts/repair_place.tcl flow/scripts/corner_slack.tcl)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
 	$(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/place.done
-	$(call abstract_views,$(TOP))
+$(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
+	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
+	  $(TOP_OUT)/3_place.odb \
+	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts.tcl flow/scripts/corner_slack.tcl)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
+	$(call orfs,$(TOP)) do-4_1_cts do-4_cts
 	touch $@
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-abstract top-check-gpl
+$(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb)
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
+	$(call orfs,$(TOP)) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/place.done
+	$(call abstract_views,$(TOP),3_place)
+	touch $@
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-abstract top-check-gpl
 top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-gpl:       $(TOP_STAMPS)/gpl.done
 top-place:     $(TOP_STAMPS)/place.done
+top-cts:       $(TOP_STAMPS)/cts.done
+top-grt:       $(TOP_STAMPS)/grt.done
 top-abstract:  $(TOP_STAMPS)/abstract.done
 
 top-check-gpl: top-gpl
@@ -258,13 +321,16 @@ ci-flow: tile-check-gpl check-floorplan-tile test-check-floorplan
 # klayout's Python module draws cells, macros and blockages from the DEF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Pictures show the placement after repair
 .PHONY: tile-picture top-picture
-tile-picture: tile-check-gpl
-	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TILE_OUT)/3_3_place_gp.def \
+tile-picture: tile-place
+	$(call orfs,$(TILE)) 3_place.odb.def
+	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TILE_OUT)/3_place.odb.def \
 	  doc/images/$(TILE)_place.png
 
-top-picture: top-check-gpl
-	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TOP_OUT)/3_3_place_gp.def \
+top-picture: top-place
+	$(call orfs,$(TOP)) 3_place.odb.def
+	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TOP_OUT)/3_place.odb.def \
 	  doc/images/$(TOP)_place.png $(TILE_OUT)/$(TILE).lef
 
 .PHONY: clean-flow

@@ -212,7 +212,7 @@ def check_scan(design, chain_count, report):
     components = design["components"]
     scan = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
     plain = {name for name, c in components.items()
-             if re.match(r"sg13g2_df|sg13g2_dl", c["master"])}
+             if re.match(r"sg13g2_(df|dl(?!ygate))", c["master"])}
     first_stages = {name for name in plain if "stage1" in name}
     report.check(not plain - first_stages,
                  f"{len(scan)} scan flops, {len(plain - first_stages)} plain flops"
@@ -233,32 +233,60 @@ def check_scan(design, chain_count, report):
         ended = False
         tile_crossed = False
         while net is not None and length <= len(scan) + 16:
-            pins = design["nets"][net]
-            if ("PIN", out_port) in pins:
+            # Buffers and delay cells that repair put on the chain are
+            # crossed, so the next stop is the one scan input they reach
+            stops = []
+            pending = [net]
+            seen = set()
+            while pending:
+                current = pending.pop()
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for owner, pin in design["nets"][current]:
+                    master = components.get(owner, {}).get("master", "")
+                    if (owner == "PIN" and pin == out_port) or (owner in scan and pin == "SCD") \
+                            or (master == "dbf_tile" and pin == "scan_in"):
+                        stops.append((owner, pin))
+                    elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                        pending.append(pin_net.get((owner, "X")))
+            if len(stops) != 1:
+                break
+            owner, pin = stops[0]
+            if owner == "PIN":
                 ended = True
                 break
-            masters = {owner: components.get(owner, {}).get("master", "") for owner, _ in pins}
-            step = [(owner, pin) for owner, pin in pins
-                    if (owner in scan and pin == "SCD")
-                    or (masters[owner] == "dbf_tile" and pin == "scan_in")]
-            if not step:
-                step = [(owner, pin) for owner, pin in pins
-                        if masters[owner].startswith("sg13g2_buf") and pin == "A"]
-            if len(step) != 1:
-                break
-            owner, pin = step[0]
             if pin == "SCD":
                 chained.add(owner)
                 length += 1
                 net = pin_net.get((owner, "Q"))
-            elif pin == "A":
-                net = pin_net.get((owner, "X"))
             else:
                 tile_crossed = True
                 net = pin_net.get((owner, "scan_out"))
         report.check(ended, f"chain {port} to {out_port} holds {length} flops"
                      + (", through a tile" if tile_crossed else ""))
     report.check(chained == scan, f"{len(chained)} of {len(scan)} scan flops are on a chain")
+
+    # A synchronizer's first stage may drive its own second stage only, on D
+    # and on SCD, or the crossing check fails once the chain runs on from it
+    def synchronizer(name):
+        return name.split("$")[0].replace("stage2", "stage1")
+
+    stray = []
+    for owner in sorted(name for name in scan | plain if "stage1" in name):
+        pending = [pin_net.get((owner, "Q"))]
+        while pending:
+            net = pending.pop()
+            for load, pin in design["nets"].get(net, []):
+                if (load, pin) == (owner, "Q"):
+                    continue
+                master = components.get(load, {}).get("master", "")
+                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                    pending.append(pin_net.get((load, "X")))
+                elif load == "PIN" or "stage2" not in load or synchronizer(load) != synchronizer(owner):
+                    stray.append(f"{owner} to {load}/{pin}")
+    report.check(not stray, "every synchronizer first stage drives only its second stage" +
+                 (f" (not: {', '.join(stray[:4])})" if stray else ""))
 
 
 def check_tile(design, config, sizes, report):

@@ -11,8 +11,8 @@ SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAME   := RM_IHPSG13_2P_256x32_c2_bm_bist
 TILE_VIEWS  := $(PROJECT_DIR)/build/flow/dbf_tile/results/ihp-sg13g2/dbf_tile/base
 
-# Thread count is part of the result, so it is fixed
-export NUM_CORES = 8
+# Thread count is part of the result. A lone run takes 8, and two side by side take 4 each.
+export NUM_CORES ?= 8
 
 # ============================================================================
 # Sources and constraints
@@ -20,7 +20,8 @@ export NUM_CORES = 8
 
 export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SYNTH_BLACKBOXES = dbf_tile
-export SDC_FILE        ?= $(PROJECT_DIR)/flow/sdc/covey_dbf.sdc
+export MODE_SDC        = $(PROJECT_DIR)/flow/sdc/covey_dbf.sdc
+export SDC_FILE        ?= $(PROJECT_DIR)/flow/scripts/scan_enable_free.sdc
 
 # The tile comes in as its abstract and one Liberty view a corner
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(TILE_VIEWS)/dbf_tile.lef
@@ -94,6 +95,7 @@ export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/repair_place_top.tcl
 
 # Repair buffers on nets that cross the tiles can land over a tile, and the
 # nearest free row is then up to 1,600 sites away in the spine or the column
@@ -110,17 +112,15 @@ export SCAN_CHAINS = *u_gate_tile0* 1 *u_gate_tile1* 2 *u_gate_tile2* 3 *u_gate_
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/pre_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
 
-# Decap goes in ahead of detailed routing, so fill uses plain cells only
+# Fill comes after detailed routing, where the decap cells are not clean
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 
 # The stage reports stop OpenSTA with an assertion in its required-time
 # pass on this design, so they are skipped at the top
 export SKIP_REPORT_METRICS    = 1
-
-# Views of the top follow its placement until it is routed
-export ABSTRACT_SOURCE ?= 3_place

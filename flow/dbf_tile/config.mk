@@ -10,8 +10,8 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES  := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Thread count is part of the result, so it is fixed
-export NUM_CORES = 8
+# Thread count is part of the result. A lone run takes 8, and two side by side take 4 each.
+export NUM_CORES ?= 8
 
 # ============================================================================
 # Sources and constraints
@@ -21,7 +21,8 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/dbf_tile*.v)) \
                        $(PROJECT_DIR)/rtl/dbf_fir_coeff.v \
                        $(PROJECT_DIR)/rtl/dbf_sram_dp256x32.v \
                        $(PROJECT_DIR)/rtl/dbf_sram_sp256x64.v
-export SDC_FILE     ?= $(PROJECT_DIR)/flow/sdc/dbf_tile.sdc
+export MODE_SDC     = $(PROJECT_DIR)/flow/sdc/dbf_tile.sdc
+export SDC_FILE     ?= $(PROJECT_DIR)/flow/scripts/scan_enable_free.sdc
 
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
@@ -81,6 +82,7 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/repair_place.tcl
 
 # ============================================================================
 # Clock tree and later stages
@@ -91,10 +93,9 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 0.05
+# Routing took about 35 ps of hold from the SRAM inputs after a 0.05 ns
+# margin at global route (-0.013 ns on A_DIN at the fast corner)
+export HOLD_SLACK_MARGIN      = 0.1
 
-# Decap goes in ahead of detailed routing, so fill uses plain cells only
+# Fill comes after detailed routing, where the decap cells are not clean
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
-
-# Until the tile is routed, the top reads views of its placement
-export ABSTRACT_SOURCE ?= 3_place

@@ -170,20 +170,32 @@ proc placement_order { insts band start } {
     set eastward [expr { !$eastward }]
   }
 
-  set ordered {}
+  # Second stages are taken out of the walk and put back behind their first
+  set followers [dict create]
   foreach inst $sorted {
-    if { [lsearch -exact $ordered $inst] < 0 } {
-      lappend ordered $inst
-    }
     if { [string match *stage1* [$inst getName]] } {
       foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
         set next [$iterm getInst]
-        if { [$iterm isInputSignal] && [lsearch -exact $insts $next] >= 0
-             && [lsearch -exact $ordered $next] < 0 } {
-          lappend ordered $next
+        if { [$iterm isInputSignal] && $next != $inst && [lsearch -exact $insts $next] >= 0 } {
+          dict lappend followers $inst $next
         }
       }
     }
+  }
+  set moved [lsort -unique [concat {*}[dict values $followers]]]
+
+  set ordered {}
+  foreach inst $sorted {
+    if { [lsearch -exact $moved $inst] >= 0 } {
+      continue
+    }
+    lappend ordered $inst
+    if { [dict exists $followers $inst] } {
+      lappend ordered {*}[lsort -unique [dict get $followers $inst]]
+    }
+  }
+  if { [llength $ordered] != [llength $sorted] } {
+    utl::error FLW 924 "scan order lost flops around a synchronizer"
   }
   return $ordered
 }
@@ -214,7 +226,18 @@ dict for {chain insts} $members {
     set old [$out getNet]
     $out disconnect
     remove_dead_drivers $old
-    $out connect $previous
+
+    # The last flop also drives logic, so the port gets a buffer of its own,
+    # placed at the pin and legalized with the rest
+    set name [expr { $chain == "" ? "scan_out" : "scan_out_$chain" }]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+    set port_net [odb::dbNet_create $block ${name}_port]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $out connect $port_net
+    set box [[lindex [$out getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
   utl::info FLW 921 "scan chain scan_in$suffix: [llength $ordered] flops\
     [expr { $tile_input == "NULL" ? "" : "and [[$tile_input getInst] getName]" }]"

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# write_views.tcl : abstract LEF and one Liberty view a corner
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stem   $::env(ABSTRACT_SOURCE)
+set corner $::env(CORNERS)
+if { [llength $corner] != 1 } {
+  utl::error FLW 940 "views are written one corner a session, not for $corner"
+}
+read_db $::env(RESULTS_DIR)/$stem.odb
+
+# Constraints without a driving cell on the clock port, because
+# write_timing_model would count that cell into every arc and the top
+# would see hold about 25 ps better than flat timing does
+set source [open $::env(MODE_SDC)]
+set text [read $source]
+close $source
+set changed [regsub -all -line {^(\s*set_driving_cell\s.*)\[all_inputs\]} $text \
+  {\1[all_inputs -no_clocks]} text]
+if { $changed == 0 } {
+  utl::error FLW 941 "no set_driving_cell on all_inputs in $::env(MODE_SDC)"
+}
+set views_sdc [file join $::env(RESULTS_DIR) ${stem}_views.sdc]
+set sink [open $views_sdc w]
+puts -nonewline $sink $text
+close $sink
+
+set ::clock_tree_built [expr { [string index $stem 0] >= 4 }]
+read_sdc $views_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+} else {
+  estimate_parasitics -placement
+}
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
+# write_timing_model adds the source latency to the model
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

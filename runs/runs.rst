@@ -1,0 +1,41 @@
+Covey-DBF Runs
+==============
+
+1 Table of runs
+===============
+
+Each run of the physical flow that decided something is listed in the
+following table, with a record of its own where one was written. Timing is
+in ns at the slow corner for setup and the worse of both corners for hold,
+placed figures with estimated parasitics, global-route figures with
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20. Runs 001 to 006 were
+made before the post-placement repair entered the flow and before the RTL of
+commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
+of commit 676cc6a, which is unchanged at 8dc73bd.
+
+=====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
+Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  DRC    Area or utilization  Commit or note
+=====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
+001    12-20   tile   synthesis           n/a      n/a      n/a      n/a       n/a    18,074 cells         first tile netlist
+002    12-20   tile   placement           -2.12    -64.5    -0.66    n/a       n/a    53 %                 no repair after placement
+003    12-20   tile   placement           -0.10    -0.1     0.00     n/a       n/a    54 %                 scratch repair of 002
+004    12-20   top    placement           -4.70    n/a      n/a      n/a       n/a    n/a                  from ``apply``, views of the placed tile
+005    12-20   top    global route        n/a      n/a      n/a      2,264     n/a    n/a                  tile's layer adjustments
+006    12-20   top    global route        n/a      n/a      n/a      0         n/a    n/a                  flat adjustment 0.2, kept
+007    12-20   tile   placement           -0.03    -0.05    0.00     n/a       n/a    54 %                 repair hook, 18,040 synthesized cells
+008    12-20   top    placement           -2.96    -79.1    -3.26    n/a       n/a    n/a                  stopped, views of the placed tile
+009    12-20   tile   clock tree          0.00     0.00     0.05     n/a       n/a    57 %                 post-tree hook
+010    12-20   top    placement           -0.47    -1.31    0.00     n/a       n/a    91 % with tiles      views of the tile clock tree
+011    12-20   top    global placement    n/a      n/a      n/a      n/a       n/a    n/a                  timing-driven, placer stopped
+012    12-20   tile   global route        -0.125   -0.60    0.015    0         n/a    56.8 %               38 antenna diodes
+013    12-20   top    placement           -0.19    -0.50    0.00     n/a       n/a    91 % with tiles      synchronizer-safe scan order
+014    12-20   top    clock tree          -3.41    -168     n/a      n/a       n/a    n/a                  stopped, gate copy and balancing
+015    12-20   top    placement           -0.04    -0.07    0.00     n/a       n/a    51.1 % flat          reset synchronizer change
+016    12-20   top    global route        n/a      n/a      n/a      0         n/a    n/a                  trial tree, repair skipped
+017    12-20   tile   GDS                 0.261    0.00     0.014    0         0      56.8 %               routed, 40 antenna diodes
+018    12-20   tile   GDS                 0.261    0.00     0.014    0         0      56.8 %               ``scan_en`` unbuffered, 38.8 ns slew
+019    12-20   top    placement           -0.15    -0.26    0.00     n/a       n/a    91 % with tiles      views of the routed tile of 017
+020    12-20   tile   GDS                 0.43     0.00     -0.01    0         0      57.0 %               ``scan_en`` free in the flow
+021    12-20   tile   GDS                 0.38     0.00     0.02     0         0      57.2 %               hold margin 0.1, views for the top
+022    12-20   top    placement           -0.01    -0.06    0.00     n/a       n/a    51.2 % flat          views of the routed tile of 021
+=====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
