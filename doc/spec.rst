@@ -133,8 +133,10 @@ document.
 -----------
 
 The top computes, in cycle m of ``clk_sample``, the registers below. term_t
-is 1 while tile t is in the sum (Section 6). scale_t is register
-``TILE_SCALE[t]``.
+is 1 while tile t is in the sum (Section 6). scale_t is a copy, beside the
+tile, of register ``TILE_SCALE[t]`` as it was in the cycle before, so a
+write that takes effect in cycle R (Section 8.1) is used by SC from cycle
+R + 2.
 
 =========  ==================================================================  ==========
 Register   Value in cycle m+1                                                  Width

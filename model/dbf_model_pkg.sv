@@ -454,6 +454,7 @@ package dbf_model_pkg;
 
     // Registers
     int  scale[TILES];
+    int  scale_held[TILES];
     int  switch_delay;
     int  seq_len;
     int  seq_pos;
@@ -546,6 +547,7 @@ package dbf_model_pkg;
     function void chip_reset();
       for (int t = 0; t < TILES; t++) begin
         scale[t] = 128;
+        scale_held[t] = 128;
         tile_run[t] = 0;
         clocked[t] = 0;
         stop_at[t] = NEVER;
@@ -987,10 +989,12 @@ package dbf_model_pkg;
       p23_q = sc_q[2] + sc_q[3];
       p_known = sc_known[0] && sc_known[1] && sc_known[2] && sc_known[3];
       p_terms = sc_terms;
+      // the scale takes one cycle to reach its copy beside the tile
       for (int t = 0; t < TILES; t++) begin
-        sc_i[t] = ts_i[t] * longint'(scale[t]);
-        sc_q[t] = ts_q[t] * longint'(scale[t]);
+        sc_i[t] = ts_i[t] * longint'(scale_held[t]);
+        sc_q[t] = ts_q[t] * longint'(scale_held[t]);
         sc_known[t] = ts_known[t];
+        scale_held[t] = scale[t];
       end
       sc_terms = ts_terms;
       for (int t = 0; t < TILES; t++) begin

@@ -31,10 +31,21 @@ module dbf_beam_sum (
             reg  signed [15:0] ts_q;
             reg  signed [23:0] sc_i;
             reg  signed [23:0] sc_q;
+            reg         [7:0]  scale_held;
             wire signed [8:0]  scale_value;
 
             // Scale is unsigned, so it is widened with a zero sign bit
-            assign scale_value = {1'b0, scale[8*t+7:8*t]};
+            assign scale_value = {1'b0, scale_held};
+
+            // TILE_SCALE lives in the north band on clk_cfg. A clk_sample copy
+            // beside each tile keeps that long wire off the multiplier path.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    scale_held <= 8'd128;
+                end else begin
+                    scale_held <= scale[8*t+7:8*t];
+                end
+            end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin

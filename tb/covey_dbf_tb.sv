@@ -12,7 +12,7 @@ module covey_dbf_tb;
   // ==========================================================================
 
   logic         clk_sample = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [127:0] elem_i = '0;
   logic [127:0] elem_q = '0;
   logic         clk_casc = 1'b0;
@@ -173,6 +173,13 @@ module covey_dbf_tb;
       clk_sample = 1'b0;
       #(low_ns);
     end
+  end
+
+  // rst_n falls before the first clock edge, so the asynchronous reset acts
+  // on a design that starts from random values (gate-level runs)
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
   end
 
   // clk_casc follows each clk_sample edge by the phase of the run, and stops
