@@ -308,6 +308,54 @@ signoff-early-top: top-synth
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_OUT)/1_2_yosys.v
 
 # ============================================================================
+# Model, own checks and sign-off
+# ============================================================================
+
+MODEL_BUILD := $(BUILD)/model
+
+.PHONY: model-test
+model-test:
+	mkdir -p $(MODEL_BUILD)
+	verilator --binary --timing -Wno-fatal --top-module dbf_model_test \
+	  -Mdir $(MODEL_BUILD)/obj model/dbf_model_pkg.sv model/dbf_model_test.sv \
+	  > $(MODEL_BUILD)/build.log 2>&1
+	$(MODEL_BUILD)/obj/Vdbf_model_test | tee $(MODEL_BUILD)/model_test.log
+	grep -q "MODEL TEST PASS" $(MODEL_BUILD)/model_test.log
+
+.PHONY: reset-check
+reset-check:
+	scripts/reset_xcheck.sh
+
+# The project's own checks read the netlists and parasitics that each
+# level's whole sign-off run leaves under build/signoff
+SIGNOFF_TOP  := $(BUILD)/signoff/$(TOP)
+SIGNOFF_TILE := $(BUILD)/signoff/$(TILE)
+
+.PHONY: checks
+checks:
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --netlist $(SIGNOFF_TOP)/layout/final.v \
+	  $(SIGNOFF_TILE)/layout/final.v --out $(BUILD)/checks/reset_xcheck_netlist
+	scripts/flat_timing.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
+	scripts/scan_flush.sh $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
+	tests/test_checks.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
+
+# The top is not routed yet, so its GDS target stops here with the reason
+.PHONY: top-gds
+top-gds:
+	@echo "top-gds: the top's clock tree, routing and GDS are not built yet (runs 014 and 016)"
+	@exit 1
+
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: tile-gds tile-abstract
+	$(SIGNOFF) run signoff/$(TILE).toml
+
+signoff-top: top-gds
+	$(SIGNOFF) run signoff/$(TOP).toml
+
+signoff: signoff-tile signoff-top checks
+
+# ============================================================================
 # CI
 # ============================================================================
 
