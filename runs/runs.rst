@@ -11,7 +11,10 @@ placed figures with estimated parasitics, global-route figures with
 global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20. Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
-of commit 676cc6a, which is unchanged at 8dc73bd.
+of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
+``signoff`` run of the tile of run 021, and runs 024 and 025 are on the RTL
+of commit 1dc812e (the top's scale copy) with the scan stitch of commit
+3c0835a.
 
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
 Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  DRC    Area or utilization  Commit or note
@@ -38,4 +41,7 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 020    12-20   tile   GDS                 0.43     0.00     -0.01    0         0      57.0 %               ``scan_en`` free in the flow
 021    12-20   tile   GDS                 0.38     0.00     0.02     0         0      57.2 %               hold margin 0.1, views for the top
 022    12-20   top    placement           -0.01    -0.06    0.00     n/a       n/a    51.2 % flat          views of the routed tile of 021
+023    12-20   tile   sign-off            0.17     0.00     0.028    0         0      57.2 %               whole ``signoff`` run on run 021, 27 passed
+024    12-20   tile   GDS                 0.18     0.00     n/a      0         0      57 %                 buffer on ``scan_out``
+025    12-20   top    placement           -0.11    -0.42    0.01     n/a       n/a    91 % with tiles      views of run 024, ``TILE_SCALE`` copy
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
