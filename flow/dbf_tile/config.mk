@@ -97,5 +97,12 @@ export FLOW_SDC               = $(SDC_FILE)
 # margin at global route (-0.013 ns on A_DIN at the fast corner)
 export HOLD_SLACK_MARGIN      = 0.1
 
+# Sign-off extracts the slow corner with 1.12 times the capacitance and 5 %
+# derates. After run 024 it read -0.19 ns where the flow's final report read
+# +0.18, and an SRAM output at 79 fF against 64, so setup and load are
+# repaired with margin.
+export SETUP_SLACK_MARGIN     = 0.3
+export CAP_MARGIN             = 25
+
 # Fill comes after detailed routing, where the decap cells are not clean
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
