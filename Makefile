@@ -220,9 +220,11 @@ $(TOP_STAMPS)/gpl.done: $(TOP_STAMPS)/gpl.sum
 	$(call orfs,$(TOP)) do-3_3_place_gp
 	touch $@
 
+# Repair after placement times the tiles by their views, so those count too
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/gpl.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/3_3_place_gp.odb flow/scripts/repair_place_top.tcl \
-	  flow/scripts/repair_place.tcl flow/scripts/corner_slack.tcl)
+	  flow/scripts/repair_place.tcl flow/scripts/corner_slack.tcl \
+	  $(TILE_OUT)/$(TILE)_slow.lib $(TILE_OUT)/$(TILE)_fast.lib)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
 	$(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

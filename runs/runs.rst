@@ -14,7 +14,8 @@ commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
 ``signoff`` run of the tile of run 021, and runs 024 and 025 are on the RTL
 of commit 1dc812e (the top's scale copy) with the scan stitch of commit
-3c0835a.
+3c0835a, and runs 026 to 028 on commit 9a190bf (repair margins) with the
+testbench of the commit after it.
 
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
 Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  DRC    Area or utilization  Commit or note
@@ -44,4 +45,7 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 023    12-20   tile   sign-off            0.17     0.00     0.028    0         0      57.2 %               whole ``signoff`` run on run 021, 27 passed
 024    12-20   tile   GDS                 0.18     0.00     n/a      0         0      57 %                 buffer on ``scan_out``
 025    12-20   top    placement           -0.11    -0.42    0.01     n/a       n/a    91 % with tiles      views of run 024, ``TILE_SCALE`` copy
+026    12-20   tile   GDS                 0.43     0.00     n/a      0         0      57 %                 setup margin 0.3 ns, load margin 25 %
+027    12-20   tile   sign-off            0.005    0.00     0.074    0         0      57 %                 on run 026, every check passed but DRC (running)
+028    12-20   top    placement           -0.10    -0.47    -0.01    n/a       n/a    91 % with tiles      views of run 026
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
