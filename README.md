@@ -9,12 +9,13 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Top level after placement (run 025): north band, east spine and four tiles](doc/images/covey_dbf_place.png)
+![Top level after placement (run 028): north band, east spine and four tiles](doc/images/covey_dbf_place.png)
 
-The design is **not signed off**. The tile is routed to GDS and has had whole
-`signoff` runs (run 023: 27 checks passed, DRC and LVS among them). The top is
-placed on the routed tile's views, and its clock tree, routing, GDS and whole
-`signoff` run are still open (see Status).
+The design is **not signed off**. The tile is routed to GDS, and every
+`signoff` check run on it so far passes (run 027, in three runs side by side:
+timing, layout, logic, function and LVS; its DRC was last clean in run 023).
+The top is placed on the routed tile's views, and its clock tree, routing,
+GDS and whole `signoff` run are still open (see Status).
 
 ## Targets and results
 
@@ -29,15 +30,15 @@ and on the tile's abstract views, so they are estimates.
 | Cascade to beam latency at minimum alignment | at most 10 cycles | 9 | testbench, 1dc812e |
 | Tile restart | at most 320 cycles | 301 | testbench `+test=restart`, 1dc812e |
 | Tile size | about 17,000 cells | 17,221 cells and 851 buffers at `FIR_TAPS` = 4 | run 001 |
-| Top size | about 12,000 cells | 15,050 cells and 945 buffers, besides the four tiles and the SRAM | run 025 synthesis |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.170 ns, hold +0.028 ns (extracted) | run 023 (`signoff`), 8dc73bd |
-| Top setup and hold | no negative slack | setup -0.11 ns, hold +0.01 ns at placement (estimate, tile views) | run 025 |
+| Top size | about 12,000 cells | 15,050 cells and 945 buffers, besides the four tiles and the SRAM | run 028 synthesis |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.005 ns, hold +0.074 ns (extracted) | run 027 (`signoff`), 9a190bf |
+| Top setup and hold | no negative slack | setup -0.10 ns, hold -0.01 ns at placement (estimate, tile views) | run 028 |
 | Tile clock skew and latency | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.157 ns, latency 1.55 ns (tile alone) | run 023 |
 | Clock skew across `clk_sample` and all tile branches | at most 0.6 ns | not measured, no top clock tree | |
 | Clock insertion from `clk_sample` | at most 4.6 ns | not met in the only top tree tried (6.7 ns of delay buffers) | run 014 |
-| Static IR drop, tile | at most 1.5 % | 0.10 % (1.25 mV) | run 023 |
+| Static IR drop, tile | at most 1.5 % | 0.098 % (1.18 mV) | run 027 |
 | Static IR drop, top | at most 1.5 % | not measured | |
-| DRC and LVS, tile | clean, no waiver | clean | run 023 |
+| DRC and LVS, tile | clean, no waiver | LVS clean (run 027); DRC clean on run 023, run 027's deck still running at landing | runs 023, 027 |
 | Outline | about 1.4:1, taller than wide, 53 % at start | 1,708.8 x 2,419.2 um (1.42:1); tile 1,560 x 536.76 um at 54 % placed | runs 022, 007 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | top 29 of 30 and 19 of 20; tile 30 of 30 and 19 of 20 | `signoff --only mutants`, 1ea434f |
@@ -61,9 +62,10 @@ Open:
   after the divider, must be balanced with the tile branches by hand.
 - The top's routing, GDS, whole `signoff` run, and the project's flat timing,
   skew and insertion figures (`make checks`), which need the routed top.
-- The tile's whole `signoff` run after run 024 (buffered `scan_out`) and the
-  testbench's reset change; run 023 failed only on those two and on the first
-  record.
+- One whole `signoff` run of the tile on the committed files. Run 027 judged
+  it in three runs side by side and every check run passed, but a single
+  whole run, which SIGNOFF PASS needs, has not been made, and the setup margin
+  at the slow corner is only 0.005 ns.
 - The cascade's phase decision point (design review case C3), stated in the
   specification, Section 5.4.
 
