@@ -26,6 +26,7 @@ and LVS.
 
    PASS  gatesim      16 of 16 items passed, 192 s        (testbench change)
    PASS  lvs          11 of 11 items passed, 522 s
+   PASS  drc          3 of 3 items passed, 2631 s
 
 3 Diagnosis
 ===========
@@ -58,6 +59,6 @@ Cell area (um2)                 270,050       272,365
 Unbuffered ports                1             0
 ==============================  ============  ============
 
-Not covered by these three runs together: one whole ``signoff`` run on the
-same files, which the tile still needs for SIGNOFF PASS. The DRC result of
-this database is given in the README once the deck has finished.
+Every check of the tile passed in these three runs together, but not in one
+whole ``signoff`` run on the same files, which the tile still needs for
+SIGNOFF PASS.

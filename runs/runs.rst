@@ -46,6 +46,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 024    12-20   tile   GDS                 0.18     0.00     n/a      0         0      57 %                 buffer on ``scan_out``
 025    12-20   top    placement           -0.11    -0.42    0.01     n/a       n/a    91 % with tiles      views of run 024, ``TILE_SCALE`` copy
 026    12-20   tile   GDS                 0.43     0.00     n/a      0         0      57 %                 setup margin 0.3 ns, load margin 25 %
-027    12-20   tile   sign-off            0.005    0.00     0.074    0         0      57 %                 on run 026, every check passed but DRC (running)
+027    12-20   tile   sign-off            0.005    0.00     0.074    0         0      57 %                 on run 026, every check passed in three runs
 028    12-20   top    placement           -0.10    -0.47    -0.01    n/a       n/a    91 % with tiles      views of run 026
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -12,8 +12,8 @@ AXI4-Lite slave and the clock and reset controller.
 ![Top level after placement (run 028): north band, east spine and four tiles](doc/images/covey_dbf_place.png)
 
 The design is **not signed off**. The tile is routed to GDS, and every
-`signoff` check run on it so far passes (run 027, in three runs side by side:
-timing, layout, logic, function and LVS; its DRC was last clean in run 023).
+`signoff` check passes on it (run 027, judged in three runs side by side, DRC
+and LVS among them), though not yet in one whole run.
 The top is placed on the routed tile's views, and its clock tree, routing,
 GDS and whole `signoff` run are still open (see Status).
 
@@ -38,7 +38,7 @@ and on the tile's abstract views, so they are estimates.
 | Clock insertion from `clk_sample` | at most 4.6 ns | not met in the only top tree tried (6.7 ns of delay buffers) | run 014 |
 | Static IR drop, tile | at most 1.5 % | 0.098 % (1.18 mV) | run 027 |
 | Static IR drop, top | at most 1.5 % | not measured | |
-| DRC and LVS, tile | clean, no waiver | LVS clean (run 027); DRC clean on run 023, run 027's deck still running at landing | runs 023, 027 |
+| DRC and LVS, tile | clean, no waiver | clean, main and extra rules | run 027 |
 | Outline | about 1.4:1, taller than wide, 53 % at start | 1,708.8 x 2,419.2 um (1.42:1); tile 1,560 x 536.76 um at 54 % placed | runs 022, 007 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | top 29 of 30 and 19 of 20; tile 30 of 30 and 19 of 20 | `signoff --only mutants`, 1ea434f |
