@@ -212,7 +212,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum
 
 $(TOP_STAMPS)/gpl.sum: $(TOP_STAMPS)/floorplan.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.sdc \
-	  flow/scripts/scan_stitch.tcl)
+	  flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/clock_root_top.tcl)
 
 $(TOP_STAMPS)/gpl.done: $(TOP_STAMPS)/gpl.sum
 	$(call orfs,$(TOP)) do-3_1_place_gp_skip_io
@@ -233,30 +233,50 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
 $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
 	  $(TOP_OUT)/3_place.odb \
-	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts.tcl flow/scripts/corner_slack.tcl)
+	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl \
+	  flow/scripts/corner_slack.tcl)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
 	$(call orfs,$(TOP)) do-4_1_cts do-4_cts
 	touch $@
 
 $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
-	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb)
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb flow/scripts/tile_antennas_top.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
 	$(call orfs,$(TOP)) do-5_1_grt
 	touch $@
 
-$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/place.done
-	$(call abstract_views,$(TOP),3_place)
+$(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/grt.done FORCE
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/5_1_grt.odb)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
+	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-abstract top-check-gpl
+# The tiles' GDS is merged into the top's, so it counts too
+$(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
+	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds)
+
+$(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
+	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Hand-off views of the routed top: LEF and one Liberty view a corner
+$(TOP_STAMPS)/abstract.done: $(TOP_STAMPS)/gds.done
+	$(call abstract_views,$(TOP),6_final)
+	touch $@
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-gds \
+  top-abstract top-check-gpl
 top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-gpl:       $(TOP_STAMPS)/gpl.done
 top-place:     $(TOP_STAMPS)/place.done
 top-cts:       $(TOP_STAMPS)/cts.done
 top-grt:       $(TOP_STAMPS)/grt.done
+top-route:     $(TOP_STAMPS)/route.done
+top-gds:       $(TOP_STAMPS)/gds.done
 top-abstract:  $(TOP_STAMPS)/abstract.done
 
 top-check-gpl: top-gpl
@@ -340,19 +360,18 @@ checks:
 	  $(SIGNOFF_TILE)/layout/final.v --out $(BUILD)/checks/reset_xcheck_netlist
 	scripts/flat_timing.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
 	scripts/scan_flush.sh $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
+	$(PYTHON) scripts/check_abstract.py --lef $(TILE_OUT)/$(TILE).lef
+	scripts/check_grt.sh $(FLOW_BUILD)/$(TOP)/logs/$(PLATFORM)/$(TOP)/base/5_1_grt.log
+	$(PYTHON) scripts/check_floorplan.py --final --level tile --config $(TILE_CONFIG) --def $(TILE_OUT)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --final --level top --config $(TOP_CONFIG) --def $(TOP_OUT)/6_final.def \
+	  --tile-def $(TILE_OUT)/6_final.def --lef $(TILE_OUT)/$(TILE).lef
 	tests/test_checks.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
-
-# The top is not routed yet, so its GDS target stops here with the reason
-.PHONY: top-gds
-top-gds:
-	@echo "top-gds: the top's clock tree, routing and GDS are not built yet (runs 014 and 016)"
-	@exit 1
 
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: tile-gds tile-abstract
 	$(SIGNOFF) run signoff/$(TILE).toml
 
-signoff-top: top-gds
+signoff-top: top-gds top-abstract
 	$(SIGNOFF) run signoff/$(TOP).toml
 
 signoff: signoff-tile signoff-top checks

@@ -280,7 +280,7 @@ same offset on every tile.
 
 ``clk_sample`` enters at mid-height on the east edge and passes its test
 multiplexer to the root, in the spine beside the pin at y = 1,208.8 um. The
-four tile clock gates are to sit beside the root, and four trunks run from
+four tile clock gates sit beside the root, and four trunks run from
 them up and down the spine to the tile clock pins. The trunk lengths, taken
 from the height of the ``clk_sample`` pin, are given in the following table.
 
@@ -293,24 +293,36 @@ Tile    Clock pin height (um)       Trunk length (um)
 3       246.96                      961.8
 ======  ==========================  ==================
 
-The trunks of tiles 0 to 2 are padded with delay to match that of tile 3, so
-that the four branches have equal insertion. The gates are not yet fixed at
-the root. In the placed top of run 015 the placer put them and the tile reset
-synchronizers at the east end of the band, at y = 2,220 um to 2,250 um, and no
-top clock tree is kept yet (run 014).
+The root cluster is placed by script before global placement and stays
+fixed: the test multiplexer, the four tile gates, the ``clk_cfg`` divider
+with its gate and multiplexer, and the reset synchronizers of ``clk_sample``
+and the tiles, packed westwards from the east edge in the three rows nearest
+the pin. Each tile gate drives its reset synchronizer beside it and a trunk
+of ``sg13g2_buf_8`` stages spread evenly between the gate and the tile's
+clock pin. The shorter trunks take more stages (6, 7, 6 and 5 from tile 0
+to tile 3), so that the four branches reach their pins within about 0.1 ns
+of each other (run 029). The tree builder is not given the tile branches.
 
-The ``clk_cfg`` divider register sits at the root. Its clock passes a gate and
-its own test multiplexer and runs north to the AXI slave. The top's own
-``clk_sample`` registers are balanced to the tile insertion that the tile's
-timing views give. SRAM clock pins are clocked with their registers and
-counted in the skew.
+The root net drives only the tile gates, the divider and a trunk of eight
+``sg13g2_buf_8`` stages, and the top's other ``clk_sample`` sinks hang on a
+tree that the tree builder grows below that trunk. The ``clk_cfg`` gate is
+driven straight from the divider register, and its multiplexer feeds a
+trunk of four stages, below which the builder grows the ``clk_cfg`` tree.
+The builder also grows a tree below ``clk_casc``'s multiplexer and below
+each clock gate that synthesis inferred, and nowhere else. The trunks delay
+the top's registers by about the tile's own insertion, so that top and tile
+registers are clocked together. SRAM clock pins are clocked with their
+registers and counted in the skew.
 
-``clk_beam`` is taken from a leaf at the east end of the band that is balanced
-with the beam registers, so that only the clock-to-output and the port buffer
-count against the beam budget. ``clk_casc`` passes its own test multiplexer at
-the west end of the band and clocks a small tree there, with the capture
-registers beside the pins and the strobe and lap array beside the SRAM. Its
-insertion is kept short because the cascade inputs are timed at the pin.
+``clk_beam`` is taken from the leaf that clocks the register behind
+``beam_valid``, and ``clk_cfg`` at its port from the leaf that clocks the
+register behind ``axi_bvalid``, so that only the clock-to-output and the
+port buffer count against those budgets.
+
+``clk_casc`` passes its own test multiplexer at the west end of the band and
+clocks the capture registers beside the pins and the strobe and lap array
+beside the SRAM. The cascade inputs are timed at the pin, so their hold is
+closed by delay on the inputs.
 
 7.2 Budgets
 -----------

@@ -134,6 +134,7 @@ def read_def(path):
 class Report:
     def __init__(self):
         self.failures = 0
+        self.final = False
 
     def check(self, passed, text):
         print(("PASS " if passed else "FAIL ") + text)
@@ -183,6 +184,15 @@ def cell_area(design, sizes, report, label="the design"):
     report.check(not missing, f"every master in {label} has a LEF size" +
                  (f" (missing {sorted(missing)[:5]})" if missing else ""))
     return total
+
+
+# The target is a starting utilization, so a routed design only reports it
+def check_utilization(report, utilization, label):
+    if report.final:
+        print(f"NOTE  {label} {utilization:.1f} % after routing, starting target {TARGET_UTILIZATION}")
+        return
+    report.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_MARGIN,
+                 f"{label} {utilization:.1f} %, target {TARGET_UTILIZATION} +- {UTILIZATION_MARGIN}")
 
 
 def check_common(design, config, sizes, level, report):
@@ -293,8 +303,7 @@ def check_tile(design, config, sizes, report):
     core = area_list(config["CORE_AREA"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area(design, sizes, report) / core_area
-    report.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_MARGIN,
-                 f"utilization {utilization:.1f} %, target {TARGET_UTILIZATION} +- {UTILIZATION_MARGIN}")
+    check_utilization(report, utilization, "utilization")
 
     srams = {c["master"]: c for c in design["components"].values() if c["master"].startswith("RM_IHPSG13_")}
     states = srams.get("RM_IHPSG13_1P_256x64_c2_bm_bist")
@@ -336,8 +345,7 @@ def check_top(design, config, sizes, tile_design, report):
     tile_outline = sizes["dbf_tile"][0] * sizes["dbf_tile"][1]
     flat = own - len(tiles) * tile_outline + len(tiles) * tile_cells
     utilization = 100.0 * flat / core_area
-    report.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_MARGIN,
-                 f"flat utilization {utilization:.1f} %, target {TARGET_UTILIZATION} +- {UTILIZATION_MARGIN}")
+    check_utilization(report, utilization, "flat utilization")
 
     report.check(len(tiles) == 4, f"{len(tiles)} tiles")
     boxes = sorted(((bbox(c, sizes), name, c) for name, c in tiles.items() if c["place"]), reverse=True,
@@ -392,9 +400,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--tile-def")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--final", action="store_true", help="the DEF is routed, so utilization is only reported")
     args = parser.parse_args()
 
     report = Report()
+    report.final = args.final
     try:
         for name in ("FLOW_HOME", "PDK_ROOT"):
             if not os.environ.get(name):

@@ -86,6 +86,26 @@ fi
 expect_fail scan_missing "missing input" \
     scripts/scan_flush.sh "$work/absent/final.v" "$tile/layout/final.v" --out "$work/scan_missing"
 
+# ============================================================================
+# Tile abstract with an east pin on the north edge
+# ============================================================================
+
+expect_fail abstract_north 'sum_i\[15\] north' \
+    python3 scripts/check_abstract.py --lef tests/cases/abstract_bad_tile.lef
+
+expect_fail abstract_missing "cannot read $work/absent/dbf_tile.lef" \
+    python3 scripts/check_abstract.py --lef "$work/absent/dbf_tile.lef"
+
+# ============================================================================
+# Top global route with overflow left after repair
+# ============================================================================
+
+expect_fail grt_overflow "FAIL global route overflow 59" \
+    scripts/check_grt.sh tests/cases/grt_overflow.log
+
+expect_fail grt_missing "cannot read $work/absent/5_1_grt.log" \
+    scripts/check_grt.sh "$work/absent/5_1_grt.log"
+
 if [ $failures -ne 0 ]; then
     echo "TEST CHECKS FAIL: $failures"
     exit 1

@@ -94,7 +94,12 @@ export ROUTING_LAYER_ADJUSTMENT = 0.2
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch_top.tcl
+
+# The clock root, the tile gates, the clk_cfg divider and the reset
+# synchronizers of clk_sample and the tiles are placed beside the clk_sample
+# pin before the placer runs, and stay there
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/clock_root_top.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/repair_place_top.tcl
 
 # Repair buffers on nets that cross the tiles can land over a tile, and the
@@ -114,9 +119,20 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/pre_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts_top.tcl
+
+# Buffers in the hand-built trunks ahead of the top's clk_sample and clk_cfg
+# trees, which balance them with the tile insertion, and along the trunk of
+# each tile from tile 0 to tile 3 (pre_cts_top.tcl, run 029)
+export TOP_SAMPLE_STAGES      ?= 8
+export TOP_CFG_STAGES         ?= 4
+export TOP_TILE_STAGES        ?= 6 7 6 5
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
+
+# Diodes at the tile boundaries ahead of global routing, since the tile's
+# abstract has no antenna areas
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/tile_antennas_top.tcl
 
 # Fill comes after detailed routing, where the decap cells are not clean
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

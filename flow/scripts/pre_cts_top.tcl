@@ -1,18 +1,225 @@
 # ----------------------------------------------------------------------------
-# pre_cts_top.tcl : tile clock gates held in place for the tree
+# pre_cts_top.tcl : the top's clock roots, delay trunks and tree nets
 # ----------------------------------------------------------------------------
+#
+# The stock tree of the top (run 014) copied a tile clock gate and balanced
+# every branch with up to 6.7 ns of delay buffers. The top's tree is built
+# by hand from the root cluster that clock_root_top.tcl placed beside the
+# clk_sample pin (Floorplan, Clocks and Power, Section 7.1):
+#
+# - each tile gate drives its reset synchronizer and a trunk of equal
+#   stages, spread along the spine to the tile's clock pin;
+# - the root net of clk_sample drives only the four tile gates, the clk_cfg
+#   divider and a trunk of buffers, whose last net carries every other
+#   clk_sample sink of the top;
+# - clk_cfg, after its test multiplexer, passes a trunk of its own;
+# - the tree builder then builds a tree under each trunk, under the clk_casc
+#   multiplexer and under every clock gate that synthesis inferred, and
+#   nowhere else (-clk_nets).
+#
+# The trunks of the top's clock domains delay their registers by about the
+# tile's own insertion (1.51 to 1.85 ns at the slow corner), so that tile
+# and top registers are clocked together. The stage counts come from the
+# scratch trees of run 029. The forwarded clocks' port buffers are taken
+# off their nets here and joined to leaves after the tree (post_cts_top.tcl).
 
-# The tree builder copies a clock gate whose sinks lie far apart and moves
-# the far sinks to the copy, which carries no generated clock. Each tile's
-# clock pin and its reset synchronizer share one gate, so the gates are
-# made firm, which the builder leaves alone.
-set gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match *u_gate_tile*.u_gate [$inst getName]] } {
-    $inst setPlacementStatus FIRM
-    incr gates
+set block [ord::get_db_block]
+
+# Trunk stages ahead of each hand-built root, and along each tile trunk
+set ::top_trunk_cell    sg13g2_buf_8
+set ::top_tile_cell     sg13g2_buf_8
+set ::top_tile_stages   [expr { [info exists ::env(TOP_TILE_STAGES)] ? $::env(TOP_TILE_STAGES) : {5 5 5 5} }]
+set ::top_sample_stages [expr { [info exists ::env(TOP_SAMPLE_STAGES)] ? $::env(TOP_SAMPLE_STAGES) : 0 }]
+set ::top_cfg_stages    [expr { [info exists ::env(TOP_CFG_STAGES)] ? $::env(TOP_CFG_STAGES) : 0 }]
+
+proc inst_of { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 950 "no instance $name"
+  }
+  return $inst
+}
+
+proc net_at { inst_name pin } {
+  set iterm [[inst_of $inst_name] findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 951 "$inst_name/$pin is not connected"
+  }
+  return $net
+}
+
+proc load_iterms_except { net keep } {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [lsearch -exact $keep [[$iterm getInst] getName]] >= 0 } {
+      continue
+    }
+    lappend iterms $iterm
+  }
+  return $iterms
+}
+
+# Pins of a net in the form that insert_buffer takes
+proc load_pins_except { net keep } {
+  set pins {}
+  foreach iterm [load_iterms_except $net $keep] {
+    lappend pins [sta::find_pin [$iterm getName]]
+  }
+  return $pins
+}
+
+# Places a chain of buffers between a net and all its loads but those
+# named, and returns the name of the last net
+proc trunk { net keep stages prefix location } {
+  set current $net
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set loads [load_pins_except $current $keep]
+    if { [llength $loads] == 0 } {
+      utl::error FLW 952 "no loads on [$current getName] for $prefix"
+    }
+    set probe [lindex [load_iterms_except $current $keep] 0]
+    insert_buffer -buffer_cell $::top_trunk_cell -net [get_nets [$current getName]] \
+      -load_pins $loads -location $location \
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_net_$stage
+    set current [$probe getNet]
+    set keep {}
+
+    # The tree builder skips a net whose driver is a buffer that a timing
+    # tool placed, so the trunk buffers are marked as netlist cells
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        [$iterm getInst] setSourceType NETLIST
+      }
+    }
+  }
+  return [$current getName]
+}
+
+# ============================================================================
+# Root cluster
+# ============================================================================
+
+set cluster {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "FIRM" && [string match u_* [$inst getName]] } {
+    lappend cluster [$inst getName]
   }
 }
-if { $gates != 4 } {
-  utl::error FLW 950 "expected four tile clock gates, found $gates"
+set gates [lsearch -all -inline $cluster u_clock.u_gate_tile*.u_gate]
+if { [llength $gates] != 4 } {
+  utl::error FLW 953 "expected four FIRM tile clock gates, found [llength $gates]"
 }
+set root_inst  [inst_of u_clock.u_sample_mux.u_mux]
+set root_loc   [$root_inst getLocation]
+set root_net   [net_at u_clock.u_sample_mux.u_mux X]
+set cfg_net    [net_at u_clock.u_cfg_mux.u_mux X]
+set casc_net   [net_at u_clock.u_casc_mux.u_mux X]
+set divider    [lsearch -inline $cluster u_clock.cfg_divider*]
+set cfg_loc    [[inst_of u_clock.u_cfg_mux.u_mux] getLocation]
+
+# ============================================================================
+# Divider output
+# ============================================================================
+
+# The divider register also gives the phase flag to the sample logic, and
+# placement repair hung the clk_cfg gate on the same fanout buffer as that
+# logic (1.0 ns at the slow corner). The gate goes back on the register.
+set divider_q [net_at $divider Q]
+set cfg_input [[inst_of u_clock.u_cfg_gate.u_buf] findITerm A]
+if { [$cfg_input getNet] != $divider_q } {
+  $cfg_input disconnect
+  $cfg_input connect $divider_q
+  utl::info FLW 958 "u_clock.u_cfg_gate.u_buf/A moved onto [$divider_q getName]"
+}
+
+# ============================================================================
+# Forwarded clocks off their nets until the tree is built
+# ============================================================================
+
+# The flow has replaced the forwarded clock buffers of the RTL by the port
+# buffers, so those are the ones taken off
+foreach port {clk_beam clk_cfg} {
+  set driver "NULL"
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    utl::error FLW 955 "port $port is not driven by a buffer"
+  }
+  [$driver findITerm A] disconnect
+  utl::info FLW 956 "[$driver getName] at $port taken off its clock net until the tree is built"
+}
+
+# ============================================================================
+# Trunks
+# ============================================================================
+
+set location [list [ord::dbu_to_microns [lindex $root_loc 0]] [ord::dbu_to_microns [lindex $root_loc 1]]]
+set sample_tap [trunk $root_net [concat $gates $divider] $::top_sample_stages clk_sample_trunk $location]
+set location [list [ord::dbu_to_microns [lindex $cfg_loc 0]] [ord::dbu_to_microns [lindex $cfg_loc 1]]]
+set cfg_tap    [trunk $cfg_net {} $::top_cfg_stages clk_cfg_trunk $location]
+
+# ============================================================================
+# Tile trunks
+# ============================================================================
+
+# Buffer k of a trunk of n sits k/(n+1) of the way from the gate to the
+# tile's clock pin. The shorter trunks take more stages, so that the four
+# reach their tiles together.
+foreach gate $gates {
+  regexp {u_gate_tile(\d)} $gate -> tile
+  set pin [[inst_of u_tile$tile] findITerm clk_tile]
+  set pin_box [$pin getBBox]
+  set pin_x [ord::dbu_to_microns [$pin_box xMax]]
+  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+  set gate_loc [[inst_of $gate] getLocation]
+  set gate_x [ord::dbu_to_microns [lindex $gate_loc 0]]
+  set gate_y [ord::dbu_to_microns [lindex $gate_loc 1]]
+  set net [net_at $gate GCLK]
+  set stages [lindex $::top_tile_stages $tile]
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set share [expr { double($stage) / ($stages + 1) }]
+    set x [expr { $gate_x + $share * ($pin_x + 20.0 - $gate_x) }]
+    set y [expr { $gate_y + $share * ($pin_y - $gate_y) }]
+    insert_buffer -buffer_cell $::top_tile_cell -net [get_nets [$net getName]] \
+      -load_pins [sta::find_pin [$pin getName]] -location [list $x $y] \
+      -buffer_name clk_tile${tile}_trunk_$stage -net_name clk_tile${tile}_trunk_net_$stage
+    set net [$pin getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        [$iterm getInst] setSourceType NETLIST
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Tree nets
+# ============================================================================
+
+# Inferred clock gates drive their registers through trees of their own
+set tree_nets [list $sample_tap $cfg_tap [$casc_net getName]]
+set inferred 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if { $gclk == "NULL" || [lsearch -exact $gates [$inst getName]] >= 0 } {
+    continue
+  }
+  if { [$gclk getNet] != "NULL" } {
+    lappend tree_nets [[$gclk getNet] getName]
+    incr inferred
+  }
+}
+utl::info FLW 957 "$inferred inferred clock gates get trees of their own"
+utl::info FLW 954 "trees under: [join $tree_nets {, }]"
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -clk_nets $tree_nets]
