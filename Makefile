@@ -362,6 +362,7 @@ checks:
 	scripts/scan_flush.sh $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
 	$(PYTHON) scripts/check_abstract.py --lef $(TILE_OUT)/$(TILE).lef
 	scripts/check_grt.sh $(FLOW_BUILD)/$(TOP)/logs/$(PLATFORM)/$(TOP)/base/5_1_grt.log
+	scripts/antenna_strict.sh $(TOP_OUT)/6_final.gds $(TOP)
 	$(PYTHON) scripts/check_floorplan.py --final --level tile --config $(TILE_CONFIG) --def $(TILE_OUT)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --final --level top --config $(TOP_CONFIG) --def $(TOP_OUT)/6_final.def \
 	  --tile-def $(TILE_OUT)/6_final.def --lef $(TILE_OUT)/$(TILE).lef
@@ -374,7 +375,28 @@ signoff-tile: tile-gds tile-abstract
 signoff-top: top-gds top-abstract
 	$(SIGNOFF) run signoff/$(TOP).toml
 
-signoff: signoff-tile signoff-top checks
+signoff: signoff-tile signoff-top checks handoff
+
+# Hand-off views of both levels in one folder, each level's files named
+# after it: GDS, LEF, Liberty a corner, netlist, SPEF at each extraction
+# corner from the whole sign-off run, and the constraints
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: tile-abstract top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in $(TILE) $(TOP); do \
+	  out=$(FLOW_BUILD)/$$level/results/$(PLATFORM)/$$level/base; \
+	  cp $$out/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$out/6_final.v   $(HANDOFF)/$$level.v; \
+	  cp $$out/$$level.lef $(HANDOFF)/$$level.lef; \
+	  for corner in slow typ fast; do cp $$out/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	  cp flow/sdc/$$level.sdc $(HANDOFF)/$$level.sdc; \
+	  spefs=$$(ls $(BUILD)/signoff/$$level/parasitics/*.spef); \
+	  for spef in $$spefs; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
+	done
+	ls -l $(HANDOFF)
 
 # ============================================================================
 # CI

@@ -170,30 +170,28 @@ which leaves 120 for steering.
 6 Hand-off views
 ================
 
-No hand-off target exists yet. The views that the Makefile writes today are
-listed in the following table. Each lies in
-``build/flow/<design>/results/ihp-sg13g2/<design>/base/``. The slow corner is
-1.08 V and 125 C, the typical 1.2 V and 25 C, and the fast 1.32 V and -40 C.
+``make handoff`` collects the views of both levels in ``build/handoff/``,
+each file named after its level, and ``make signoff`` ends with it. The
+views are listed in the following table. The slow corner is 1.08 V and
+125 C, the typical 1.2 V and 25 C, and the fast 1.32 V and -40 C.
 
-================  ==============================================  =======================  ==============================================
-View              Files                                           Target                   Source
-================  ==============================================  =======================  ==============================================
-Tile GDS          ``6_final.gds``                                 ``make tile-gds``        routed tile, SRAMs merged
-Tile netlist      ``6_final.v``, ``6_final.spef``                 ``make tile-gds``        routed tile
-and SPEF
-Tile abstract     ``dbf_tile.lef``, ``dbf_tile_slow.lib``,        ``make tile-abstract``   routed tile, or the tile after its clock tree
-                  ``dbf_tile_typ.lib``, ``dbf_tile_fast.lib``                              with ``TILE_VIEW_STAGE=cts``
-Top abstract      ``covey_dbf.lef``, ``covey_dbf_slow.lib``,      ``make top-abstract``    placed top only
-                  ``covey_dbf_typ.lib``, ``covey_dbf_fast.lib``
-================  ==============================================  =======================  ==============================================
+================  ==============================================  ==============================================
+View              Files                                           Source
+================  ==============================================  ==============================================
+GDS               ``dbf_tile.gds``, ``covey_dbf.gds``             routed level, SRAMs and, at the top, tiles merged
+Netlist           ``dbf_tile.v``, ``covey_dbf.v``                 routed level, tiles as cells at the top
+SPEF              ``<level>_<corner>.spef``                       extraction of the level's whole sign-off run
+Abstract          ``dbf_tile.lef``, ``covey_dbf.lef``             routed level
+Liberty           ``<level>_slow.lib``, ``<level>_typ.lib``,      routed level with its extracted parasitics,
+                  ``<level>_fast.lib``                            one corner a session
+Constraints       ``dbf_tile.sdc``, ``covey_dbf.sdc``             ``flow/sdc``, both modes in one file
+================  ==============================================  ==============================================
 
 The abstracts block every layer up to TopMetal1 apart from the pins. The
-constraints of both modes are one file, ``flow/sdc/covey_dbf.sdc``, which
-reads the mode from ``SIGNOFF_MODE`` and takes ``func`` when it is unset.
-
-The top's flow ends at global routing (``make top-grt``). Its detailed
-route, fill and GDS, views of the routed top, and a target that collects the
-views of both levels are still to come.
+constraints read the mode from ``SIGNOFF_MODE`` and take ``func`` when it is
+unset. The tile's views can also be written from its clock tree stage
+(``make tile-abstract TILE_VIEW_STAGE=cts``) so that the top can start
+before the tile is routed.
 
 The Liberty views count the tiles as their own timing models. For timing
 through the tiles, the netlists and SPEF files of both levels are read and

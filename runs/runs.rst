@@ -15,7 +15,9 @@ of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
 ``signoff`` run of the tile of run 021, and runs 024 and 025 are on the RTL
 of commit 1dc812e (the top's scale copy) with the scan stitch of commit
 3c0835a, and runs 026 to 028 on commit 9a190bf (repair margins) with the
-testbench of the commit after it.
+testbench of the commit after it. The RTL is unchanged from commit 1dc812e
+in every later run. From run 029 on, the tile is the one of run 026, built
+again from a clean build folder on the same files.
 
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
 Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  DRC    Area or utilization  Commit or note
@@ -48,4 +50,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 026    12-20   tile   GDS                 0.43     0.00     n/a      0         0      57 %                 setup margin 0.3 ns, load margin 25 %
 027    12-20   tile   sign-off            0.005    0.00     0.074    0         0      57 %                 on run 026, every check passed in three runs
 028    12-20   top    placement           -0.10    -0.47    -0.01    n/a       n/a    91 % with tiles      views of run 026
+029    12-20   top    clock tree          -1.48    -7.32    -2.69    n/a       n/a    n/a                  scratch hand-built trees, no repair
+030    12-20   top    global route        -0.106   -0.1     0.05     0         n/a    n/a                  hand-built tree, tile-boundary diodes
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -106,6 +106,13 @@ expect_fail grt_overflow "FAIL global route overflow 59" \
 expect_fail grt_missing "cannot read $work/absent/5_1_grt.log" \
     scripts/check_grt.sh "$work/absent/5_1_grt.log"
 
+# ============================================================================
+# Strict antenna check of a missing GDS
+# ============================================================================
+
+expect_fail antenna_missing "cannot read $work/absent/6_final.gds" \
+    scripts/antenna_strict.sh "$work/absent/6_final.gds" dbf_tile --out "$work/antenna_missing"
+
 if [ $failures -ne 0 ]; then
     echo "TEST CHECKS FAIL: $failures"
     exit 1

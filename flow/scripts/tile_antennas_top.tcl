@@ -25,12 +25,39 @@ proc add_diode { net x y } {
 set ::tile_antenna_master $diode
 set ::tile_antenna_count 0
 
+# Span of a net's pins, in microns
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [ord::dbu_to_microns [expr { max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) }]]
+}
+
+# A net shorter than this cannot gather enough metal to break the rule on
+# the smallest gate, and the element inputs (25 um from their port buffers)
+# have no room for diodes in the column windows
+set short_um 50.0
+
 # ============================================================================
 # Tile inputs and the gates that tile outputs drive
 # ============================================================================
 
 set inputs 0
 set loads  0
+set short  0
 foreach tile [$block getInsts] {
   if { [[$tile getMaster] getName] != "dbf_tile" } {
     continue
@@ -40,9 +67,20 @@ foreach tile [$block getInsts] {
     if { $net == "NULL" || [$iterm getSigType] in {POWER GROUND} } {
       continue
     }
+    if { [net_span $net] < $short_um } {
+      incr short
+      continue
+    }
     if { [$iterm isInputSignal] } {
+      # Just outside the tile edge that holds the pin
       set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
+      set tile_box [$tile getBBox]
+      if { [$box xMin] - [$tile_box xMin] < [$tile_box xMax] - [$box xMax] } {
+        set x [expr { [$tile_box xMin] - [ord::microns_to_dbu 6.0] }]
+      } else {
+        set x [expr { [$tile_box xMax] + [ord::microns_to_dbu 3.0] }]
+      }
+      add_diode $net $x [$box yMin]
       incr inputs
     } elseif { [$iterm isOutputSignal] } {
       foreach load [$net getITerms] {
@@ -60,12 +98,14 @@ foreach tile [$block getInsts] {
 if { $inputs == 0 } {
   utl::error FLW 981 "no tile inputs found"
 }
-utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates driven by tiles"
+utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates driven by tiles, $short tile pins on nets under $short_um um"
 
 # ============================================================================
 # Supplies and legal places
 # ============================================================================
 
 global_connect
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+# The stage does not pass DETAIL_PLACEMENT_ARGS, and a diode beside a pin
+# in the spine can be up to 1,600 sites from the nearest free row
+detailed_placement -max_displacement {1700 150}
 check_placement -verbose
