@@ -234,10 +234,16 @@ $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
 	  $(TOP_OUT)/3_place.odb \
 	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl \
-	  flow/scripts/corner_slack.tcl)
+	  flow/scripts/shift_hold_top.tcl flow/scripts/corner_slack.tcl)
 
+# The flow times func mode alone, so shift-mode hold is repaired after the
+# tree in a session of its own
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
 	$(call orfs,$(TOP)) do-4_1_cts do-4_cts
+	rm -f $(TOP_OUT)/4_2_shift_hold.done
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold_top.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $(TOP_OUT)/4_2_shift_hold.done
 	touch $@
 
 $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
@@ -258,8 +264,14 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds)
 
+# The tiles' GDS is merged only here, so it is named at this stage, whose
+# sum counts it, beside the cascade SRAM's that the configuration gives
+TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+                 $(TILE_OUT)/6_final.gds
+
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
-	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$(TOP)) ADDITIONAL_GDS="$(TOP_GDS_FILES)" do-gds
 	touch $@
 
 # Hand-off views of the routed top: LEF and one Liberty view a corner
@@ -409,20 +421,17 @@ ci-flow: tile-check-gpl check-floorplan-tile test-check-floorplan
 # Pictures
 # ============================================================================
 
-# klayout's Python module draws cells, macros and blockages from the DEF
+# KLayout's Python module draws the routed GDS in the kit's layer colours
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Pictures show the placement after repair
 .PHONY: tile-picture top-picture
-tile-picture: tile-place
-	$(call orfs,$(TILE)) 3_place.odb.def
-	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TILE_OUT)/3_place.odb.def \
-	  doc/images/$(TILE)_place.png
+tile-picture: tile-gds
+	$(KLAYOUT_PYTHON) flow/scripts/save_gds_picture.py $(TILE_OUT)/6_final.gds \
+	  doc/images/$(TILE)_final.png 1200
 
-top-picture: top-place
-	$(call orfs,$(TOP)) 3_place.odb.def
-	$(KLAYOUT_PYTHON) flow/scripts/save_picture.py $(TOP_OUT)/3_place.odb.def \
-	  doc/images/$(TOP)_place.png $(TILE_OUT)/$(TILE).lef
+top-picture: top-gds
+	$(KLAYOUT_PYTHON) flow/scripts/save_gds_picture.py $(TOP_OUT)/6_final.gds \
+	  doc/images/$(TOP)_final.png 1000
 
 .PHONY: clean-flow
 clean-flow:

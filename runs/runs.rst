@@ -52,4 +52,5 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 028    12-20   top    placement           -0.10    -0.47    -0.01    n/a       n/a    91 % with tiles      views of run 026
 029    12-20   top    clock tree          -1.48    -7.32    -2.69    n/a       n/a    n/a                  scratch hand-built trees, no repair
 030    12-20   top    global route        -0.106   -0.1     0.05     0         n/a    n/a                  hand-built tree, tile-boundary diodes
+031    12-20   tile   sign-off            0.005    0.00     0.074    0         0      57.5 %               whole run on the rebuilt run 026, SIGNOFF PASS
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -130,6 +130,14 @@ export TOP_TILE_STAGES        ?= 6 7 6 5
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Sign-off's extraction gave 1.3 to 1.5 times the capacitance that the flow
+# estimated on the top's long nets, which left 40 pins over their slew or
+# load limit and 1.9 ns of setup on weakly driven nets into the band
+# (run 032). Repair therefore keeps wide margins.
+export CAP_MARGIN             = 50
+export SLEW_MARGIN            = 50
+export SETUP_SLACK_MARGIN     = 0.3
+
 # Diodes at the tile boundaries ahead of global routing, since the tile's
 # abstract has no antenna areas
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/tile_antennas_top.tcl

@@ -40,11 +40,31 @@ proc register_behind { port } {
   utl::error FLW 973 "no register within 20 cells of $port"
 }
 
-foreach { clock port } {
-  clk_beam beam_valid
-  clk_cfg  axi_bvalid
+# Of the registers behind the ports, the one on the leaf with the fewest
+# loads, since the port buffer adds one and IHP allows a fanout of 8
+proc quietest_leaf { pattern } {
+  set best "NULL"
+  set best_loads 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match $pattern [$bterm getName]] || [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set register [register_behind [$bterm getName]]
+    set leaf [[$register findITerm CLK] getNet]
+    set loads [expr { [llength [$leaf getITerms]] - 1 }]
+    if { $best == "NULL" || $loads < $best_loads } {
+      set best $register
+      set best_loads $loads
+    }
+  }
+  return $best
+}
+
+foreach { clock pattern } {
+  clk_beam beam_*
+  clk_cfg  axi_*
 } {
-  set register [register_behind $port]
+  set register [quietest_leaf $pattern]
   set leaf [[$register findITerm CLK] getNet]
   set buffer "NULL"
   foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
@@ -67,16 +87,17 @@ foreach { clock port } {
 source [file join [file dirname [info script]] corner_slack.tcl]
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 # With both corners in one session, a forwarded clock's latency mixes them:
 # beam_valid's hold was read against a clk_beam taken at the slow corner
 # with data at the fast one (-1.83 ns, run 030), and hold repair put six
 # delay cells on axi_rvalid. The flow leaves hold at the ports of the
 # forwarded clocks to sign-off, which reads one corner at a time.
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {beam_* axi_*}]
-set_false_path -hold -from [get_ports {axi_*}]
+set_false_path -hold -from [get_ports -filter "direction == input" {axi_*}]
 
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -7,8 +7,9 @@
 # by hand from the root cluster that clock_root_top.tcl placed beside the
 # clk_sample pin (Floorplan, Clocks and Power, Section 7.1):
 #
-# - each tile gate drives its reset synchronizer and a trunk of equal
-#   stages, spread along the spine to the tile's clock pin;
+# - each tile gate drives a trunk of equal stages, spread along the spine
+#   to the tile's clock pin, and a chain beside it that clocks the tile's
+#   reset synchronizer together with the tile's registers;
 # - the root net of clk_sample drives only the four tile gates, the clk_cfg
 #   divider and a trunk of buffers, whose last net carries every other
 #   clk_sample sink of the top;
@@ -29,6 +30,8 @@ set block [ord::get_db_block]
 set ::top_trunk_cell    sg13g2_buf_8
 set ::top_tile_cell     sg13g2_buf_8
 set ::top_tile_stages   [expr { [info exists ::env(TOP_TILE_STAGES)] ? $::env(TOP_TILE_STAGES) : {5 5 5 5} }]
+set ::top_sync_cell     sg13g2_buf_2
+set ::top_sync_stages   [expr { [info exists ::env(TOP_SYNC_STAGES)] ? $::env(TOP_SYNC_STAGES) : 24 }]
 set ::top_sample_stages [expr { [info exists ::env(TOP_SAMPLE_STAGES)] ? $::env(TOP_SAMPLE_STAGES) : 0 }]
 set ::top_cfg_stages    [expr { [info exists ::env(TOP_CFG_STAGES)] ? $::env(TOP_CFG_STAGES) : 0 }]
 
@@ -74,7 +77,10 @@ proc load_pins_except { net keep } {
 
 # Places a chain of buffers between a net and all its loads but those
 # named, and returns the name of the last net
-proc trunk { net keep stages prefix location } {
+proc trunk { net keep stages prefix location { cell "" } } {
+  if { $cell == "" } {
+    set cell $::top_trunk_cell
+  }
   set current $net
   for { set stage 1 } { $stage <= $stages } { incr stage } {
     set loads [load_pins_except $current $keep]
@@ -82,7 +88,7 @@ proc trunk { net keep stages prefix location } {
       utl::error FLW 952 "no loads on [$current getName] for $prefix"
     }
     set probe [lindex [load_iterms_except $current $keep] 0]
-    insert_buffer -buffer_cell $::top_trunk_cell -net [get_nets [$current getName]] \
+    insert_buffer -buffer_cell $cell -net [get_nets [$current getName]] \
       -load_pins $loads -location $location \
       -buffer_name ${prefix}_$stage -net_name ${prefix}_net_$stage
     set current [$probe getNet]
@@ -169,9 +175,9 @@ set cfg_tap    [trunk $cfg_net {} $::top_cfg_stages clk_cfg_trunk $location]
 # Tile trunks
 # ============================================================================
 
-# Buffer k of a trunk of n sits k/(n+1) of the way from the gate to the
-# tile's clock pin. The shorter trunks take more stages, so that the four
-# reach their tiles together.
+# Buffer k of a trunk of n sits k/n of the way from the gate to the spine
+# beside the tile's clock pin. The shorter trunks take more stages, so that
+# the four reach their tiles together.
 foreach gate $gates {
   regexp {u_gate_tile(\d)} $gate -> tile
   set pin [[inst_of u_tile$tile] findITerm clk_tile]
@@ -184,7 +190,7 @@ foreach gate $gates {
   set net [net_at $gate GCLK]
   set stages [lindex $::top_tile_stages $tile]
   for { set stage 1 } { $stage <= $stages } { incr stage } {
-    set share [expr { double($stage) / ($stages + 1) }]
+    set share [expr { double($stage) / $stages }]
     set x [expr { $gate_x + $share * ($pin_x + 20.0 - $gate_x) }]
     set y [expr { $gate_y + $share * ($pin_y - $gate_y) }]
     insert_buffer -buffer_cell $::top_tile_cell -net [get_nets [$net getName]] \
@@ -197,6 +203,21 @@ foreach gate $gates {
       }
     }
   }
+
+  # The tile's reset synchronizer, beside the gate, is clocked through a
+  # chain that puts it with the tile's own registers. Clocked straight from
+  # the gate, it ran 2.5 ns ahead of them, which missed the clock slew, the
+  # shift-mode port skew at scan_out and the recovery of TILE_RESET (run 032).
+  set gate_net [net_at $gate GCLK]
+  set others {}
+  foreach iterm [$gate_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if { ![string match u_reset.u_sync_tile$tile.* $name] } {
+      lappend others $name
+    }
+  }
+  trunk $gate_net $others $::top_sync_stages clk_sync_tile$tile \
+    [list $gate_x $gate_y] $::top_sync_cell
 }
 
 # ============================================================================
