@@ -297,19 +297,22 @@ The root cluster is placed by script before global placement and stays
 fixed: the test multiplexer, the four tile gates, the ``clk_cfg`` divider
 with its gate and multiplexer, and the reset synchronizers of ``clk_sample``
 and the tiles, packed westwards from the east edge in the three rows nearest
-the pin. Each tile gate drives its reset synchronizer beside it and a trunk
-of ``sg13g2_buf_8`` stages spread evenly between the gate and the tile's
-clock pin. The shorter trunks take more stages (6, 7, 6 and 5 from tile 0
-to tile 3), so that the four branches reach their pins within about 0.1 ns
-of each other (run 029). The tree builder is not given the tile branches.
+the pin. Each tile gate drives a trunk of ``sg13g2_buf_8`` stages spread evenly between the gate and the spine
+beside the tile's clock pin. The shorter trunks take more stages (6, 7, 6
+and 5 from tile 0 to tile 3), so that the four branches reach their pins
+within about 0.1 ns of each other (run 029). The synchronizer beside the
+gate is clocked through a chain of 24 ``sg13g2_buf_2`` stages, which puts
+it with the tile's own registers rather than 2.5 ns ahead of them (run 032).
+The tree builder is not given the tile branches.
 
 The root net drives only the tile gates, the divider and a trunk of eight
 ``sg13g2_buf_8`` stages, and the top's other ``clk_sample`` sinks hang on a
 tree that the tree builder grows below that trunk. The ``clk_cfg`` gate is
 driven straight from the divider register, and its multiplexer feeds a
 trunk of four stages, below which the builder grows the ``clk_cfg`` tree.
-The builder also grows a tree below ``clk_casc``'s multiplexer and below
-each clock gate that synthesis inferred, and nowhere else. The trunks delay
+The builder also grows a tree below ``clk_casc``'s multiplexer, and
+nowhere else. The top's registers have no inferred clock gates, unlike the
+tile's. The trunks delay
 the top's registers by about the tile's own insertion, so that top and tile
 registers are clocked together. SRAM clock pins are clocked with their
 registers and counted in the skew.
@@ -345,13 +348,19 @@ Total                                                    4.6             0.6
 
 The trunk share was set for a longest trunk of 823.8 um, and the pins as
 placed give 961.8 um, which the margin has to cover. The tile's own tree came
-out at 1.56 ns from ``clk_tile`` at the slow corner (run 009).
+out at 1.54 ns from ``clk_tile`` at the slow corner (run 031), and the hand-built
+trunks put the tile clock pins at 1.46 ns to 1.57 ns (run 030). The
+``clk_cfg`` divider is clocked at the root, about 2.7 ns ahead of the
+balanced registers, because ``clk_cfg`` has to reach its own registers with
+them after the divider, its gate and its multiplexer. The divider therefore
+lies outside the 0.6 ns, and the skew figures of flat timing, which take
+every register on ``clk_sample`` and the tile branches, include it.
 
 8 Resets
 ========
 
-Each tile's reset synchronizer is to lie in the spine beside that tile's
-clock gate, on the gated branch. Its output reaches the tile's ``rst_n`` pin and
+Each tile's reset synchronizer lies in the spine beside that tile's clock
+gate, on the gated branch. Its output reaches the tile's ``rst_n`` pin and
 then every tile register in one cycle. The reset tree of a tile is built to
 lie between the two bounds of the following table, where d is the delay from
 the synchronizer's clock pin to a tile register's reset pin, L_reg the clock
@@ -364,9 +373,9 @@ Removal     fast    d >= L_reg - L_sync + removal time + 0.05 ns
 Recovery    slow    d <= 7.407 ns + L_reg - L_sync - recovery time - 0.22 ns
 ==========  ======  =================================================================
 
-Since the synchronizer sits near the root, L_sync is small. The tree must
-therefore be slower than the tile's clock insertion at the fast corner, and
-it is kept within one period at the slow corner. The 5 % OCV derates apply to
+The synchronizer's clock passes a chain of buffers beside the gate, so
+L_sync is close to L_reg, and the reset tree needs no more delay than its
+own wire and buffers. It is kept within one period at the slow corner. The 5 % OCV derates apply to
 both. The other domains' synchronizers sit with their own logic, the
 ``clk_sample`` one at the root, the ``clk_cfg`` one in the band and the
 cascade one at the west end of the band.

@@ -52,7 +52,12 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Synthesis
 # ============================================================================
 
-export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
+# The top takes the stock script, without inferred clock gates. Its
+# clk_cfg registers are clocked from a register on clk_sample, so in
+# zero-delay gate-level simulation an inferred gate on clk_cfg latched its
+# enable before the new clk_sample values reached it while the data had
+# them, and the window accesses failed. Synthesized without the gates, the
+# same netlist passed every gate-level run (run 032).
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7407

@@ -108,6 +108,10 @@ set obstacles [row_obstacles $block $row]
 set site      [[$row getSite] getWidth]
 set origin    [lindex [$row getOrigin] 0]
 
+# Repair may upsize a cluster cell in place, so each keeps four free sites
+# to its west (two synchronizer flops overlapped after an upsize, run 033)
+set gap       [expr { 4 * $site }]
+
 foreach inst $members {
   set width [[$inst getMaster] getWidth]
   while { 1 } {
@@ -140,7 +144,7 @@ foreach inst $members {
   $inst setLocation $x [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
   lappend obstacles [list $x [expr { $x + $width }]]
-  set cursor $x
+  set cursor [expr { $x - $gap }]
   utl::info FLW 964 "[$inst getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [[$row getBBox] yMin]])"
 }
 utl::info FLW 965 "clock root cluster: [llength $members] cells in [expr { $row_index + 1 }] rows beside y = [ord::dbu_to_microns $pin_y] um"

@@ -10,7 +10,8 @@
 
 set block [ord::get_db_block]
 
-# The register that drives a port, through buffers and inverters
+# The register that drives a port, through buffers and inverters, or NULL
+# where a tie or a gate drives it
 proc register_behind { port } {
   set bterm [[ord::get_db_block] findBTerm $port]
   if { $bterm == "NULL" } {
@@ -33,7 +34,7 @@ proc register_behind { port } {
       return $inst
     }
     if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] } {
-      utl::error FLW 972 "$port is driven by $master [$inst getName], not a register"
+      return "NULL"
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -50,6 +51,9 @@ proc quietest_leaf { pattern } {
       continue
     }
     set register [register_behind [$bterm getName]]
+    if { $register == "NULL" } {
+      continue
+    }
     set leaf [[$register findITerm CLK] getNet]
     set loads [expr { [llength [$leaf getITerms]] - 1 }]
     if { $best == "NULL" || $loads < $best_loads } {
@@ -65,6 +69,9 @@ foreach { clock pattern } {
   clk_cfg  axi_*
 } {
   set register [quietest_leaf $pattern]
+  if { $register == "NULL" } {
+    utl::error FLW 972 "no register drives a port of $pattern"
+  }
   set leaf [[$register findITerm CLK] getNet]
   set buffer "NULL"
   foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
