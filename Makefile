@@ -365,19 +365,42 @@ reset-check:
 SIGNOFF_TOP  := $(BUILD)/signoff/$(TOP)
 SIGNOFF_TILE := $(BUILD)/signoff/$(TILE)
 
-.PHONY: checks
-checks:
+.PHONY: checks check-reset check-reset-netlist check-flat check-scan check-abstract \
+  check-grt check-antenna check-final-tile check-final-top check-tests
+checks: check-reset check-reset-netlist check-flat check-scan check-abstract check-grt \
+  check-antenna check-final-tile check-final-top check-tests
+
+# Each check is a target of its own, so that make -k runs them all
+check-reset:
 	scripts/reset_xcheck.sh
+
+check-reset-netlist:
 	scripts/reset_xcheck.sh --netlist $(SIGNOFF_TOP)/layout/final.v \
 	  $(SIGNOFF_TILE)/layout/final.v --out $(BUILD)/checks/reset_xcheck_netlist
+
+check-flat:
 	scripts/flat_timing.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
+
+check-scan:
 	scripts/scan_flush.sh $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
+
+check-abstract:
 	$(PYTHON) scripts/check_abstract.py --lef $(TILE_OUT)/$(TILE).lef
+
+check-grt:
 	scripts/check_grt.sh $(FLOW_BUILD)/$(TOP)/logs/$(PLATFORM)/$(TOP)/base/5_1_grt.log
+
+check-antenna:
 	scripts/antenna_strict.sh $(TOP_OUT)/6_final.gds $(TOP)
+
+check-final-tile:
 	$(PYTHON) scripts/check_floorplan.py --final --level tile --config $(TILE_CONFIG) --def $(TILE_OUT)/6_final.def
+
+check-final-top:
 	$(PYTHON) scripts/check_floorplan.py --final --level top --config $(TOP_CONFIG) --def $(TOP_OUT)/6_final.def \
 	  --tile-def $(TILE_OUT)/6_final.def --lef $(TILE_OUT)/$(TILE).lef
+
+check-tests:
 	tests/test_checks.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
 
 .PHONY: signoff signoff-tile signoff-top

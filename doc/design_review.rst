@@ -119,10 +119,12 @@ The findings of the plan review are given in the following table.
        chains of the stitched netlists, and shift-mode flat timing
        (``scripts/flat_timing.sh``) with ``clk_scan`` at 40 ns. The
        testbench has no scan run.
-     - flush passed on the placed netlists of run 015 (all seven chains,
-       after the reset synchronizer change that freed chains 1 to 4); not
-       yet run on a netlist after the clock tree. Shift-mode flat timing not
-       run yet, because it needs a routed top
+     - flush passed on the placed netlists of run 015 and on the routed
+       netlists of run 032 (all seven chains, 1,280 flops on each tile
+       chain). Shift-mode flat timing of the first routed top (run 032) failed:
+       hold -1.37 ns between the trees and setup -1.69 ns on the ``rst_n``
+       bound, both from before the shift-mode repair that the flow now
+       runs
    * - R6
      - A state read accepted on the same ``clk_cfg`` edge as the tile's stop
        bit reached the SRAM after the clock gate had closed, so
@@ -159,8 +161,8 @@ The findings of the plan review are given in the following table.
        final sum sits at the north-east end of the band, so the cascade does
        not use the spine (Covey-DBF Floorplan, Clocks and Power, Section 4).
      - top global route with the tile abstracts and a 110.4 um spine
-     - passed, no overflow in runs 006 (placed top) and 016 (trial tree,
-       not kept)
+     - passed, no overflow in runs 006 (placed top), 030 and 033 (kept
+       hand-built tree, ``scripts/check_grt.sh``)
    * - R9
      - ``clk_beam`` was forwarded from the root. With insertion above about
        3.8 ns the beam data left up to 3 ns after their clock and failed the
@@ -170,7 +172,8 @@ The findings of the plan review are given in the following table.
        (Section 8.1).
      - flat timing (``scripts/flat_timing.sh``) of the ``beam_*`` outputs
        against ``clk_beam`` at the slow and fast corners
-     - not run yet, because flat timing needs a routed top
+     - passed on the first routed top (run 032): setup +3.26 ns and hold
+       +0.23 ns at the slow corner, +3.63 ns and +0.04 ns at the fast one
    * - R10
      - An SRAM clock tapped 0.7 ns early broke the 0.6 ns skew limit, and data
        from a nearby register still missed the SRAM's 1.05 ns input hold at
@@ -182,8 +185,10 @@ The findings of the plan review are given in the following table.
      - flat timing (``scripts/flat_timing.sh``) at both corners: skew and
        insertion with the 13 SRAM clock pins of the sample tree counted, and
        SRAM input hold
-     - not run yet, because flat timing needs a routed top. The routed tile
-       alone met hold (run 017).
+     - SRAM input hold passed on the first routed top (run 032): +0.145 ns
+       slow, +0.040 ns fast. Skew failed there at 3.08 ns, from the
+       ``clk_cfg`` divider and the tile reset synchronizers at the root
+       (Covey-DBF Floorplan, Clocks and Power, Section 7.2).
    * - R11
      - The tile clock and reset pins were on the west edge while their
        drivers sat in the spine, so each branch crossed 1,560 um of blocked
@@ -194,8 +199,9 @@ The findings of the plan review are given in the following table.
      - floorplan check (``scripts/check_floorplan.py``) of the tile pin
        sides in CI and of the tile stack at the top, and the skew and
        insertion of flat timing
-     - pin sides passed (CI and run 015). Skew and insertion not run yet,
-       because no top clock tree is kept (run 014).
+     - pin sides passed (CI, run 015, and the routed tile's abstract with
+       ``scripts/check_abstract.py``). Insertion 3.37 ns at the slow corner
+       passed and skew 3.08 ns failed on the first routed top (run 032).
 
 3 Second review
 ===============
@@ -290,8 +296,4 @@ Check                                                      Cases        State
 =========================================================  ===========  =============================================
 Metastability at the sampling edge                         R2, C3       not shown by a zero-delay RTL simulation
 Jitter at the phase decision point                         C3           none, the case is open
-Scan flush after the clock tree                            R5           passed on placed netlists (run 015) only
-Flat timing in both modes (beam outputs, SRAM input hold,  R5, R9,      needs a routed top with its clock tree
-skew and insertion)                                        R10, R11
-Top global route with a kept clock tree                    R8           needs a top clock tree (run 014)
 =========================================================  ===========  =============================================
