@@ -181,8 +181,9 @@ one clock tree, so no lockup latch is needed.
 Chain    Registers
 =======  ===========================================
 0        top ``clk_sample`` logic
-1 to 4   tile 0 to tile 3, with the tile's
-         reset synchronizer at the top
+1 to 4   tile 0 to tile 3, from ``scan_in`` through
+         the tile and then the tile's reset
+         synchronizer at the top to ``scan_out``
 5        ``clk_cfg`` logic
 6        cascade (``clk_casc``) logic
 =======  ===========================================

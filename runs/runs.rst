@@ -53,4 +53,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 029    12-20   top    clock tree          -1.48    -7.32    -2.69    n/a       n/a    n/a                  scratch hand-built trees, no repair
 030    12-20   top    global route        -0.106   -0.1     0.05     0         n/a    n/a                  hand-built tree, tile-boundary diodes
 031    12-20   tile   sign-off            0.005    0.00     0.074    0         0      57.5 %               whole run on the rebuilt run 026, SIGNOFF PASS
+032    12-20   top    sign-off            -1.911   n/a      -1.318   0         0      92.4 % with tiles    first whole top run, commit 1d641f0
+033    12-20   top    sign-off            -0.388   n/a      -0.339   0         0      92.9 % with tiles    margins, no inferred gates, commit 5ab3bfb
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

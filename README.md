@@ -13,8 +13,9 @@ AXI4-Lite slave and the clock and reset controller.
 
 The design is **not signed off**. The tile is signed off: one whole
 `signoff` run gave SIGNOFF PASS (run 031). The top is routed to GDS with the
-tiles merged, and its whole `signoff` run (run 033) still fails on the items
-listed under Status. The RTL is frozen at commit 1dc812e.
+tiles merged, and its whole `signoff` run (run 033) passes DRC, LVS, gate-level
+simulation, equivalence, IR drop, coverage and mutants, and still fails on
+the slack, clock and electrical items listed under Status. The RTL is frozen at commit 1dc812e.
 
 ## Targets and results
 
@@ -30,18 +31,18 @@ views.
 | Cascade to beam latency at minimum alignment | at most 10 cycles | 9 | testbench, 1dc812e |
 | Tile restart | at most 320 cycles | 301 | testbench `+test=restart`, 1dc812e |
 | Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 031 |
-| Top size | about 12,000 cells | TOP_SYNTH_CELLS cells besides the four tiles | run 033 |
+| Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.005 ns, hold +0.074 ns | run 031, 723aabb |
-| Top setup and hold, every mode and corner | no negative slack | TOP_SLACK | run 033 |
+| Top setup and hold, every mode and corner | no negative slack | setup -0.26 ns, hold -0.09 ns (func); setup -0.39 ns, hold -0.34 ns (shift) | run 033, 5ab3bfb |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.172 ns, latency 1.54 ns | run 031 |
-| Clock skew across `clk_sample` and all tile branches | at most 0.6 ns | FLAT_SKEW | `make check-flat`, run 033 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | FLAT_INSERTION | `make check-flat`, run 033 |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top TOP_IR | runs 031, 033 |
-| DRC and LVS | clean, no waiver | tile clean; top TOP_DRC | runs 031, 033 |
+| Clock skew across `clk_sample` and all tile branches | at most 0.6 ns | 4.16 ns, missed (the `clk_cfg` divider at the root) | `make check-flat`, run 033, 5ab3bfb |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 4.46 ns | `make check-flat`, run 033, 5ab3bfb |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 031, 033 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 031, 033 |
 | Outline | about 1.4:1, taller than wide, 53 % at start | 1,708.8 x 2,419.2 um (1.42:1); tile 1,560 x 536.76 um at 54 % placed | runs 022, 007 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top TOP_MUTANTS; tile 100 % and 95 % | runs 031, 033 |
-| Coverage | 90 % of lines and branches | top TOP_COVERAGE; tile 100 % and 100 % | runs 031, 033 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 95 %; tile 100 % and 95 % | runs 031, 033 |
+| Coverage | 90 % of lines and branches | top 99.5 % and 97.2 %; tile 100 % and 100 % | runs 031, 033 |
 
 ## Status
 
@@ -53,7 +54,29 @@ own checks in `make checks`.
 
 Open:
 
-STATUS_OPEN
+- Top timing (run 033): func setup -0.26 ns on 26 endpoints through the
+  band, func hold -0.09 ns at tile 0's scan output, and shift-mode misses of
+  up to -0.39 ns (setup of `rst_n` into tile 1), -0.19 ns (recovery) and
+  -0.34 ns (hold). The shift-mode repair after the tree needs a margin over
+  the extraction, as the func repair has.
+- Top electrical (run 033): three antenna diodes from the router's repair at
+  2.62 ns slew against 2.507 ns, and no port buffer on `scan_in[5]`.
+- Top clocks (run 033): shift-mode port skew of 1.69 ns at the
+  synchronizers that end the tile scan chains, whose clock chains overshoot
+  in shift mode.
+- Flat timing across both levels (`make check-flat`, run 033): func setup
+  -0.90 ns, shift setup -2.37 ns, hold -0.04 ns (func) and -0.42 ns
+  (shift), and skew 4.16 ns against 0.6 ns. The `clk_cfg` divider is
+  clocked at the root ahead of the balanced registers, so that `clk_cfg`
+  reaches its registers with them, and it sets the skew figure.
+- The strict antenna deck (`make check-antenna`), which the sign-off's own
+  antenna check does not replace at the tile boundaries, found 38 items on
+  8 gates in the top's GDS of run 033 (8 items on 2 gates in run 032).
+- The routed top's floorplan check (`make check-final-top`) refuses a hold
+  buffer between the stages of the cascade count synchronizer.
+- The cascade's phase decision point (design review case C3), stated in the
+  specification, Section 5.4.
+- The tile's setup margin at the slow corner is 0.005 ns.
 
 Each open item that a check judges stands in `signoff/pending` with its
 figure.
