@@ -94,3 +94,9 @@ max = 320
 [[goal]]
 figure = "macro_area_um2"
 min = 850000
+
+# Outline at the specification's 53 % starting utilization: four tiles at
+# 53 %, three channels, the north band and the east spine (1,708.8 x 2,419.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4200000

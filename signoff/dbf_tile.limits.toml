@@ -28,3 +28,8 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "macro_area_um2"
 min = 189000
+
+# Outline at the specification's 53 % starting utilization (1,560 x 536.76 um)
+[[goal]]
+figure = "die_area_um2"
+max = 850000
