@@ -32,7 +32,9 @@
       "model/dbf_model_pkg.sv",
       "tb/covey_dbf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -44,7 +46,11 @@
       "+test=axi",
       "+test=delays",
       "+test=cascade",
-      "+test=prefetch"
+      "+test=phase",
+      "+test=prefetch",
+      "+test=stops +seed=1",
+      "+test=stops +seed=2",
+      "+test=stops +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

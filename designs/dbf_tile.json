@@ -36,6 +36,7 @@
       "rtl/dbf_clock_buf.v",
       "rtl/dbf_clock_ctrl.v",
       "rtl/dbf_clock_gate.v",
+      "rtl/dbf_clock_inv.v",
       "rtl/dbf_clock_mux.v",
       "rtl/dbf_control.v",
       "rtl/dbf_regs.v",

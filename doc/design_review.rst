@@ -18,12 +18,14 @@ Beamformer Specification unless another document is named.
 
 The "Covered by" column names what checks each fix as it stands today: a run
 of the testbench ``tb/covey_dbf_tb.sv`` (``+test=NAME``), a project script or
-a flow run. The testbench's eight runs passed under ``signoff run
-signoff/covey_dbf.toml --only bench,mutants,coverage`` at commit 1ea434f.
+a flow run. The testbench's runs passed under ``signoff run
+signoff/covey_dbf.toml --only bench,mutants,coverage`` at the commit that
+each row's result names.
 Flow runs are cited by the numbers of their records in ``runs/``. The testbench
-simulates the RTL without delays, so it resolves a ``clk_casc`` edge near the
+simulates the RTL without delays, so it resolves a ``clk_casc`` edge near a
 ``clk_sample`` edge the same way every time and never shows a synchronizer
-going metastable.
+going metastable. Where a run adds jitter, the ``clk_casc`` edge falls on
+either side of the sampling edge from one cycle to the next.
 
 2 Plan review
 =============
@@ -67,14 +69,14 @@ The findings of the plan review are given in the following table.
        (Sections 5.1 and 5.3).
      - +test=cascade stops ``clk_casc`` for 12 cycles at 38 successive write
        offsets, the first sixteen around the lap boundary, and checks the
-       beam and ``CASC_STATUS`` after each stop. Eight of its link-ups are
-       at phases outside 0.5 to 6.5 ns, and each is checked for about 200
-       cycles with the cascade term expected. +test=resets reads LOST
-       set after a cascade reset. Two runs of 2,000 cycles put the
-       ``clk_casc`` edge 0.1 ns and 7.3 ns after the sampling edge, with the
-       beam exact and LOST read back as 0. A zero-delay simulation cannot
-       show metastability, so these check the logic at that phase only.
-     - passed, testbench at 1ea434f
+       beam and ``CASC_STATUS`` after each stop, with the cascade term
+       expected from every link-up. +test=resets reads LOST set after a
+       cascade reset. Two runs of 2,000 cycles on the falling-edge sampler
+       put the ``clk_casc`` edge 0.1 ns and 7.3 ns after the sampling edge,
+       with the beam exact and LOST read back as 0. A zero-delay simulation
+       cannot show metastability, so these check the logic at that phase
+       only.
+     - passed, testbench at HEAD
    * - R3
      - The read pointer was copied from the synchronized write pointer, so
        the lag was two or three cycles depending on the clock phase, which
@@ -85,13 +87,16 @@ The findings of the plan review are given in the following table.
        the alignment, then steps freely, so the latency holds while the link
        is up. The alignment is held to 3 to 251 and the latency is 9 cycles
        at A = 3 (Sections 5.2 and 5.4). The phase dependence near the sampling
-       edge remains as case C3.
+       edge is settled by the phase setting of case C3.
      - +test=cascade re-links at every phase from 0.2 to 7.2 ns in 0.2 ns
-       steps at A = 3, and at 3.1 ns with A = 100 and 251. The latency must
-       be exactly A + 6 at phases of 0.5 to 6.5 ns, and the ``CASC_STATUS``
-       distance must read A - 3. +test=axi and +test=cascade write 255 to
+       steps at A = 3, and at 3.1 ns with A = 100 and 251. At each phase it
+       takes the setting whose decision point lies farther from the edge,
+       and both settings where both are clear of their guard bands. The
+       latency must be exactly that of Section 5.4, the ``CASC_STATUS``
+       distance must read A - 3 + S, and PHASE the half of the period that
+       holds the edge. +test=axi and +test=cascade write 255 to
        ``CASC_ALIGN`` and read back 251.
-     - passed, testbench at 1ea434f
+     - passed, testbench at HEAD
    * - R4
      - A tile restarted at delay 10 rejoined after about 32 cycles, and a
        switch to delay 255 then read words written before the stop. A tile
@@ -223,7 +228,7 @@ The cases of the second review are given in the following table.
        afterwards still carried the lap bit that the read side expected, so
        the link stayed up with the cascade term 20 samples early.
      - high
-     - The distance ws - r is checked in every cycle, and the link is lost
+     - The distance c - r is checked in every cycle, and the link is lost
        when it moves by more than 1 from its value at link-up (Section 5.3).
        A stop of exactly one cycle still shifts the cascade term by one
        sample until the next realignment, which Section 5.3 states as a
@@ -251,14 +256,25 @@ The cases of the second review are given in the following table.
        at that point, two link-ups can choose lags one cycle apart, so the
        cascade latency and the strobe differ by one sample between them.
      - medium
-     - None. Every phase measurement has such a point, and a programmed phase
-       setting was proposed but is not built. The specification states the
-       limitation (Section 5.4).
-     - +test=cascade re-links at fixed phases outside 0.5 to 6.5 ns,
-       accepts A + 6 or A + 7 there, and requires the same latency on a
-       repeat at 0.2 and 7.2 ns. Jitter at the decision point is not
-       tested.
-     - open, no fix
+     - The lag is set by a programmed phase setting, ``CASC_PHASE``, that
+       selects one of two samplers of the write count half a period apart,
+       with a fixed compensation for each, so no measurement decides it.
+       The setting is calibrated once for each board and survives link loss
+       and ``CTRL.CASC_RESET``. The measured phase is reported, and the
+       sticky bit UNSAFE marks an edge that crosses the selected sampler's
+       decision point (Sections 5.2, 5.4 and 5.5; Covey-DBF Integration
+       Notes, Section 5).
+     - +test=phase puts the ``clk_casc`` edge on each decision point in turn
+       with random jitter of up to 75 ps on every edge. The sampler on its
+       own decision point never links and sets UNSAFE. The other sampler
+       re-links 32 times at the rising-edge decision point and 8 times at
+       the falling-edge one, alternating ``CTRL.CASC_RESET`` and stops of
+       ``clk_casc``, and twice more at A = 251. Every link-up must give the
+       latency of Section 5.4, the marker's strobe on its own sample, the
+       distance A - 3 + S and UNSAFE clear, and ``CASC_PHASE`` must read
+       back unchanged. The phase sweep of +test=cascade (case R3) checks
+       both settings without jitter.
+     - passed, testbench at HEAD
    * - C4
      - A beam-state write after the prefetch, or a change of the table,
        did not reach the shadow, so the next switch applied the old state. At
@@ -295,5 +311,8 @@ listed in the following table.
 Check                                                      Cases        State
 =========================================================  ===========  =============================================
 Metastability at the sampling edge                         R2, C3       not shown by a zero-delay RTL simulation
-Jitter at the phase decision point                         C3           none, the case is open
+Slow drift of the edge across a decision point             C3           not run; the jitter of +test=phase crosses
+                                                                        it in both directions every few cycles
+An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
+the decision point                                                      the board's range (Section 5.5)
 =========================================================  ===========  =============================================

@@ -14,7 +14,9 @@ same signals.
 Port                  Dir  Width  Clock                Edge                         Budget
 ====================  ===  =====  ===================  ===========================  =======================
 ``clk_sample``        in   1                           east, mid-height             7.407 ns
-``rst_n``             in   1      asynchronous         east, mid-height
+``rst_n``             in   1      asynchronous         east, mid-height             none in func mode,
+                                  ``clk_scan``                                      half the scan period
+                                                                                    in shift mode
 ``elem_i``            in   128    ``clk_sample``       west, beside each tile       input 2.6 ns
 ``elem_q``            in   128    ``clk_sample``       west, beside each tile       input 2.6 ns
 ``clk_casc``          in   1                           west, north band             7.407 ns
@@ -130,14 +132,19 @@ Address            Name           Access  Contents
 0x0014             CASC_ALIGN     RW      bits 7:0, alignment A; written values are held
                                           to 3 to 251; reset 3
 0x0018             CASC_STATUS    RW1C    bit 0 link up (RO), bit 1 LOST (sticky, write 1
-                                          to clear), bits 16:8 distance ws - r at link-up
-                                          (RO)
+                                          to clear), bit 2 UNSAFE (sticky, write 1 to
+                                          clear), bit 3 PHASE, the measured phase (RO),
+                                          bits 16:8 distance c - r at link-up (RO);
+                                          reset 0
 0x001C             SWITCH_DELAY   RW      bits 7:0; reset 0
 0x0020             SEQ_LEN        RW      bits 4:0; written values are held to 1 to 16;
                                           reset 1
 0x0024             SEQ_POS        RO      bits 3:0, the current table position
 0x0028             SEQ_STATUS     RW1C    bits 15:0 switch count (RO, wraps), bit 16
                                           OVERRUN (sticky, write 1 to clear)
+0x002C             CASC_PHASE     RW      bit 0 SAMPLER, the phase setting S: 0 rising-edge
+                                          sampler, 1 falling-edge sampler; reset 0, kept
+                                          through link loss and ``CTRL.CASC_RESET``
 0x0030 to 0x003C   TILE_SCALE0-3  RW      bits 7:0, scale_t; reset 128
 0x0040 to 0x007C   SEQ_TABLE0-15  RW      bits 7:0, a state index each; reset 0
 0x8000 to 0x9FFF   STATE0-3       RW      tile t at 0x8000 + 0x800 t; state index in
@@ -167,6 +174,7 @@ First access after the ``clk_cfg`` domain's reset       accepted in the first cy
 First access after a tile's reset (Section 6.5)         SLVERR until the tile's loads have completed, then
                                                         OKAY
 First cascade word after a cascade reset                not used until 256 steps of the count (spec 5.2)
+``CASC_PHASE`` or ``CASC_ALIGN`` written, link up       used from the next link-up (spec 5.2 and 5.5)
 ======================================================  =======================================================
 
 5 Scan
@@ -174,8 +182,12 @@ First cascade word after a cascade reset                not used until 256 steps
 
 ``scan_mode`` selects ``clk_scan`` for every clock through the test
 multiplexers, forces every clock gate on, and takes every reset straight from
-``rst_n``. The chains are listed in the following table. Each stays within
-one clock tree, so no lockup latch is needed.
+``rst_n``. In test, the tester must drive ``rst_n`` in step with ``clk_scan``,
+like ``scan_in``: it may change only within the first half of the scan
+period after a rising edge of ``clk_scan``, so that its release meets the
+recovery and removal times of every register. The chains are listed in the
+following table. Each stays within one clock tree, so no lockup latch is
+needed.
 
 =======  ===========================================
 Chain    Registers

@@ -28,17 +28,17 @@ fixed latency, because the panel's delay tables assume it.
 
 The fixed names are given in the following table.
 
-=========================================  ====================================================
-Item                                       Name
-=========================================  ====================================================
-Top level (module, sign-off configuration) ``covey_dbf``, ``signoff/covey_dbf.toml``
-Tile partition                             ``dbf_tile``, ``signoff/dbf_tile.toml``
-Modes                                      ``func``, ``shift``
-Clocks in the top SDC                      ``clk_sample``, ``clk_tile0`` to ``clk_tile3``,
-                                           ``clk_cfg``, ``clk_cfg_out``, ``clk_casc``,
-                                           ``clk_beam``, ``clk_scan``
-Clock in the tile SDC                      ``clk_tile``
-=========================================  ====================================================
+==========================================  ====================================================
+Item                                        Name
+==========================================  ====================================================
+Top level (module, sign-off configuration)  ``covey_dbf``, ``signoff/covey_dbf.toml``
+Tile partition                              ``dbf_tile``, ``signoff/dbf_tile.toml``
+Modes                                       ``func``, ``shift``
+Clocks in the top SDC                       ``clk_sample``, ``clk_tile0`` to ``clk_tile3``,
+                                            ``clk_cfg``, ``clk_cfg_out``, ``clk_casc``,
+                                            ``clk_beam``, ``clk_scan``
+Clock in the tile SDC                       ``clk_tile``
+==========================================  ====================================================
 
 2 Conventions
 =============
@@ -268,18 +268,26 @@ Nothing is written while the cascade domain is in reset, and wcnt is then 0.
 5.2 Count crossing and link-up
 ------------------------------
 
-wcnt crosses to ``clk_sample`` in Gray code through a two-flop synchronizer,
-and is then converted to binary and registered, giving the synchronized
-count ws. A step is a cycle in which ws is one more
-than in the cycle before. The link is down after reset. It comes up after
-256 successive steps, so that every word within the largest alignment was
-written after the cascade clock started, and no word or strobe from before a
-stop or a cascade reset is read. At link-up the read count r, also 9 bits,
-is loaded at the end of the cycle that sees the 256th step, so that from
-the next cycle on r = ws - (A - 3), where A is the programmed alignment
-``CASC_ALIGN``, held between 3 and 251. r then steps by one in every cycle,
-so the latency stays fixed while the link stays up. The distance ws - r at
-link-up is reported in ``CASC_STATUS``.
+wcnt crosses to ``clk_sample`` in Gray code through a two-flop synchronizer on
+the rising edge, and is then converted to binary and registered, giving the
+rising-edge count ws. Its lowest bit wcnt[0] crosses alone through a second
+two-flop synchronizer, clocked by an inverter on ``clk_sample``, so it is
+taken half a period after the count, and is registered beside ws. The
+falling-edge count wf is whichever of ws and ws + 1 has that parity. The
+phase setting S, field ``CASC_PHASE.SAMPLER``, selects the count c that the
+link uses: ws at S = 0 and wf at S = 1 (Section 5.5).
+
+A step is a cycle in which c is one more than in the cycle before. The link
+is down after reset. It comes up after 256 successive steps, so that every
+word within the largest alignment was written after the cascade clock
+started, and no word or strobe from before a stop or a cascade reset is
+read. At link-up the read count r, also 9 bits, is loaded at the end of the
+cycle that sees the 256th step, so that from the next cycle on
+r = c - (A - 3) - S, where A is the programmed alignment ``CASC_ALIGN``, held
+between 3 and 251. r then steps by one in every cycle, so the latency stays
+fixed while the link stays up. The distance c - r at link-up, A - 3 + S, is
+reported in ``CASC_STATUS``. The lag at link-up follows from A and S alone,
+and no measurement of the phase enters it.
 
 5.3 Read, loss and realignment
 ------------------------------
@@ -298,12 +306,12 @@ sets CS in cycle R + 2.
 The link is lost, and the cascade term is 0 from the next cycle on, when:
 
 - a stale word is read, or
-- the distance ws - r differs by more than 1 from its value at link-up,
+- the distance c - r differs by more than 1 from its value at link-up,
   which a stop of ``clk_casc`` for two or more cycles or a cascade reset
   causes.
 
-Loss sets the sticky bit ``CASC_STATUS.LOST``. Alignment runs again when the
-synchronized count has again made 256 successive steps. The loss detector is
+Loss sets the sticky bit ``CASC_STATUS.LOST``. Alignment runs again when c
+has again made 256 successive steps. The loss detector is
 in the ``clk_sample`` domain and is not reset with the cascade domain. A stop
 of ``clk_casc`` for exactly one cycle moves the distance by one, which the
 detector allows so that a phase on the sampling edge raises no false loss,
@@ -313,15 +321,15 @@ and it shifts the cascade term by one sample until the next realignment.
 -------------------
 
 A cascade sample at the port reaches the beam port after the cycles counted
-in the following table, at the minimum alignment A = 3. Each step of A adds
-one cycle. The requirement is at most 10.
+in the following table, at the minimum alignment A = 3 and S = 0. Each step
+of A adds one cycle. The requirement is at most 10.
 
 ================================================  ======
 Stage                                             Cycles
 ================================================  ======
 Capture register on ``clk_casc``                  1
 Port A write                                      1
-Minimum lag, with the phase of the two clocks     3
+Lag from the write to the read of port B          3
 Port B read data register CR                      1
 Transit register CT along the north band          1
 Sum with the tiles ZS                             1
@@ -329,17 +337,66 @@ Round, saturate, beam register                    1
 Total                                             9
 ================================================  ======
 
-The crossing of the write count takes two or three ``clk_sample`` cycles,
-depending on the phase of the two clocks. At a fixed phase the choice is the
-same at every link-up, and the latency is stated for a ``clk_casc`` edge
-between 0.5 ns and 6.5 ns after the ``clk_sample`` edge. A phase within the
-synchronizer's resolution window of the sampling edge can give either choice
-at a link-up, so the latency can then differ by one between link-ups. This
-is listed as an open limitation in the design review.
+The latency at each setting is given in the following table, for a
+``clk_casc`` edge that lies φ after the ``clk_sample`` edge, both taken at
+the synchronizers, and outside the guard band of the selected sampler
+(Section 5.5). The period T is 7.407 ns.
+
+=====  ===================  ==================  =========  ==========
+S      Sampler              φ                   Lag, A=3   Latency
+=====  ===================  ==================  =========  ==========
+0      rising edge          1.0 to 6.407 ns     3          A + 6
+1      falling edge         0 to 2.703 ns       3          A + 6
+1      falling edge         4.703 to 7.407 ns   4          A + 7
+=====  ===================  ==================  =========  ==========
+
+The falling-edge sampler trails by one word more than the rising-edge
+sampler, so its lag is never shorter. At S = 1 the latency counts one cycle
+more for an edge in the second half of the period, but the delay from the
+``clk_casc`` edge to the beam does not jump at the ``clk_sample`` edge: an
+edge just before it and an edge just after it reach the beam on the same
+``clk_sample`` edge. The largest latency at A = 3 is 10.
 
 ``beam_strobe`` carries CS through the same two registers as the cascade term,
 so a strobe leaves on ``beam_strobe`` with its own sample, exactly one
 cascade latency after it entered on ``casc_strobe``.
+
+5.5 Phase setting
+-----------------
+
+The rising-edge sampler decides at φ = 0 and the falling-edge sampler at
+φ = T/2. An edge near a sampler's decision point can be taken on either side
+of it from one cycle to the next, and two link-ups on that sampler can then
+choose lags one cycle apart. The guard band is 1.0 ns on each side of a
+decision point, for the synchronizer's resolution window, the jitter of both
+clocks and the drift of the two clock trees with temperature and supply. The
+latency of Section 5.4 is stated outside the selected sampler's guard band.
+Every phase lies at least T/4 (1.85 ns) from one of the two decision points,
+so one setting is clear of its guard band at any phase.
+
+S is calibrated once for each board (Covey-DBF Integration Notes, Section 5).
+It lies in the ``clk_cfg`` register block, which only ``rst_n`` clears, so it
+holds through link loss, ``CTRL.CASC_RESET`` and a reset of the cascade
+domain. Its reset value is 0. A change moves the lag at the next link-up,
+which software forces with ``CTRL.CASC_RESET``, while the loss check and
+UNSAFE follow the newly selected count at once.
+
+The link reports the following in ``CASC_STATUS``:
+
+- PHASE, the measured phase, is wf - ws of the last cycle. It is 1 when the
+  ``clk_casc`` edge lies in the first half of the ``clk_sample`` period and
+  0 in the second, and it does not enter the link-up.
+- UNSAFE is set when the selected count takes a step other than one in a
+  cycle in which the other count steps by one, as it also does in the cycles
+  before and after. This marks an edge that crosses the selected sampler's
+  decision point, by jitter, metastability or drift, while it stays clear of
+  the other one. A stop of ``clk_casc`` or a reset of the cascade domain
+  upsets both counts within one cycle of each other and does not set it.
+  UNSAFE is sticky and is cleared by a write of 1 or by ``rst_n``.
+
+The two samplers resolve the phase to half a period only. An edge inside the
+guard band that never crosses the decision point leaves no mark, so the
+calibration covers the board's range of temperature and supply.
 
 6 Tiles: stop, restart and commit
 =================================
@@ -485,17 +542,17 @@ loads the new word.
 
 The clocks are listed in the following table.
 
-===============  ==========  =============================================================
-Clock            Period      Source
-===============  ==========  =============================================================
-``clk_sample``   7.407 ns    port on the east edge, after the test multiplexer
-``clk_tile0..3`` 7.407 ns    gated branches of ``clk_sample`` (``sg13g2_slgcp_1``)
-``clk_cfg``      14.814 ns   divide-by-two of ``clk_sample``, on a gate after the register
-``clk_cfg_out``  14.814 ns   forwarded copy of ``clk_cfg`` at the output port
-``clk_casc``     7.407 ns    port on the west edge, asynchronous to ``clk_sample``
-``clk_beam``     7.407 ns    forwarded copy of ``clk_sample`` at the output port
-``clk_scan``     40 ns       port on the south-east corner
-===============  ==========  =============================================================
+================  ==========  =============================================================
+Clock             Period      Source
+================  ==========  =============================================================
+``clk_sample``    7.407 ns    port on the east edge, after the test multiplexer
+``clk_tile0..3``  7.407 ns    gated branches of ``clk_sample`` (``sg13g2_slgcp_1``)
+``clk_cfg``       14.814 ns   divide-by-two of ``clk_sample``, on a gate after the register
+``clk_cfg_out``   14.814 ns   forwarded copy of ``clk_cfg`` at the output port
+``clk_casc``      7.407 ns    port on the west edge, asynchronous to ``clk_sample``
+``clk_beam``      7.407 ns    forwarded copy of ``clk_sample`` at the output port
+``clk_scan``      40 ns       port on the south-east corner
+================  ==========  =============================================================
 
 ``clk_sample`` passes a test multiplexer that selects ``clk_scan`` when
 ``scan_mode`` is high, and becomes the root. The four tile clock gates sit
@@ -503,8 +560,11 @@ beside the root, with their test enable driven by ``scan_mode`` so that they
 are forced on in test mode. The divider register sits at the root, and its
 clock passes a gate and then its own test multiplexer. ``clk_casc`` passes
 its own test multiplexer and clocks a small tree at the west end of the north
-band. ``clk_beam`` is taken from a leaf that is balanced with the beam
-registers.
+band. Beside it, an inverter on ``clk_sample`` clocks the two flops of the
+falling-edge sampler of the cascade count (Section 5.2). The inverter is an
+exclusive-NOR with ``scan_mode``, so in test mode it passes the clock
+uninverted and the sampler shifts on the rising edge with its scan chain.
+``clk_beam`` is taken from a leaf that is balanced with the beam registers.
 
 The ``clk_cfg`` domain is synchronous to ``clk_sample``: every ``clk_cfg``
 rising edge is a ``clk_sample`` rising edge, and the ``clk_sample`` logic
@@ -534,23 +594,28 @@ flop's setup time.
 domain by its own synchronizer, as listed in the following table. In
 ``scan_mode`` every domain's reset comes straight from ``rst_n``, past the
 synchronizers and the control bits, so that shifting never clears a domain.
+The tester then drives ``rst_n`` in step with ``clk_scan`` (Interface,
+Section 5), so it is timed in shift mode as an input of the test port, with
+recovery and removal checked at every register. In functional mode it keeps
+the bound of one sample period to its synchronizers.
 
-=======================  =====================  ===============================================
-Domain                   Clock                  Reset alone does
-=======================  =====================  ===============================================
-Top ``clk_sample`` logic root clock             clears the sum pipeline, sequencer, access
-                                                engine and tile controllers; every tile stops
-``clk_cfg`` logic        ``clk_cfg``            clears the AXI slave and every register; the
-                                                AXI ports accept nothing until release
-Cascade                  ``clk_casc`` root      clears capture, wcnt and the flop array; the
-                                                link is lost and realigns (Section 5.3)
-Tile t                   ``clk_tile<t>``        clears the tile's pipeline and state registers
-=======================  =====================  ===============================================
+========================  =====================  ===============================================
+Domain                    Clock                  Reset alone does
+========================  =====================  ===============================================
+Top ``clk_sample`` logic  root clock             clears the sum pipeline, sequencer, access
+                                                 engine and tile controllers; every tile stops
+``clk_cfg`` logic         ``clk_cfg``            clears the AXI slave and every register; the
+                                                 AXI ports accept nothing until release
+Cascade                   ``clk_casc`` root      clears capture, wcnt and the flop array; the
+                                                 link is lost and realigns (Section 5.3)
+Tile t                    ``clk_tile<t>``        clears the tile's pipeline and state registers
+========================  =====================  ===============================================
 
 A tile's synchronizer lies at the top on that tile's gated branch, and its
 output reaches every tile register in one cycle. The cascade domain also has a
 software reset, ``CTRL.CASC_RESET``, which holds its synchronizer in reset for
-two ``clk_cfg`` cycles. The tile software reset is carried out as in Section
+two ``clk_cfg`` cycles. Neither reset of the cascade domain clears the phase
+setting or the sticky bits of ``CASC_STATUS``. The tile software reset is carried out as in Section
 6.5.
 
 9.2 Ports in reset

@@ -49,6 +49,7 @@ package dbf_model_pkg;
   localparam logic [15:0] ADDR_SEQ_LEN      = 16'h0020;
   localparam logic [15:0] ADDR_SEQ_POS      = 16'h0024;
   localparam logic [15:0] ADDR_SEQ_STATUS   = 16'h0028;
+  localparam logic [15:0] ADDR_CASC_PHASE   = 16'h002C;
   localparam logic [15:0] ADDR_TILE_SCALE   = 16'h0030;
   localparam logic [15:0] ADDR_SEQ_TABLE    = 16'h0040;
   localparam logic [15:0] ADDR_STATE        = 16'h8000;
@@ -92,6 +93,18 @@ package dbf_model_pkg;
 
   function automatic int state_gain(logic [63:0] state);
     return int'(state[63:60]);
+  endfunction
+
+  // ==========================================================================
+  // Cascade latency
+  // ==========================================================================
+
+  // Cycles from casc_strobe to beam_strobe at alignment A. first_half is the
+  // measured phase, a clk_casc edge in the first half of the clk_sample
+  // period. The falling-edge sampler reads one word further back, which
+  // costs a cycle when the edge lies in the second half.
+  function automatic int cascade_latency(int align, bit sampler, bit first_half);
+    return align + 6 + ((sampler && !first_half) ? 1 : 0);
   endfunction
 
   // ==========================================================================
@@ -460,6 +473,7 @@ package dbf_model_pkg;
     int  seq_pos;
     int  seq_table[16];
     int  casc_align;
+    bit  casc_sampler;
     bit  tile_run[TILES];
     bit  committed;
     int  switch_count;
@@ -578,6 +592,7 @@ package dbf_model_pkg;
       for (int i = 0; i < 16; i++)
         seq_table[i] = 0;
       casc_align = 3;
+      casc_sampler = 0;
       committed = 0;
       commit_done_at = NEVER;
       switch_count = 0;
@@ -778,6 +793,10 @@ package dbf_model_pkg;
           end
         end
         ADDR_CASC_STATUS: ;
+        ADDR_CASC_PHASE: begin
+          if (w.strb[0])
+            casc_sampler = w.data[0];
+        end
         ADDR_SWITCH_DELAY: begin
           if (w.strb[0])
             switch_delay = w.data[7:0];
@@ -856,6 +875,7 @@ package dbf_model_pkg;
           value[12] = committed;
         end
         ADDR_CASC_ALIGN:   value = casc_align;
+        ADDR_CASC_PHASE:   value = casc_sampler;
         ADDR_SWITCH_DELAY: value = switch_delay;
         ADDR_SEQ_LEN:      value = seq_len;
         ADDR_SEQ_POS:      value = seq_pos;
@@ -878,7 +898,7 @@ package dbf_model_pkg;
         ADDR_ID, ADDR_TILE_STATUS, ADDR_SEQ_POS:
           return !is_write;
         ADDR_CTRL, ADDR_TILE_RUN, ADDR_TILE_RESET, ADDR_CASC_ALIGN, ADDR_CASC_STATUS,
-        ADDR_SWITCH_DELAY, ADDR_SEQ_LEN, ADDR_SEQ_STATUS:
+        ADDR_CASC_PHASE, ADDR_SWITCH_DELAY, ADDR_SEQ_LEN, ADDR_SEQ_STATUS:
           return 1;
         default:
           return 0;

@@ -271,6 +271,37 @@ module dbf_model_test;
     check("nothing at D = 0 latency", beam_i_log[561 + 17], 0);
   endtask
 
+  // ==========================================================================
+  // Cascade phase setting and latency
+  // ==========================================================================
+
+  task automatic test_cascade_phase();
+    logic [31:0] value;
+    start_chip();
+    void'(model.reg_expect(ADDR_CASC_PHASE, value));
+    check("CASC_PHASE after reset", value, 0);
+    check("CASC_PHASE is mapped", model.register_mapped(ADDR_CASC_PHASE, 1'b1), 1);
+
+    // Only byte 0 holds the setting
+    model.reg_write(5, ADDR_CASC_PHASE, 32'hFFFF_FF01, 4'hE);
+    model.reg_write(6, ADDR_CASC_ALIGN, 32'd100, 4'h1);
+    run_until(6);
+    void'(model.reg_expect(ADDR_CASC_PHASE, value));
+    check("CASC_PHASE without byte 0", value, 0);
+    model.reg_write(8, ADDR_CASC_PHASE, 32'h0000_0003, 4'h1);
+    run_until(8);
+    void'(model.reg_expect(ADDR_CASC_PHASE, value));
+    check("CASC_PHASE set", value, 1);
+    check("CASC_ALIGN beside it", model.casc_align, 100);
+
+    // Latency table at A = 3 and A = 100
+    check("rising sampler, first half", cascade_latency(3, 0, 1), 9);
+    check("rising sampler, second half", cascade_latency(3, 0, 0), 9);
+    check("falling sampler, first half", cascade_latency(3, 1, 1), 9);
+    check("falling sampler, second half", cascade_latency(3, 1, 0), 10);
+    check("falling sampler, A = 100", cascade_latency(100, 1, 0), 107);
+  endtask
+
   initial begin
     errors = 0;
     test_coefficients();
@@ -280,6 +311,7 @@ module dbf_model_test;
     test_saturation();
     test_restart();
     test_switch();
+    test_cascade_phase();
     for (int phase = 0; phase < PHASES; phase++)
       $display("coefficients %2d: %4d %4d %4d %4d", phase,
                fir_tap(phase, 0), fir_tap(phase, 1), fir_tap(phase, 2), fir_tap(phase, 3));

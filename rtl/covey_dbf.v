@@ -99,8 +99,11 @@ module covey_dbf (
     wire        casc_link_up;
     wire        casc_loss;
     wire [8:0]  casc_distance;
+    wire        casc_phase;
+    wire        casc_crossing;
     wire        local_strobe;
     wire [7:0]  casc_align;
+    wire        casc_sampler;
 
     dbf_casc_align u_casc (
         .clk_casc       (clk_casc_root),
@@ -111,13 +114,17 @@ module covey_dbf (
         .casc_strobe    (casc_strobe),
         .clk_sample     (clk_root),
         .rst_n_sample   (rst_n_sample),
+        .scan_mode      (scan_mode),
         .align          (casc_align),
+        .sampler        (casc_sampler),
         .local_strobe   (local_strobe),
         .cascade_term   (cascade_term),
         .cascade_strobe (cascade_strobe),
         .link_up        (casc_link_up),
         .loss           (casc_loss),
-        .distance       (casc_distance)
+        .distance       (casc_distance),
+        .phase          (casc_phase),
+        .crossing       (casc_crossing)
     );
 
     // ------------------------------------------------------------------------
@@ -166,8 +173,11 @@ module covey_dbf (
         .casc_link_up   (casc_link_up),
         .casc_loss      (casc_loss),
         .casc_distance  (casc_distance),
+        .casc_phase     (casc_phase),
+        .casc_crossing  (casc_crossing),
         .local_strobe   (local_strobe),
         .casc_align     (casc_align),
+        .casc_sampler   (casc_sampler),
         .casc_reset_n   (casc_reset_n),
         .tile_gate_en   (tile_gate_en),
         .tile_reset_n   (tile_reset_n),

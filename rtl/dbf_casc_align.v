@@ -11,13 +11,17 @@ module dbf_casc_align (
     input  wire        casc_strobe,
     input  wire        clk_sample,
     input  wire        rst_n_sample,
+    input  wire        scan_mode,
     input  wire [7:0]  align,
+    input  wire        sampler,
     input  wire        local_strobe,
     output reg  [31:0] cascade_term,
     output reg         cascade_strobe,
     output reg         link_up,
     output reg         loss,
-    output reg  [8:0]  distance
+    output reg  [8:0]  distance,
+    output reg         phase,
+    output wire        crossing
 );
 
     // ------------------------------------------------------------------------
@@ -101,7 +105,9 @@ module dbf_casc_align (
     reg  [8:0] ws_binary;
     reg  [8:0] ws;
     reg  [8:0] ws_last;
-    wire       step;
+    wire       clk_fall;
+    wire       parity_fall;
+    reg        parity;
 
     dbf_sync2 #(
         .WIDTH (9)
@@ -121,15 +127,81 @@ module dbf_casc_align (
         end
     end
 
+    // Falling-edge sampler of the count parity. The kit has no negative-edge
+    // flop, so the stages are rising-edge flops on an inverted clk_sample.
+    dbf_clock_inv u_fall_clock (
+        .clk_in    (clk_sample),
+        .test_mode (scan_mode),
+        .clk_out   (clk_fall)
+    );
+
+    dbf_sync2 #(
+        .WIDTH (1)
+    ) u_sync_parity (
+        .clk   (clk_fall),
+        .rst_n (rst_n_sample),
+        .d     (wcnt[0]),
+        .q     (parity_fall)
+    );
+
+    // ws holds the count taken at a rising edge, and parity the count's
+    // parity taken half a period later. The path into parity is half a
+    // period long.
     always @(posedge clk_sample or negedge rst_n_sample) begin
         if (!rst_n_sample) begin
-            ws <= 9'd0;
+            ws     <= 9'd0;
+            parity <= 1'b0;
         end else begin
-            ws <= ws_binary;
+            ws     <= ws_binary;
+            parity <= parity_fall;
         end
     end
 
-    assign step = (ws == ws_last + 9'd1);
+    // ------------------------------------------------------------------------
+    // Samplers and phase
+    // ------------------------------------------------------------------------
+
+    wire       phase_now;
+    wire [8:0] wf;
+    wire [8:0] wf_last;
+    wire       rise_step;
+    wire       fall_step;
+    wire [8:0] count;
+    wire       step;
+    wire       other_step;
+    reg        miss_held;
+    reg  [1:0] other_held;
+
+    // The falling sampler's count is ws or ws + 1, and the parity tells
+    // which. It is ws + 1 when a clk_casc edge lies in the first half of
+    // the clk_sample period, which is the measured phase.
+    assign phase_now = ws[0] ^ parity;
+    assign wf        = ws + {8'd0, phase_now};
+    assign wf_last   = ws_last + {8'd0, phase};
+
+    assign rise_step  = (ws == ws_last + 9'd1);
+    assign fall_step  = (wf == wf_last + 9'd1);
+    assign count      = sampler ? wf : ws;
+    assign step       = sampler ? fall_step : rise_step;
+    assign other_step = sampler ? rise_step : fall_step;
+
+    // A missed or double step of the selected sampler while the other steps
+    // evenly in the cycles around it means that the clk_casc edge crossed
+    // the selected sampler's decision point. A stop or a reset of the
+    // cascade domain upsets both samplers within a cycle of each other.
+    assign crossing = miss_held && (&other_held) && other_step;
+
+    always @(posedge clk_sample or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            phase      <= 1'b0;
+            miss_held  <= 1'b0;
+            other_held <= 2'b00;
+        end else begin
+            phase      <= phase_now;
+            miss_held  <= !step;
+            other_held <= {other_held[0], other_step};
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Link state
@@ -147,7 +219,7 @@ module dbf_casc_align (
 
     // The window allows one missed or extra step so that a cascade edge on
     // the sampling edge raises no false loss.
-    assign in_window = (ws == expected) || (ws == expected - 9'd1) || (ws == expected + 9'd1);
+    assign in_window = (count == expected) || (count == expected - 9'd1) || (count == expected + 9'd1);
 
     always @(posedge clk_sample or negedge rst_n_sample) begin
         if (!rst_n_sample) begin
@@ -170,12 +242,14 @@ module dbf_casc_align (
             link_up <= link_start || (link_up && !lost_now);
             loss    <= lost_now;
 
-            // r is loaded one cycle ahead, so it equals ws - (A - 3) in the
-            // first linked cycle when ws steps as expected.
+            // r is loaded one cycle ahead, so that in the first linked cycle
+            // it trails the count by A - 3 when the count steps as expected.
+            // The falling sampler trails by one word more, so that its lag
+            // never falls below the rising sampler's.
             if (link_start) begin
-                read_count <= ws + 9'd4 - {1'b0, align};
-                expected   <= ws + 9'd1;
-                distance   <= {1'b0, align} - 9'd3;
+                read_count <= count + 9'd4 - {1'b0, align} - {8'd0, sampler};
+                expected   <= count + 9'd1;
+                distance   <= {1'b0, align} - 9'd3 + {8'd0, sampler};
             end else begin
                 read_count <= read_count + 9'd1;
                 expected   <= expected + 9'd1;

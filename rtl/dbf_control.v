@@ -29,8 +29,11 @@ module dbf_control (
     input  wire        casc_link_up,
     input  wire        casc_loss,
     input  wire [8:0]  casc_distance,
+    input  wire        casc_phase,
+    input  wire        casc_crossing,
     output wire        local_strobe,
     output wire [7:0]  casc_align,
+    output wire        casc_sampler,
     output wire        casc_reset_n,
     output wire [3:0]  tile_gate_en,
     output wire [3:0]  tile_reset_n,
@@ -77,6 +80,7 @@ module dbf_control (
     wire         strobe_pulse;
     wire [3:0]   tile_reset_pulse;
     wire         lost_clear;
+    wire         unsafe_clear;
     wire         overrun_clear;
     wire         table_written;
     wire [3:0]   table_write_index;
@@ -103,6 +107,7 @@ module dbf_control (
 
     reg          committed;
     reg          casc_lost;
+    reg          casc_unsafe;
     reg          local_strobe_reg;
 
     // ------------------------------------------------------------------------
@@ -163,6 +168,8 @@ module dbf_control (
         .tile_status       (tile_status),
         .casc_link_up      (casc_link_up),
         .casc_lost         (casc_lost),
+        .casc_unsafe       (casc_unsafe),
+        .casc_phase        (casc_phase),
         .casc_distance     (casc_distance),
         .seq_pos           (seq_pos),
         .switch_count      (switch_count),
@@ -170,6 +177,7 @@ module dbf_control (
         .tile_run          (tile_run),
         .tile_scale        (tile_scale),
         .casc_align        (casc_align),
+        .casc_sampler      (casc_sampler),
         .switch_delay      (switch_delay),
         .seq_len           (seq_len),
         .seq_table         (seq_table),
@@ -177,6 +185,7 @@ module dbf_control (
         .strobe_pulse      (strobe_pulse),
         .tile_reset_pulse  (tile_reset_pulse),
         .lost_clear        (lost_clear),
+        .unsafe_clear      (unsafe_clear),
         .overrun_clear     (overrun_clear),
         .table_written     (table_written),
         .table_write_index (table_write_index),
@@ -196,6 +205,7 @@ module dbf_control (
         if (!rst_n_sample) begin
             committed        <= 1'b0;
             casc_lost        <= 1'b0;
+            casc_unsafe      <= 1'b0;
             local_strobe_reg <= 1'b0;
         end else begin
             local_strobe_reg <= strobe_pulse && cfg_phase;
@@ -206,6 +216,11 @@ module dbf_control (
                 casc_lost <= 1'b1;
             end else if (lost_clear && cfg_phase) begin
                 casc_lost <= 1'b0;
+            end
+            if (casc_crossing) begin
+                casc_unsafe <= 1'b1;
+            end else if (unsafe_clear && cfg_phase) begin
+                casc_unsafe <= 1'b0;
             end
         end
     end

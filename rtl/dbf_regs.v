@@ -17,6 +17,8 @@ module dbf_regs (
     input  wire [12:0]  tile_status,
     input  wire         casc_link_up,
     input  wire         casc_lost,
+    input  wire         casc_unsafe,
+    input  wire         casc_phase,
     input  wire [8:0]   casc_distance,
     input  wire [3:0]   seq_pos,
     input  wire [15:0]  switch_count,
@@ -24,6 +26,7 @@ module dbf_regs (
     output reg  [3:0]   tile_run,
     output reg  [31:0]  tile_scale,
     output reg  [7:0]   casc_align,
+    output reg          casc_sampler,
     output reg  [7:0]   switch_delay,
     output reg  [4:0]   seq_len,
     output reg  [127:0] seq_table,
@@ -31,6 +34,7 @@ module dbf_regs (
     output reg          strobe_pulse,
     output reg  [3:0]   tile_reset_pulse,
     output reg          lost_clear,
+    output reg          unsafe_clear,
     output reg          overrun_clear,
     output reg          table_written,
     output reg  [3:0]   table_write_index,
@@ -53,7 +57,7 @@ module dbf_regs (
     localparam ADDR_SEQ_LEN      = 5'd8;
     localparam ADDR_SEQ_POS      = 5'd9;
     localparam ADDR_SEQ_STATUS   = 5'd10;
-    localparam ADDR_UNUSED       = 5'd11;
+    localparam ADDR_CASC_PHASE   = 5'd11;
 
     localparam ID_VALUE    = 32'h0DBF_0100;
     localparam ALIGN_MIN   = 8'd3;
@@ -87,7 +91,6 @@ module dbf_regs (
             ADDR_ID:          access_error = write_access;
             ADDR_TILE_STATUS: access_error = write_access;
             ADDR_SEQ_POS:     access_error = write_access;
-            ADDR_UNUSED:      access_error = 1'b1;
             default:          access_error = 1'b0;
         endcase
     end
@@ -118,11 +121,12 @@ module dbf_regs (
                 ADDR_TILE_RUN:     read_data[3:0] = tile_run;
                 ADDR_TILE_STATUS:  read_data[12:0] = tile_status;
                 ADDR_CASC_ALIGN:   read_data[7:0] = casc_align;
-                ADDR_CASC_STATUS:  read_data[16:0] = {casc_distance, 6'd0, casc_lost, casc_link_up};
+                ADDR_CASC_STATUS:  read_data[16:0] = {casc_distance, 4'd0, casc_phase, casc_unsafe, casc_lost, casc_link_up};
                 ADDR_SWITCH_DELAY: read_data[7:0] = switch_delay;
                 ADDR_SEQ_LEN:      read_data[4:0] = seq_len;
                 ADDR_SEQ_POS:      read_data[3:0] = seq_pos;
                 ADDR_SEQ_STATUS:   read_data[16:0] = {overrun, switch_count};
+                ADDR_CASC_PHASE:   read_data[0] = casc_sampler;
                 default:           read_data = 32'd0;
             endcase
         end
@@ -137,6 +141,7 @@ module dbf_regs (
             tile_run     <= 4'd0;
             tile_scale   <= {4{SCALE_RESET}};
             casc_align   <= ALIGN_MIN;
+            casc_sampler <= 1'b0;
             switch_delay <= 8'd0;
             seq_len      <= 5'd1;
             seq_table    <= 128'd0;
@@ -157,6 +162,7 @@ module dbf_regs (
                 case (address)
                     ADDR_TILE_RUN:     tile_run <= byte0_data[3:0];
                     ADDR_CASC_ALIGN:   casc_align <= align_clamped;
+                    ADDR_CASC_PHASE:   casc_sampler <= byte0_data[0];
                     ADDR_SWITCH_DELAY: switch_delay <= byte0_data;
                     ADDR_SEQ_LEN:      seq_len <= len_clamped;
                     default:           ;
@@ -175,6 +181,7 @@ module dbf_regs (
             strobe_pulse      <= 1'b0;
             tile_reset_pulse  <= 4'd0;
             lost_clear        <= 1'b0;
+            unsafe_clear      <= 1'b0;
             overrun_clear     <= 1'b0;
             table_written     <= 1'b0;
             table_write_index <= 4'd0;
@@ -184,6 +191,7 @@ module dbf_regs (
             strobe_pulse     <= write_byte0 && (address == ADDR_CTRL) && byte0_data[1];
             tile_reset_pulse <= (write_byte0 && (address == ADDR_TILE_RESET)) ? byte0_data[3:0] : 4'd0;
             lost_clear       <= write_byte0 && (address == ADDR_CASC_STATUS) && byte0_data[1];
+            unsafe_clear     <= write_byte0 && (address == ADDR_CASC_STATUS) && byte0_data[2];
             overrun_clear    <= write_byte2 && (address == ADDR_SEQ_STATUS) && byte2_bit0;
             table_written    <= write_byte0 && table_access;
             len_written      <= write_byte0 && (address == ADDR_SEQ_LEN);

@@ -65,6 +65,12 @@ to     = ["u_casc.u_sync_count.stage1"]
 reason = "the cascade write count crosses to clk_sample in Gray code through a two-flop synchronizer; its top bit equals wcnt[8], with which synthesis may merge it"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_casc.wcnt*"]
+to     = ["u_casc.u_sync_parity.stage1"]
+reason = "the parity wcnt[0] of the cascade write count crosses alone through a two-flop synchronizer on the inverted clk_sample, which takes it half a period after the count synchronizer for the phase setting"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_casc.u_flags.g_entry*"]
 reason = "a strobe and lap flag is read only at the read count, which follows from the synchronized write count and trails it by at least three cycles"
@@ -84,7 +90,7 @@ reason = "rst_n is asserted asynchronously and released through each domain's ow
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "in shift mode rst_n bypasses the synchronizers to every register and the tester holds it high while shifting"
+reason = "in shift mode rst_n bypasses the synchronizers to every register; the tester drives it in step with clk_scan, and it is timed as a test-port input with recovery and removal checked"
 
 # ============================================================================
 # Structure

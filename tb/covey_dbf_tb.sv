@@ -115,7 +115,7 @@ module covey_dbf_tb;
   int     max_cycles = 0;
   dbf_chip_model model;
 
-  logic [15:0]  unmapped [6] = '{16'h002C, 16'h0080, 16'h00FC, 16'h4000, 16'hA000, 16'hFFFC};
+  logic [15:0]  unmapped [6] = '{16'h0084, 16'h0080, 16'h00FC, 16'h4000, 16'hA000, 16'hFFFC};
   logic [255:0] elem_mem [0:2303];
   logic [31:0]  casc_mem [0:1023];
   logic [63:0]  state_set [0:191];
@@ -161,8 +161,12 @@ module covey_dbf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.407;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    high_ns = real'(period_ps / 2) / 1000.0;
-    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+
+    // clk_sample falls 1 ps ahead of the drive point. Verilator drops a
+    // falling edge that shares its time slot with a process waking from a
+    // delay, and the falling-edge sampler of the cascade count needs them all.
+    high_ns = real'(period_ps / 2 - 1) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2 + 1) / 1000.0;
     drive_ns = real'(period_ps / 2) / 1000.0;
     look_ns = real'(period_ps / 4) / 1000.0;
     #1;
@@ -182,10 +186,12 @@ module covey_dbf_tb;
     rst_n = 1'b0;
   end
 
-  // clk_casc follows each clk_sample edge by the phase of the run, and stops
-  // when casc_running is low at that edge
+  // clk_casc follows each clk_sample edge by the phase of the run, moved at
+  // each edge by up to casc_jitter_ps either way, and stops when
+  // casc_running is low at that edge
   bit casc_running = 0;
   int casc_edges = 0;
+  int casc_jitter_ps = 0;
 
   always @(posedge clk_sample) begin
     if (casc_running)
@@ -195,7 +201,11 @@ module covey_dbf_tb;
   end
 
   task automatic casc_cycle(int n);
-    #(casc_phase_ns);
+    real jitter_ns;
+    jitter_ns = 0.0;
+    if (casc_jitter_ps > 0)
+      jitter_ns = real'(int'($urandom_range(2 * casc_jitter_ps)) - casc_jitter_ps) / 1000.0;
+    #(casc_phase_ns + jitter_ns);
     clk_casc = 1'b1;
     casc_edges++;
     #(high_ns);
@@ -1107,9 +1117,28 @@ module covey_dbf_tb;
   // cascade
   // --------------------------------------------------------------------------
 
+  localparam real GUARD_NS = 1.0;
+
+  // Latency that the specification states for the programmed sampler at a
+  // phase of 0 to one period, and whether the phase lies clear of that
+  // sampler's guard band
+  function automatic int stated_latency(real phase, output bit stated);
+    real offset;
+    offset = model.casc_sampler ? phase - high_ns : phase;
+    while (offset > period_ns / 2.0)
+      offset -= period_ns;
+    while (offset <= -period_ns / 2.0)
+      offset += period_ns;
+    stated = offset >= GUARD_NS || offset <= -GUARD_NS;
+    return cascade_latency(model.casc_align, model.casc_sampler, phase < high_ns);
+  endfunction
+
   // After a link-up the latency is found from a marker word with its strobe,
   // the only non-zero word around it
   task automatic probe_latency(int first_edge, real phase, output int latency);
+    int expected;
+    bit stated;
+    expected = stated_latency(phase, stated);
     marker_cycle = first_edge + RELINK + 40;
     mute_words_until = marker_cycle + 14;
     epoch_latency = -1;
@@ -1119,10 +1148,11 @@ module covey_dbf_tb;
     probe_active = 0;
     latency = probe_found;
     if (probe_found < 0) begin
-      fail($sformatf("marker not seen at phase %0.1f ns", phase));
-      latency = model.casc_align + 6;
-    end else if (phase >= 0.5 && phase <= 6.5 && probe_found != model.casc_align + 6) begin
-      fail($sformatf("cascade latency %0d at phase %0.1f ns and A = %0d", probe_found, phase, model.casc_align));
+      fail($sformatf("marker not seen at phase %0.3f ns", phase));
+      latency = expected;
+    end else if (stated && probe_found != expected) begin
+      fail($sformatf("cascade latency %0d at phase %0.3f ns, A = %0d and sampler %0d, expected %0d",
+                     probe_found, phase, model.casc_align, model.casc_sampler, expected));
     end else if (probe_found < model.casc_align + 6 || probe_found > model.casc_align + 7) begin
       fail($sformatf("cascade latency %0d at phase %0.1f ns", probe_found, phase));
     end
@@ -1135,32 +1165,48 @@ module covey_dbf_tb;
       figure_cascade_latency = latency;
   endtask
 
+  // Distance c - r at link-up, in CASC_STATUS bits 16:8
+  function automatic logic [31:0] link_distance();
+    return 32'(model.casc_align - 3 + model.casc_sampler) << 8;
+  endfunction
+
   task automatic relink_at(int restart, real phase, output int latency);
     casc_restart(restart, phase, -1);
     probe_latency(restart, phase, latency);
-    read_expect(ADDR_CASC_STATUS, 32'h1 | ((model.casc_align - 3) << 8), 32'h0001_FF01);
+    read_expect(ADDR_CASC_STATUS, 32'h1 | link_distance(), 32'h0001_FF05);
   endtask
 
-  task automatic clear_lost(int latency);
-    read_expect(ADDR_CASC_STATUS, 32'h3 | ((latency - 9) << 8), 32'h0001_FF03);
+  // LOST is set and UNSAFE clear after a stop, and the measured phase shows
+  // the half of the period that holds the edge
+  task automatic clear_lost(real phase);
+    read_expect(ADDR_CASC_STATUS, 32'h3 | ((phase < high_ns) << 3) | link_distance(), 32'h0001_FF0F);
     write_reg(ADDR_CASC_STATUS, 32'h2);
   endtask
+
+  // The sweep takes the sampler whose decision point is farther from the
+  // edge, and alternates where both are clear of their guard bands
+  function automatic bit sweep_sampler(real phase, int step);
+    if (phase < GUARD_NS || phase > period_ns - GUARD_NS)
+      return 1;
+    if (phase > high_ns - GUARD_NS && phase < high_ns + GUARD_NS)
+      return 0;
+    return step % 2;
+  endfunction
 
   localparam int EDGE_RUN = 2000;
   real edge_phase [2] = '{0.1, 7.3};
 
   task automatic run_cascade();
     int  latency;
-    int  first_latency [2];
     int  stop;
     int  restart;
     int  accepted;
     real phase;
-    bit  probing;
+    bit  stated;
     chip_reset(8);
     casc_phase_ns = 3.1;
     write_reg(ADDR_SEQ_LEN, 3);
-    relink_at(cycle + 4, 3.1, first_latency[0]);
+    relink_at(cycle + 4, 3.1, latency);
 
     // Strobes at A = 3
     plan_strobe(cycle + 30);
@@ -1171,44 +1217,36 @@ module covey_dbf_tb;
     casc_skip(cycle + 20);
     plan_strobe(cycle + 60);
     wait_cycles(300);
-    read_expect(ADDR_CASC_STATUS, 32'h1, 32'h0001_FF03);
+    read_expect(ADDR_CASC_STATUS, 32'h1, 32'h0001_FF07);
 
     // Each step stops clk_casc 513 edges after the last restart, one write
-    // offset further on, and re-links at the next phase of the sweep. The
-    // first sixteen stops cover successive offsets around the lap boundary.
+    // offset further on, and re-links at the next phase of the sweep with
+    // the sampler that a calibration would choose there. The first sixteen
+    // stops cover successive offsets around the lap boundary.
     stop = cycle + 12 + ((248 - (casc_edges + 12)) % 256 + 256) % 256;
     if (stop < cycle + 40)
       stop += 256;
-    probing = 1;
     for (int step = 0; step < 38; step++) begin
       phase = step < 36 ? 0.2 + 0.2 * step : (step == 36 ? 7.2 : 0.2);
       restart = stop + 12;
+      write_reg(ADDR_CASC_PHASE, sweep_sampler(phase, step));
       casc_stop(stop);
-      if (phase >= 0.5 && phase <= 6.5) begin
-        casc_restart(restart, phase, model.casc_align + 6);
-        plan_strobe(restart + 513 - 236);
-        wait_until(restart + 300);
-        clear_lost(model.casc_align + 6);
-      end else begin
-        relink_at(restart, phase, latency);
-        write_reg(ADDR_CASC_STATUS, 32'h2);
-        if (step == 0)
-          first_latency[1] = latency;
-        if (step == 37 && latency != first_latency[1])
-          fail($sformatf("latency %0d after re-link at 0.2 ns, before %0d", latency, first_latency[1]));
-        if (step == 35)
-          first_latency[0] = latency;
-        if (step == 36 && latency != first_latency[0])
-          fail($sformatf("latency %0d after re-link at 7.2 ns, before %0d", latency, first_latency[0]));
-      end
+      latency = stated_latency(phase, stated);
+      if (!stated)
+        fail($sformatf("sweep phase %0.1f ns inside the guard band of sampler %0d", phase, model.casc_sampler));
+      casc_restart(restart, phase, latency);
+      plan_strobe(restart + 513 - 236);
+      wait_until(restart + 300);
+      clear_lost(phase);
       stop = restart + 513;
     end
 
     // Long runs with the clk_casc edge 0.1 ns after and 0.107 ns before the
-    // clk_sample edge. A zero-delay simulation resolves the synchronizer the
-    // same way in every cycle and cannot show metastability, so these runs
-    // check only the logic at that phase.
+    // clk_sample edge, on the falling-edge sampler. A zero-delay simulation
+    // resolves the synchronizers the same way in every cycle and cannot show
+    // metastability, so these runs check only the logic at that phase.
     wait_cycles(200);
+    write_reg(ADDR_CASC_PHASE, 1);
     foreach (edge_phase[i]) begin
       stop = cycle + 20;
       casc_stop(stop);
@@ -1217,10 +1255,11 @@ module covey_dbf_tb;
       for (int k = 0; k < 3; k++)
         plan_strobe(cycle + 500 + 600 * k);
       wait_cycles(EDGE_RUN);
-      read_expect(ADDR_CASC_STATUS, 32'h1, 32'h0001_FF03);
+      read_expect(ADDR_CASC_STATUS, 32'h1 | link_distance(), 32'h0001_FF07);
     end
 
     // A = 100: a 20-cycle stop is shorter than the lag but still a loss
+    write_reg(ADDR_CASC_PHASE, 0);
     stop = cycle + 20;
     casc_stop(stop);
     write_reg(ADDR_CASC_ALIGN, 32'd100);
@@ -1231,7 +1270,7 @@ module covey_dbf_tb;
     // One missing edge at A = 100
     casc_skip(cycle + 20);
     wait_cycles(300);
-    read_expect(ADDR_CASC_STATUS, 32'h1 | (97 << 8), 32'h0001_FF03);
+    read_expect(ADDR_CASC_STATUS, 32'h1 | (97 << 8), 32'h0001_FF07);
 
     // The strobe still in the buffer at the stop must never leave
     stop = cycle + 130;
@@ -1262,12 +1301,102 @@ module covey_dbf_tb;
     casc_stop(stop);
     casc_restart(stop + 20, 3.1, model.casc_align + 6);
     wait_until(stop + 20 + RELINK + 300);
-    read_expect(ADDR_CASC_STATUS, 32'h3 | (248 << 8), 32'h0001_FF03);
+    read_expect(ADDR_CASC_STATUS, 32'h3 | (248 << 8), 32'h0001_FF07);
     write_reg(ADDR_CASC_STATUS, 32'h2);
     read_model(ADDR_SEQ_STATUS);
     read_model(ADDR_SEQ_POS);
     plan_strobe(cycle + 20);
     wait_cycles(300);
+    read_model(ADDR_SEQ_STATUS);
+    read_model(ADDR_SEQ_POS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // phase
+  // --------------------------------------------------------------------------
+
+  localparam int PHASE_RELINKS = 32;
+  localparam int JITTER_PS     = 75;
+
+  // Re-links by a cascade reset, or on odd counts by a stop of clk_casc, at
+  // the running phase. Every word from the start to the marker is muted, so
+  // the cycle in which the old link drops does not matter.
+  task automatic relink_checked(int count, real phase, output int latency);
+    int effect;
+    int first_edge;
+    mute_words_until = NEVER;
+    wait_cycles(model.casc_align + 12);
+    if (count % 2 == 0) begin
+      write_reg_r(ADDR_CTRL, 32'h4, effect);
+      first_edge = effect + 8;
+      link_from = first_edge + RELINK;
+      link_until = NEVER;
+    end else begin
+      casc_stop(cycle + 4);
+      first_edge = cycle + 12;
+      casc_restart(first_edge, phase, -1);
+    end
+    probe_latency(first_edge, phase, latency);
+    read_expect(ADDR_CASC_STATUS, 32'h3 | link_distance(), 32'h0001_FF07);
+    read_model(ADDR_CASC_PHASE);
+    write_reg(ADDR_CASC_STATUS, 32'h2);
+  endtask
+
+  // Sampler on its own decision point: the link never sees 256 even steps
+  // and UNSAFE is set. The running link is first emptied of unmuted words,
+  // for up to the largest alignment, and lost by a stop.
+  task automatic unsafe_at(real phase);
+    mute_words_until = NEVER;
+    if (casc_running) begin
+      casc_stop(cycle + 264);
+      wait_cycles(12);
+    end
+    casc_phase_ns = phase;
+    casc_running = 1;
+    link_from = NEVER;
+    wait_cycles(800);
+    read_expect(ADDR_CASC_STATUS, 32'h4, 32'h0000_0005);
+    write_reg(ADDR_CASC_STATUS, 32'h6);
+  endtask
+
+  // The other sampler: the link comes up, UNSAFE stays clear, and every
+  // re-link gives the same latency
+  task automatic safe_relinks(int sampler, real phase, int relinks);
+    int latency;
+    int first;
+    write_reg(ADDR_CASC_PHASE, sampler);
+    write_reg(ADDR_CASC_STATUS, 32'h4);
+    wait_cycles(300);
+    read_expect(ADDR_CASC_STATUS, 32'h1, 32'h0000_0005);
+    for (int k = 0; k < relinks; k++) begin
+      relink_checked(k, phase, latency);
+      if (k == 0)
+        first = latency;
+      else if (latency != first)
+        fail($sformatf("latency %0d at re-link %0d, first %0d", latency, k, first));
+    end
+  endtask
+
+  task automatic run_phase();
+    int latency;
+    chip_reset(8);
+    read_model(ADDR_CASC_PHASE);
+    write_reg(ADDR_SEQ_LEN, 3);
+    casc_jitter_ps = JITTER_PS;
+
+    // Edge on the rising-edge sampler's decision point
+    unsafe_at(period_ns);
+    safe_relinks(1, period_ns, PHASE_RELINKS);
+
+    // The falling-edge sampler's extra cycle at the largest alignment
+    write_reg(ADDR_CASC_ALIGN, 251);
+    relink_checked(0, period_ns, latency);
+    relink_checked(1, period_ns, latency);
+    write_reg(ADDR_CASC_ALIGN, 3);
+
+    // Edge on the falling-edge sampler's decision point
+    unsafe_at(high_ns);
+    safe_relinks(0, high_ns, 8);
     read_model(ADDR_SEQ_STATUS);
     read_model(ADDR_SEQ_POS);
   endtask
@@ -1587,6 +1716,12 @@ module covey_dbf_tb;
     read_model(ADDR_TILE_STATUS, 32'h10FF);
   endtask
 
+  // --------------------------------------------------------------------------
+  // stops
+  // --------------------------------------------------------------------------
+
+`include "restart_random.svh"
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1625,7 +1760,9 @@ module covey_dbf_tb;
       "axi":      run_cycles = 18000;
       "delays":   run_cycles = 7000;
       "cascade":  run_cycles = 36000;
+      "phase":    run_cycles = 24000;
       "prefetch": run_cycles = 6000;
+      "stops":    run_cycles = 40000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1641,7 +1778,9 @@ module covey_dbf_tb;
       "axi":      run_axi();
       "delays":   run_delays();
       "cascade":  run_cascade();
+      "phase":    run_phase();
       "prefetch": run_prefetch();
+      "stops":    run_stops();
       default: ;
     endcase
     wait_cycles(4);
