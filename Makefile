@@ -32,29 +32,62 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 stamps  = $(FLOW_BUILD)/$(1)/stamps
 
-# $(call abstract_views,DESIGN,STAGE) writes the LEF and one Liberty view a
-# corner, each in a session of its own, because with several corners loaded
-# every view gets the slow clock-to-output. Each library is renamed after
-# its corner, since OpenSTA keeps only the first library of a name.
+# $(call abstract_views,DESIGN,STAGE[,EXTRACTION,CLOCK]) writes the LEF and
+# one Liberty view a corner, each in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output. Each
+# library is renamed after its corner, since OpenSTA keeps only the first
+# library of a name. With EXTRACTION, the folder of sign-off's parasitics
+# of the routed block, each view is timed on them, and with CLOCK its
+# constraints carry the block's derates and its inputs a slew limit.
+VIEWS_INPUT_SLEW := 0.5
+corner_spef_slow := slow_1p08V_125C
+corner_spef_typ  := typ_1p20V_25C
+corner_spef_fast := fast_1p32V_m40C
 define abstract_views
 	for corner in slow typ fast; do \
 	  rm -f $(call results,$(1))/$(1)_$$corner.lib; \
+	  case $$corner in slow) spef=$(corner_spef_slow);; typ) spef=$(corner_spef_typ);; fast) spef=$(corner_spef_fast);; esac; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(2) || exit 1; \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(2) \
+	    VIEWS_INPUT_SLEW=$(VIEWS_INPUT_SLEW) VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) || exit 1; \
 	  test -f $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
 	  sed -i "1s/^library (\(.*\))/library (\1_$$corner)/" \
 	    $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
+	  $(if $(4),$(PYTHON) flow/scripts/view_derates.py $(call results,$(1))/$(1)_$$corner.lib \
+	    --late 1.05 --early 0.95 --input-slew $(VIEWS_INPUT_SLEW) --clock $(4) || exit 1;) \
 	done
 endef
 
 # A stage runs again only when the content of its inputs changes. Each
-# stage keeps a hash of its inputs (the previous stage's results, which
-# repeat exactly at a fixed thread count, its settings and its scripts), and
-# the file is rewritten, and its date moved, only when the hash differs.
+# stage keeps a hash of its inputs' content, not of their paths (the
+# previous stage's results, which repeat exactly at a fixed thread count,
+# its settings and its scripts), and the file is rewritten, and its date
+# moved, only when the hash differs.
 define content_sum
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
+	@sha256sum $(1) | cut -d" " -f1 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# $(call eco_round,DESIGN,MODE) repairs the routed database on sign-off's own
+# extraction of it, in one mode, and writes the final database again. The
+# flow's estimates gave 1.3 to 1.5 times less capacitance than that
+# extraction, which no margin at the earlier stages fully covers.
+# Ports whose hold the ECO leaves to sign-off, being timed against forwarded
+# clocks, whose latency mixes the corners in one session
+eco_untimed_hold_covey_dbf := beam_* axi_*
+
+define eco_round
+	rm -rf $(FLOW_BUILD)/$(1)/eco_extraction
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(FLOW_BUILD)/$(1)/eco_extraction
+	test -s $(FLOW_BUILD)/$(1)/eco_extraction/parasitics/$(corner_spef_fast).spef
+	rm -f $(call results,$(1))/eco_$(2).done
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
+	  ECO_MODE=$(2) ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics \
+	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") \
+	  ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
+	test -f $(call results,$(1))/eco_$(2).done
+	$(call orfs,$(1)) do-6_report
 endef
 
 # ============================================================================
@@ -67,8 +100,12 @@ TILE_SDC    := flow/sdc/$(TILE).sdc
 TILE_OUT    := $(call results,$(TILE))
 TILE_STAMPS := $(call stamps,$(TILE))
 
+# The tile's own sources, as its config.mk lists them
+TILE_RTL := $(sort $(wildcard rtl/dbf_tile*.v)) rtl/dbf_fir_coeff.v \
+            rtl/dbf_sram_dp256x32.v rtl/dbf_sram_sp256x64.v
+
 $(TILE_STAMPS)/rtl.sum: FORCE
-	$(call content_sum,$(sort $(wildcard rtl/*.v)) $(TILE_CONFIG))
+	$(call content_sum,$(TILE_RTL) $(TILE_CONFIG))
 
 $(TILE_STAMPS)/rtl.done: $(TILE_STAMPS)/rtl.sum
 	$(call orfs,$(TILE)) do-yosys-canonicalize
@@ -136,8 +173,13 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sum
 	$(call orfs,$(TILE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/route.done
-	$(call orfs,$(TILE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(TILE_STAMPS)/gds.sum: $(TILE_STAMPS)/route.done FORCE
+	$(call content_sum,$(TILE_OUT)/5_route.odb $(TILE_SDC) flow/scripts/eco.tcl)
+
+$(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/gds.sum
+	$(call orfs,$(TILE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call eco_round,$(TILE),func)
+	$(call orfs,$(TILE)) do-gds
 	touch $@
 
 # Views of the routed tile by default. TILE_VIEW_STAGE=cts gives views of
@@ -148,8 +190,23 @@ TILE_VIEW_STAGE ?= gds
 view_source_cts := 4_cts
 view_source_gds := 6_final
 
-$(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/$(TILE_VIEW_STAGE).done
-	$(call abstract_views,$(TILE),$(view_source_$(TILE_VIEW_STAGE)))
+# The routed tile's views are timed on sign-off's own extraction of it, so
+# that the top sees the tile as flat timing does (run 033 differed by up to
+# 0.64 ns on the reset into tile 1). The derates 1.05 and 0.95 are those of
+# the tile's SDC.
+TILE_EXTRACTION := $(FLOW_BUILD)/$(TILE)/extraction
+view_extraction_cts :=
+view_extraction_gds := $(TILE_EXTRACTION)/parasitics
+
+$(TILE_STAMPS)/abstract.sum: $(TILE_STAMPS)/$(TILE_VIEW_STAGE).done FORCE
+	$(call content_sum,$(TILE_OUT)/$(view_source_$(TILE_VIEW_STAGE)).odb $(TILE_SDC) \
+	  flow/scripts/write_views.tcl flow/scripts/view_derates.py signoff/$(TILE).toml)
+
+$(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sum
+	$(if $(view_extraction_$(TILE_VIEW_STAGE)),rm -rf $(TILE_EXTRACTION) && \
+	  $(SIGNOFF) run signoff/$(TILE).toml --only parasitics --out $(TILE_EXTRACTION) && \
+	  test -s $(TILE_EXTRACTION)/parasitics/$(corner_spef_fast).spef)
+	$(call abstract_views,$(TILE),$(view_source_$(TILE_VIEW_STAGE)),$(view_extraction_$(TILE_VIEW_STAGE)),clk_tile)
 	touch $@
 
 # $(call placed_check,DESIGN,STAGE) holds the stage to its constraints,
@@ -262,7 +319,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # The tiles' GDS is merged into the top's, so it counts too
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
-	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds)
+	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl)
 
 # The tiles' GDS is merged only here, so it is named at this stage, whose
 # sum counts it, beside the cascade SRAM's that the configuration gives
@@ -271,6 +328,8 @@ TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_2
 
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call eco_round,$(TOP),func)
+	$(call eco_round,$(TOP),shift)
 	$(call orfs,$(TOP)) ADDITIONAL_GDS="$(TOP_GDS_FILES)" do-gds
 	touch $@
 
@@ -365,10 +424,10 @@ reset-check:
 SIGNOFF_TOP  := $(BUILD)/signoff/$(TOP)
 SIGNOFF_TILE := $(BUILD)/signoff/$(TILE)
 
-.PHONY: checks check-reset check-reset-netlist check-flat check-scan check-abstract \
+.PHONY: checks check-reset check-reset-netlist check-flat check-timing-report check-scan \
+  check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
+checks: check-reset check-reset-netlist check-flat check-timing-report check-scan check-abstract \
   check-grt check-antenna check-final-tile check-final-top check-tests
-checks: check-reset check-reset-netlist check-flat check-scan check-abstract check-grt \
-  check-antenna check-final-tile check-final-top check-tests
 
 # Each check is a target of its own, so that make -k runs them all
 check-reset:
@@ -380,6 +439,11 @@ check-reset-netlist:
 
 check-flat:
 	scripts/flat_timing.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
+
+# Reads the flat timing logs that check-flat leaves, without running it
+check-timing-report:
+	$(PYTHON) scripts/timing_checks_report.py --top $(SIGNOFF_TOP) --tile $(SIGNOFF_TILE) \
+	  --flat $(BUILD)/checks/flat_timing --out doc/timing_checks.rst
 
 check-scan:
 	scripts/scan_flush.sh $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
@@ -419,19 +483,7 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: tile-abstract top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for level in $(TILE) $(TOP); do \
-	  out=$(FLOW_BUILD)/$$level/results/$(PLATFORM)/$$level/base; \
-	  cp $$out/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$out/6_final.v   $(HANDOFF)/$$level.v; \
-	  cp $$out/$$level.lef $(HANDOFF)/$$level.lef; \
-	  for corner in slow typ fast; do cp $$out/$${level}_$$corner.lib $(HANDOFF)/; done; \
-	  cp flow/sdc/$$level.sdc $(HANDOFF)/$$level.sdc; \
-	  spefs=$$(ls $(BUILD)/signoff/$$level/parasitics/*.spef); \
-	  for spef in $$spefs; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
-	done
-	ls -l $(HANDOFF)
+	scripts/handoff.sh --flow $(FLOW_BUILD) --signoff $(BUILD)/signoff --out $(HANDOFF)
 
 # ============================================================================
 # CI

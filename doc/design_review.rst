@@ -76,7 +76,7 @@ The findings of the plan review are given in the following table.
        with the beam exact and LOST read back as 0. A zero-delay simulation
        cannot show metastability, so these check the logic at that phase
        only.
-     - passed, testbench at HEAD
+     - passed, testbench at 9a69bd2
    * - R3
      - The read pointer was copied from the synchronized write pointer, so
        the lag was two or three cycles depending on the clock phase, which
@@ -96,7 +96,7 @@ The findings of the plan review are given in the following table.
        distance must read A - 3 + S, and PHASE the half of the period that
        holds the edge. +test=axi and +test=cascade write 255 to
        ``CASC_ALIGN`` and read back 251.
-     - passed, testbench at HEAD
+     - passed, testbench at 9a69bd2
    * - R4
      - A tile restarted at delay 10 rejoined after about 32 cycles, and a
        switch to delay 255 then read words written before the stop. A tile
@@ -274,7 +274,7 @@ The cases of the second review are given in the following table.
        distance A - 3 + S and UNSAFE clear, and ``CASC_PHASE`` must read
        back unchanged. The phase sweep of +test=cascade (case R3) checks
        both settings without jitter.
-     - passed, testbench at HEAD
+     - passed, testbench at 9a69bd2
    * - C4
      - A beam-state write after the prefetch, or a change of the table,
        did not reach the shadow, so the next switch applied the old state. At

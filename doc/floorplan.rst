@@ -301,9 +301,25 @@ the pin. Each tile gate drives a trunk of ``sg13g2_buf_8`` stages spread evenly 
 beside the tile's clock pin. The shorter trunks take more stages (6, 7, 6
 and 5 from tile 0 to tile 3), so that the four branches reach their pins
 within about 0.1 ns of each other (run 029). The synchronizer beside the
-gate is clocked through a chain of 24 ``sg13g2_buf_2`` stages, which puts
-it with the tile's own registers rather than 2.5 ns ahead of them (run 032).
-The tree builder is not given the tile branches.
+gate is clocked through a chain of 13 ``sg13g2_buf_2`` stages, which puts
+it with the tile's own registers. Clocked straight from the gate, it ran
+2.5 ns ahead of them (run 032), and the 24 stages of run 033, sized at
+0.105 ns a stage, put it 1.5 ns after them once extracted (0.155 ns a
+stage). The tree builder is not given the tile branches.
+
+Both stages of every synchronizer are placed side by side in one row and
+clocked from one leaf, and the net between them is kept from repair, so
+that nothing but wire lies between the stages. The flow places each second
+stage beside its first after global placement and, where the tree builder
+split a pair, moves the second stage onto the first stage's leaf.
+
+In shift mode the ``clk_cfg`` multiplexer takes ``clk_scan`` past the
+divider and its gate, which put the ``clk_cfg`` registers 1.85 ns ahead of
+the ``clk_sample`` registers in run 033. A chain of 12 ``sg13g2_buf_2``
+stages on the multiplexer's test input stands in for the divider and the
+gate, so that both trees are clocked together in both modes. The
+``clk_scan`` port buffer is an ``sg13g2_buf_16``, because it drives the four
+test multiplexers across the die.
 
 The root net drives only the tile gates, the divider and a trunk of eight
 ``sg13g2_buf_8`` stages, and the top's other ``clk_sample`` sinks hang on a

@@ -18,9 +18,10 @@ tile sample registers, the per-tile scale, the sum with the cascade input,
 the cascade alignment buffer, the beam-state sequencer, the AXI4-Lite slave
 and the clock and reset controller.
 
-The RTL is frozen at commit 1dc812e. From that commit on, a change to
-``rtl/`` needs a reason from a report, a review finding or a failing test,
-and the commit that makes it records that reason.
+The RTL is frozen at commit 9a69bd2, which added the cascade phase setting
+for design review case C3 to the freeze of commit 1dc812e. From that commit
+on, a change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and the commit that makes it records that reason.
 
 A user-terminal panel chains 16 chips per row. Each chip's beam interface
 connects to the next chip's cascade interface, and every chip adds the same

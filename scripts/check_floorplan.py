@@ -120,7 +120,9 @@ def read_def(path):
     for words in def_section(text, "SPECIALNETS"):
         design["special_layers"].update(word for word in words if word in LAYERS)
     for words in def_section(text, "NETS"):
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[1:]))
+        # Connections come before the first '+', routing points after it
+        connections = " ".join(words[1:]).split(" + ")[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
         design["nets"][words[0]] = pins
     if not design["components"]:
         raise CheckError(f"{path} has no components")
@@ -218,7 +220,7 @@ def check_common(design, config, sizes, level, report):
     report.check(supply_pins == {expected["supply"]}, f"supply pins on {sorted(supply_pins)}")
 
 
-def check_scan(design, chain_count, report):
+def check_scan(design, chain_count, report, sizes, synchronizers):
     components = design["components"]
     scan = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
     plain = {name for name, c in components.items()
@@ -298,6 +300,43 @@ def check_scan(design, chain_count, report):
     report.check(not stray, "every synchronizer first stage drives only its second stage" +
                  (f" (not: {', '.join(stray[:4])})" if stray else ""))
 
+    if report.final:
+        check_synchronizers(design, sizes, report, synchronizers)
+
+
+def check_synchronizers(design, sizes, report, expected):
+    # Both stages of a synchronizer on one clock net, side by side in one
+    # row, with nothing but the second stage on the net between them
+    components = design["components"]
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            pin_net[(owner, pin)] = net
+    pairs = 0
+    faults = []
+    for first in sorted(name for name in components if "stage1" in name and (name, "CLK") in pin_net):
+        second = first.replace("stage1", "stage2")
+        if second not in components:
+            faults.append(f"{first} has no second stage")
+            continue
+        pairs += 1
+        if pin_net[(first, "CLK")] != pin_net.get((second, "CLK")):
+            faults.append(f"{first} and its second stage on different clock nets")
+        loads = [(owner, pin) for owner, pin in design["nets"].get(pin_net.get((first, "Q")), [])
+                 if (owner, pin) != (first, "Q")]
+        if not loads or any(owner != second for owner, _ in loads):
+            faults.append(f"{first} drives {', '.join(f'{o}/{p}' for o, p in loads[:3])}")
+        a, b = bbox(components[first], sizes), bbox(components[second], sizes)
+        gap = max(a[0], b[0]) - min(a[2], b[2])
+        if abs(a[1] - b[1]) > 0.01 or gap > 2.0:
+            faults.append(f"{first} and its second stage {gap:.1f} um apart or in different rows")
+    if not expected:
+        report.check(pairs == 0 and not faults, f"{pairs} synchronizers, none expected at this level")
+        return
+    report.check(pairs > 0 and not faults,
+                 f"{pairs} synchronizers with both stages on one leaf, side by side, joined directly"
+                 + (f" (not: {'; '.join(faults[:4])})" if faults else ""))
+
 
 def check_tile(design, config, sizes, report):
     core = area_list(config["CORE_AREA"])
@@ -333,7 +372,7 @@ def check_tile(design, config, sizes, report):
             wrong.append(f"{name} {side}")
     report.check(not wrong, "elem_* on the west edge, every other pin on the east" +
                  (f" (wrong: {', '.join(wrong[:8])})" if wrong else ""))
-    check_scan(design, 1, report)
+    check_scan(design, 1, report, sizes, synchronizers=False)
 
 
 def check_top(design, config, sizes, tile_design, report):
@@ -386,7 +425,7 @@ def check_top(design, config, sizes, tile_design, report):
             wrong.append(f"{name} {side}")
     report.check(not wrong, "every pin on the edge that its interface names" +
                  (f" (wrong: {', '.join(wrong[:8])})" if wrong else ""))
-    check_scan(design, 7, report)
+    check_scan(design, 7, report, sizes, synchronizers=True)
 
 
 # ============================================================================

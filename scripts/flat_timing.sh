@@ -52,7 +52,7 @@ for session in "${sessions[@]}"; do
     log=${session#*:}
     wait "$pid"
     status=$?
-    grep -E "^(FIGURE|flat_timing:)" "$log"
+    grep -E "^(FIGURE|CHECK|flat_timing:)" "$log"
     if [ $status -ne 0 ] || ! grep -q "^FLAT PASS" "$log"; then
         echo "flat_timing: $(basename "$log" .log) failed with status $status, see $log"
         failed=1

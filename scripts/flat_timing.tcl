@@ -229,6 +229,65 @@ if {$worst eq ""} {
 }
 
 # ============================================================================
+# Clock generators
+# ============================================================================
+
+# A register whose output reaches a clock pin or a generated clock's own
+# pin is a through point of the tree, not a sink. The walk runs back from
+# those pins over wires and combinational arcs, case analysis aside, so
+# that the clk_cfg divider is found in both modes.
+proc clock_generators {} {
+    set pins [all_registers -clock_pins]
+    foreach clock [all_clocks] {
+        if {[$clock is_generated]} {
+            set pins [concat $pins [get_property $clock sources]]
+        }
+    }
+    set queue {}
+    foreach pin $pins {
+        lappend queue {*}[$pin vertices]
+    }
+    array set seen {}
+    set found [dict create]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set vertex [lindex $queue $index]
+        set edges [$vertex in_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            set role [$edge role]
+            if {$role in {wire combinational}} {
+                set from [$edge from]
+                if {![info exists seen($from)]} {
+                    set seen($from) 1
+                    lappend queue $from
+                }
+            } elseif {$role in {{Reg Clk to Q} {Latch En to Q} {Latch D to Q}}} {
+                dict set found [get_full_name [[$vertex pin] instance]] 1
+            }
+        }
+        $edges finish
+    }
+    return [lsort [dict keys $found]]
+}
+
+set generators [clock_generators]
+figure clock_generators [llength $generators]
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] $pin
+}
+set generator_clock_pins {}
+foreach name $generators {
+    set pins [lmap pin [get_pins -quiet -of_objects [get_cells $name]] {
+        expr {[dict exists $register_clock_pins [get_full_name $pin]] ? $pin : [continue]}
+    }]
+    if {$pins eq ""} {
+        problem "clock generator $name has no clock pin"
+    }
+    lappend generator_clock_pins {*}$pins
+}
+
+# ============================================================================
 # Sample clock tree
 # ============================================================================
 
@@ -243,18 +302,21 @@ proc arrival {pin min_max} {
 
 if {$mode eq "func"} {
 
-    # Sinks by clock, clock gates left out because they are not leaves
-    set tree_clocks {clk_sample clk_tile0 clk_tile1 clk_tile2 clk_tile3}
+    # Sinks by clock, clock gates and clock generators left out
+    set tree_clocks {clk_sample clk_tile0 clk_tile1 clk_tile2 clk_tile3 clk_cfg}
     set sinks [dict create]
     foreach pin [lsort -unique [concat [all_registers -clock_pins] $sram_clocks]] {
-        if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            continue
+        }
+        if {[lsearch -exact $generator_clock_pins $pin] >= 0} {
             continue
         }
         foreach clock [get_property $pin clocks] {
             dict lappend sinks [get_name $clock] $pin
         }
     }
-    foreach clock [concat $tree_clocks clk_cfg] {
+    foreach clock $tree_clocks {
         set count [expr {[dict exists $sinks $clock] ? [llength [dict get $sinks $clock]] : 0}]
         figure sinks_$clock $count
         if {$count == 0} {
@@ -262,11 +324,11 @@ if {$mode eq "func"} {
         }
     }
 
-    # Spread of arrivals across the sample tree and tile branches, each of
-    # the late and the early arrivals taken apart so that the 5 % derate
-    # is not counted as skew
-    set late {}
-    set early {}
+    # Spread of arrivals across the sample tree, the tile branches and
+    # clk_cfg, each of the late and the early arrivals taken apart so that
+    # the 5 % derate is not counted as skew
+    set late [dict create]
+    set early [dict create]
     set sram_sinks 0
     foreach clock $tree_clocks {
         foreach pin [expr {[dict exists $sinks $clock] ? [dict get $sinks $clock] : {}}] {
@@ -279,8 +341,8 @@ if {$mode eq "func"} {
                 problem "no clock arrival at [get_full_name $pin]"
                 continue
             }
-            lappend late  $max_arrival
-            lappend early $min_arrival
+            dict set late  [get_full_name $pin] $max_arrival
+            dict set early [get_full_name $pin] $min_arrival
         }
     }
 
@@ -289,24 +351,41 @@ if {$mode eq "func"} {
         problem "$sram_sinks SRAM clock pins on the sample tree where 13 are expected"
     }
 
-    # Insertion counts from the clk_sample port, the clk_cfg sinks included
     set port_arrival [arrival [sta::get_port_pin [get_ports clk_sample]] max]
-    set inserted $late
-    foreach pin [expr {[dict exists $sinks clk_cfg] ? [dict get $sinks clk_cfg] : {}}] {
-        set max_arrival [arrival $pin max]
-        if {$max_arrival ne ""} {
-            lappend inserted $max_arrival
-        }
-    }
-
-    if {[llength $late] == 0 || $port_arrival eq ""} {
+    if {[dict size $late] == 0 || $port_arrival eq ""} {
         problem "no clock arrivals on the sample tree"
     } else {
-        set late_spread  [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
-        set early_spread [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
+        set late_values  [dict values $late]
+        set early_values [dict values $early]
+        set late_spread  [expr {[tcl::mathfunc::max {*}$late_values] - [tcl::mathfunc::min {*}$late_values]}]
+        set early_spread [expr {[tcl::mathfunc::max {*}$early_values] - [tcl::mathfunc::min {*}$early_values]}]
+        set order [lsort -real -stride 2 -index 1 $late]
+        puts [format "flat_timing: late arrivals from %s (%.3f ns) to %s (%.3f ns)" \
+            [lindex $order 0] [expr {1e9 * ([lindex $order 1] - $port_arrival)}] \
+            [lindex $order end-1] [expr {1e9 * ([lindex $order end] - $port_arrival)}]]
         figure sram_clock_pins $sram_sinks
         bounded clock_skew_${role}_ns      [expr {1e9 * max($late_spread, $early_spread)}] 0.6 max
-        bounded clock_insertion_${role}_ns [expr {1e9 * ([tcl::mathfunc::max {*}$inserted] - $port_arrival)}] 4.6 max
+        bounded clock_insertion_${role}_ns [expr {1e9 * ([tcl::mathfunc::max {*}$late_values] - $port_arrival)}] 4.6 max
+    }
+
+    # Clock generators are held to neither bound, so their own arrival is
+    # given beside the skew
+    set generator_late ""
+    foreach pin $generator_clock_pins {
+        set max_arrival [arrival $pin max]
+        set min_arrival [arrival $pin min]
+        if {$max_arrival eq "" || $min_arrival eq "" || $port_arrival eq ""} {
+            problem "no clock arrival at clock generator [get_full_name $pin]"
+            continue
+        }
+        puts [format "flat_timing: left out of the skew, clock generator %s at %.3f ns late, %.3f ns early" \
+            [get_full_name $pin] [expr {1e9 * ($max_arrival - $port_arrival)}] [expr {1e9 * ($min_arrival - $port_arrival)}]]
+        if {$generator_late eq "" || $max_arrival > $generator_late} {
+            set generator_late $max_arrival
+        }
+    }
+    if {$generator_late ne ""} {
+        figure clock_generator_arrival_${role}_ns [expr {1e9 * ($generator_late - $port_arrival)}]
     }
 
     # Beam outputs against clk_beam at its port
@@ -322,6 +401,131 @@ if {$mode eq "func"} {
         }
         bounded ${name}_${role}_ns [lindex $worst 0] 0.0 min
     }
+}
+
+# ============================================================================
+# Gating, recovery and removal
+# ============================================================================
+
+# Reads every constrained end of one search into {pin role slack_ns start}
+proc ends_of {delay args} {
+    set rows {}
+    foreach end [find_timing_paths {*}$args -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+        set role [expr {[$end is_gated_clock] ? "gating" : [$end check_role]}]
+        set start [get_property $end startpoint]
+        lappend rows [list [get_full_name [$end pin]] $role [expr {1e9 * [$end slack]}] \
+            [expr {$start eq "" || $start eq "NULL" ? "-" : [get_full_name $start]}]]
+    }
+    return $rows
+}
+
+# One line a check: endpoints and worst slack; no endpoint is a failure
+proc check_row {item kind rows} {
+    set count [llength $rows]
+    if {$count == 0} {
+        puts [format "CHECK %s %s %s 0 -" $::tag $item $kind]
+        problem "no $kind endpoint for $item"
+        return
+    }
+    set worst [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
+    puts [format "CHECK %s %s %s %d %.3f" $::tag $item $kind $count $worst]
+    if {$worst < 0} {
+        puts [format "flat_timing: %s %s %.3f misses min 0.000" $item $kind $worst]
+        incr ::misses
+    }
+}
+
+proc with_role {rows roles} {
+    return [lsearch -all -inline -index 1 -regexp $rows "^([join $roles |])\$"]
+}
+
+proc at_instance {rows instance} {
+    return [lsearch -all -inline -index 0 -glob $rows "[string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $instance]/*"]
+}
+
+set late_ends  [ends_of max]
+set early_ends [ends_of min]
+
+# Setup and hold at a clock gate's own pins are its gating checks
+set clock_gates [lsort [lmap cell [get_cells -hierarchical -quiet -filter "is_clock_gate == 1"] {get_full_name $cell}]]
+set gate_late  {}
+set gate_early {}
+foreach gate $clock_gates {
+    lappend gate_late  {*}[with_role [at_instance $late_ends $gate] {setup}]
+    lappend gate_early {*}[with_role [at_instance $early_ends $gate] {hold}]
+}
+lappend gate_late  {*}[with_role $late_ends gating]
+lappend gate_early {*}[with_role $early_ends gating]
+
+check_row all recovery     [with_role $late_ends recovery]
+check_row all removal      [with_role $early_ends removal]
+check_row all gating_setup $gate_late
+check_row all gating_hold  $gate_early
+
+# Gates at the root and gates inferred inside each tile
+foreach gate $clock_gates {
+    set place root_gate
+    foreach tile $tiles {
+        if {[string match $tile/* $gate]} {
+            set place tile_gate
+        }
+    }
+    check_row $place/$gate gating_setup [with_role [at_instance $late_ends $gate] setup]
+    check_row $place/$gate gating_hold  [with_role [at_instance $early_ends $gate] hold]
+}
+if {[llength $clock_gates] == 0} {
+    problem "no clock gate found"
+}
+
+# clk_cfg is gated by its divider, whose own checks stand in for a gate's
+foreach generator $generators {
+    check_row clock_generator/$generator setup    [with_role [at_instance $late_ends $generator] setup]
+    check_row clock_generator/$generator hold     [with_role [at_instance $early_ends $generator] hold]
+    check_row clock_generator/$generator recovery [with_role [at_instance $late_ends $generator] recovery]
+    check_row clock_generator/$generator removal  [with_role [at_instance $early_ends $generator] removal]
+}
+if {[llength $generators] == 0} {
+    problem "no clock generator found"
+}
+
+# Each tile's reset pin, from its synchronizer in func mode and from rst_n
+# through the scan bypass in shift mode
+foreach tile $tiles {
+    set reset_pin [get_pins -quiet $tile/rst_n]
+    if {$reset_pin eq ""} {
+        problem "$tile has no rst_n pin"
+        continue
+    }
+    set late_rows  [with_role [ends_of max -through $reset_pin] recovery]
+    set early_rows [with_role [ends_of min -through $reset_pin] removal]
+    set starts [lsort -unique [lmap row [concat $late_rows $early_rows] {lindex $row 3}]]
+    puts "flat_timing: $tile/rst_n released from [join $starts {, }]"
+    check_row tile_reset/$tile recovery $late_rows
+    check_row tile_reset/$tile removal  $early_rows
+}
+
+# rst_n straight to the registers while shifting
+if {$mode eq "shift"} {
+    set reset_port [get_ports rst_n]
+    check_row rst_n recovery [with_role [ends_of max -from $reset_port] recovery]
+    check_row rst_n removal  [with_role [ends_of min -from $reset_port] removal]
+}
+
+# Data paths from each clock generator's output. The search starts at the
+# instance, because a search through its output pin crashes OpenSTA once
+# a max and a min search have passed it.
+foreach generator $generators {
+    set cell [get_cells $generator]
+    set late_rows  [with_role [ends_of max -from $cell] {setup}]
+    set early_rows [with_role [ends_of min -from $cell] {hold}]
+    foreach {kind rows} [list setup $late_rows hold $early_rows] {
+        if {[llength $rows] > 0} {
+            set worst [lindex [lsort -real -index 2 $rows] 0]
+            puts [format "flat_timing: %s data %s worst at %s" $generator $kind [lindex $worst 0]]
+        }
+    }
+    check_row generator_data/$generator setup $late_rows
+    check_row generator_data/$generator hold  $early_rows
 }
 
 # ============================================================================

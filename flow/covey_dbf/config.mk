@@ -132,6 +132,19 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts_top.tcl
 export TOP_SAMPLE_STAGES      ?= 8
 export TOP_CFG_STAGES         ?= 4
 export TOP_TILE_STAGES        ?= 6 7 6 5
+
+# Buffers in the clock chain of each tile's reset synchronizer. Run 033's 24
+# stages put the synchronizers 1.5 ns after the tile's registers at the
+# slow corner (0.155 ns a stage after extraction, against the 0.105 ns
+# that had been assumed), which cost tile 1 0.9 ns of recovery in flat
+# timing and tile 0 its scan_out hold. Thirteen stages aim the
+# synchronizers at the tile clock pin plus the tile's own insertion.
+export TOP_SYNC_STAGES        ?= 13
+
+# Buffers ahead of the clk_cfg multiplexer's test input, which stand in for
+# the divider and its gate in shift mode (1.85 ns at the slow corner in run
+# 033, about twelve sg13g2_buf_2 stages)
+export TOP_SCAN_CFG_STAGES    ?= 12
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
 

@@ -88,6 +88,146 @@ foreach { clock pattern } {
 }
 
 # ============================================================================
+# Cascade SRAM read clock on the register tree
+# ============================================================================
+
+# The tree builder gives SRAM clock pins a tree of their own, which put the
+# cascade buffer's read clock 0.8 ns ahead of the clk_sample registers in
+# run 033. B_CLK moves to the nearest register leaf with room for a load,
+# and the emptied macro tree is removed.
+set sram [inst_of u_casc.u_buffer.u_macro]
+set read_clock [$sram findITerm B_CLK]
+set macro_net [$read_clock getNet]
+lassign [$sram getLocation] sram_x sram_y
+set best "NULL"
+set best_distance 0
+foreach net [$block getNets] {
+  if { ![string match clknet_leaf_*clk_sample_trunk_net_*regs* [$net getName]] } {
+    continue
+  }
+  set sinks 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if { $driver == "NULL" || $sinks >= 8 } {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set distance [expr { abs($x - $sram_x) + abs($y - $sram_y) }]
+  if { $best == "NULL" || $distance < $best_distance } {
+    set best $net
+    set best_distance $distance
+  }
+}
+if { $best == "NULL" } {
+  utl::error FLW 978 "no clk_sample register leaf with room for the cascade SRAM"
+}
+$read_clock disconnect
+$read_clock connect $best
+set removed 0
+set net $macro_net
+while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+  set driver [lindex [$net getITerms] 0]
+  if { ![$driver isOutputSignal] } {
+    break
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  set next [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if { $next == "NULL" || [llength [$next getITerms]] != 1 } {
+    break
+  }
+  set net $next
+}
+utl::info FLW 979 "u_casc.u_buffer.u_macro/B_CLK moved to [$best getName], $removed macro tree buffers removed"
+
+# ============================================================================
+# Synchronizer pairs on one leaf
+# ============================================================================
+
+# Both stages of a synchronizer take one leaf, so that no skew between them
+# calls for hold repair on the net between them. Where the tree builder
+# split a pair, one stage joins the other's leaf if it has room under the
+# fanout limit of 8, and otherwise both move to the nearest leaf of the
+# same tree with room for two.
+proc clock_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+proc nearest_leaf { leaf inst room } {
+  if { ![regexp {^clknet_leaf_\d+_(.*)$} [$leaf getName] -> tree] } {
+    return "NULL"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set best "NULL"
+  set best_distance 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![string match clknet_leaf_*_$tree [$net getName]] || [clock_sinks $net] > 8 - $room } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr { abs($x - $inst_x) + abs($y - $inst_y) }]
+        if { $best == "NULL" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set split 0
+foreach first [$block getInsts] {
+  set name [$first getName]
+  if { ![string match *stage1* $name] || [[$first getMaster] findMTerm CLK] == "NULL" } {
+    continue
+  }
+  set second [$block findInst [string map {stage1 stage2} $name]]
+  set first_clock  [$first findITerm CLK]
+  set second_clock [$second findITerm CLK]
+  set first_leaf  [$first_clock getNet]
+  set second_leaf [$second_clock getNet]
+  if { $first_leaf == $second_leaf } {
+    continue
+  }
+  if { [clock_sinks $first_leaf] < 8 } {
+    set target $first_leaf
+  } elseif { [clock_sinks $second_leaf] < 8 } {
+    set target $second_leaf
+  } else {
+    set target [nearest_leaf $first_leaf $first 2]
+  }
+  if { $target == "NULL" } {
+    utl::error FLW 976 "no leaf with room for both stages of $name"
+  }
+  foreach iterm [list $first_clock $second_clock] {
+    if { [$iterm getNet] != $target } {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  incr split
+}
+utl::info FLW 977 "$split synchronizers split by the tree builder joined on one leaf"
+
+# ============================================================================
 # Port budgets on the built tree, then repair
 # ============================================================================
 

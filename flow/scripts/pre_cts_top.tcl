@@ -33,6 +33,7 @@ set ::top_tile_stages   [expr { [info exists ::env(TOP_TILE_STAGES)] ? $::env(TO
 set ::top_sync_cell     sg13g2_buf_2
 set ::top_sync_stages   [expr { [info exists ::env(TOP_SYNC_STAGES)] ? $::env(TOP_SYNC_STAGES) : 24 }]
 set ::top_sample_stages [expr { [info exists ::env(TOP_SAMPLE_STAGES)] ? $::env(TOP_SAMPLE_STAGES) : 0 }]
+set ::top_scan_cfg_stages [expr { [info exists ::env(TOP_SCAN_CFG_STAGES)] ? $::env(TOP_SCAN_CFG_STAGES) : 0 }]
 set ::top_cfg_stages    [expr { [info exists ::env(TOP_CFG_STAGES)] ? $::env(TOP_CFG_STAGES) : 0 }]
 
 proc inst_of { name } {
@@ -126,6 +127,43 @@ set cfg_net    [net_at u_clock.u_cfg_mux.u_mux X]
 set casc_net   [net_at u_clock.u_casc_mux.u_mux X]
 set divider    [lsearch -inline $cluster u_clock.cfg_divider*]
 set cfg_loc    [[inst_of u_clock.u_cfg_mux.u_mux] getLocation]
+
+# ============================================================================
+# Scan clock
+# ============================================================================
+
+# The clk_scan port buffer feeds the four test multiplexers across the die,
+# and as placed (sg13g2_buf_2) it gave a 1.25 ns slew at the slow corner in
+# run 033, so it is upsized. In shift mode the clk_cfg multiplexer passes
+# clk_scan straight to the clk_cfg trunk, past the divider and its gate,
+# which put the clk_cfg registers 1.85 ns ahead of the clk_sample registers
+# and left 15 hold misses between them after extraction (run 033). A chain
+# on the multiplexer's test input stands in for the divider and gate.
+set scan_port_net [[$block findBTerm clk_scan] getNet]
+set scan_buffer "NULL"
+foreach iterm [$scan_port_net getITerms] {
+  if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+    set scan_buffer [$iterm getInst]
+  }
+}
+if { $scan_buffer == "NULL" } {
+  utl::error FLW 959 "clk_scan has no port buffer"
+}
+$scan_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+set scan_net [[$scan_buffer findITerm X] getNet]
+set cfg_test [[inst_of u_clock.u_cfg_mux.u_mux] findITerm A1]
+if { [$cfg_test getNet] != $scan_net } {
+  utl::error FLW 960 "u_clock.u_cfg_mux.u_mux/A1 is not on the clk_scan buffer"
+}
+set scan_keep {}
+foreach iterm [$scan_net getITerms] {
+  if { [$iterm isInputSignal] && $iterm != $cfg_test } {
+    lappend scan_keep [[$iterm getInst] getName]
+  }
+}
+set cfg_microns [list [ord::dbu_to_microns [lindex $cfg_loc 0]] [ord::dbu_to_microns [lindex $cfg_loc 1]]]
+trunk $scan_net $scan_keep $::top_scan_cfg_stages clk_scan_cfg $cfg_microns $::top_sync_cell
+utl::info FLW 961 "clk_scan: port buffer upsized, $::top_scan_cfg_stages stages ahead of the clk_cfg test input"
 
 # ============================================================================
 # Divider output

@@ -88,4 +88,71 @@ foreach tile [$block getInsts] {
   utl::info FLW 929 "[$port getName]: scan_in to [$tile getName], then [llength $flops] top flops ending on [[lindex $flops end] getName]"
 }
 
+# ============================================================================
+# Scan input buffers
+# ============================================================================
+
+# A scan_in port that the RTL leaves unread gets no port buffer, and the
+# stitch then puts the first flop's SCD on the port net (scan_in[5] in run
+# 033). Such a port gets its buffer here.
+foreach port [$block getBTerms] {
+  if { ![string match scan_in* [$port getName]] } {
+    continue
+  }
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set name [$port getName]
+  regsub -all {[\[\]]} $name _ name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}buffer]
+  set logic_net [odb::dbNet_create $block ${name}logic]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $logic_net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 930 "[$port getName]: port buffer added ahead of [llength $loads] loads"
+}
+
+# ============================================================================
+# Synchronizer pairs
+# ============================================================================
+
+# Each second stage is put beside its first stage, so that the tree builder
+# clocks both from one leaf, and the net between them is kept from repair,
+# so that no buffer lowers the synchronizer's settling time. Stages in the
+# fixed root cluster are already placed side by side.
+set pairs 0
+foreach first [$block getInsts] {
+  set name [$first getName]
+  if { ![string match *stage1* $name] || [[$first getMaster] findMTerm CLK] == "NULL" } {
+    continue
+  }
+  set second [$block findInst [string map {stage1 stage2} $name]]
+  if { $second == "NULL" } {
+    utl::error FLW 931 "no second stage for $name"
+  }
+  set between [[$first findITerm Q] getNet]
+  if { [[$second findITerm D] getNet] != $between } {
+    utl::error FLW 932 "$name does not drive [$second getName] on D"
+  }
+  $between setDoNotTouch 1
+  if { [$second getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lassign [$first getLocation] x y
+    $second setLocation [expr { $x + [[$first getMaster] getWidth] }] $y
+    $second setOrient [$first getOrient]
+  }
+  incr pairs
+}
+if { $pairs == 0 } {
+  utl::error FLW 933 "no synchronizer pairs found"
+}
+utl::info FLW 934 "$pairs synchronizer stages placed beside their first stage, nets between them kept from repair"
+
 global_connect

@@ -46,9 +46,11 @@ proc net_span { net } {
   return [ord::dbu_to_microns [expr { max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) }]]
 }
 
-# A net shorter than this cannot gather enough metal to break the rule on
-# the smallest gate, and the element inputs (25 um from their port buffers)
-# have no room for diodes in the column windows
+# The element inputs run 25 um from their port buffers and have no room for
+# diodes in the column windows, so only theirs are left out when short.
+# Every other tile input gets one, since the tile may hold a delay cell at
+# the pin (acc_wdata[24] of tile 1 failed the strict deck in run 033 on a
+# net under 50 um).
 set short_um 50.0
 
 # ============================================================================
@@ -64,10 +66,11 @@ foreach tile [$block getInsts] {
   }
   foreach iterm [$tile getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+    if { $net == "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] == "clk_tile" } {
       continue
     }
-    if { [net_span $net] < $short_um } {
+    set element [string match elem_* [[$iterm getMTerm] getName]]
+    if { $element && [net_span $net] < $short_um } {
       incr short
       continue
     }
@@ -82,7 +85,7 @@ foreach tile [$block getInsts] {
       }
       add_diode $net $x [$box yMin]
       incr inputs
-    } elseif { [$iterm isOutputSignal] } {
+    } elseif { [$iterm isOutputSignal] && [net_span $net] >= $short_um } {
       foreach load [$net getITerms] {
         set inst [$load getInst]
         if { $inst == $tile || ![$load isInputSignal] || [[$inst getMaster] isBlock] } {
@@ -98,7 +101,31 @@ foreach tile [$block getInsts] {
 if { $inputs == 0 } {
   utl::error FLW 981 "no tile inputs found"
 }
-utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates driven by tiles, $short tile pins on nets under $short_um um"
+utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates driven by tiles, $short element pins on nets under $short_um um"
+
+# ============================================================================
+# Delay cells on long nets
+# ============================================================================
+
+# A delay cell's input gate is the smallest in the library, and the strict
+# deck found the hold cells on the cascade inputs over the limit in run 033
+# where the router joined them to their driver only on a higher metal. Each
+# one on a net of 20 um or more gets a diode beside it.
+set delay_um 20.0
+set delays 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if { $net == "NULL" || [net_span $net] < $delay_um } {
+    continue
+  }
+  set location [$inst getLocation]
+  add_diode $net [lindex $location 0] [lindex $location 1]
+  incr delays
+}
+utl::info FLW 983 "antenna diodes beside $delays delay cells on nets of $delay_um um or more"
 
 # ============================================================================
 # Supplies and legal places

@@ -14,12 +14,16 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 
 # Constraints without a driving cell on the clock port, because
 # write_timing_model would count that cell into every arc and the top
-# would see hold about 25 ps better than flat timing does
+# would see hold about 25 ps better than flat timing does. The other inputs
+# take the slew that the view allows at its pins (max_transition, added
+# with the derates after this step), since each constraint is a single
+# value and the top's weaker drivers gave up to 1.15 ns there (run 033).
+set input_slew $::env(VIEWS_INPUT_SLEW)
 set source [open $::env(MODE_SDC)]
 set text [read $source]
 close $source
-set changed [regsub -all -line {^(\s*set_driving_cell\s.*)\[all_inputs\]} $text \
-  {\1[all_inputs -no_clocks]} text]
+set changed [regsub -all -line {^(\s*)set_driving_cell\s.*\[all_inputs\]\s*$} $text \
+  "\\1set_input_transition $input_slew \[all_inputs -no_clocks\]" text]
 if { $changed == 0 } {
   utl::error FLW 941 "no set_driving_cell on all_inputs in $::env(MODE_SDC)"
 }
@@ -32,7 +36,17 @@ set ::clock_tree_built [expr { [string index $stem 0] >= 4 }]
 read_sdc $views_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
+# Sign-off's own extraction of the routed block, one file a corner, so that
+# the view sees the parasitics that flat timing reads
+if { [info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) != "" } {
+  if { ![file exists $::env(VIEWS_SPEF)] } {
+    utl::error FLW 942 "missing parasitics $::env(VIEWS_SPEF)"
+  }
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(VIEWS_SPEF)] 1]
+  sta::set_path_divider $divider
+  read_spef $::env(VIEWS_SPEF)
+  sta::set_path_divider /
+} elseif { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
   read_spef $::env(RESULTS_DIR)/$stem.spef
 } else {
   estimate_parasitics -placement

@@ -168,12 +168,21 @@ if {$mode eq "shift"} {
 # Asynchronous reset
 # ============================================================================
 
-# Bound rst_n to one sample period and drop its removal check, because it is
-# asserted asynchronously and released through each domain's own synchronizer
-# (in shift mode it reaches every register through the scan bypass and the
-# tester holds it high while shifting).
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Func mode: bound rst_n to one sample period and drop its removal check,
+# because it is asserted asynchronously and released through each domain's
+# own synchronizer.
+if {$mode eq "func"} {
+    set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
+
+# Shift mode: rst_n bypasses the synchronizers to every register, and the
+# tester drives it in step with clk_scan, so it is a test-port input with
+# the shift budget and both recovery and removal are checked.
+if {$mode eq "shift"} {
+    set_input_delay {*}$scan_arrival -max $half_scan [get_ports rst_n]
+    set_input_delay {*}$scan_arrival -min 0.0        [get_ports rst_n]
+}
 
 # ============================================================================
 # Cascade crossings

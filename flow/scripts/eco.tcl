@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed block, sign-off parasitics
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] corner_slack.tcl]
+
+set mode $::env(ECO_MODE)
+read_db $::env(RESULTS_DIR)/6_final.odb
+set block [ord::get_db_block]
+
+# ============================================================================
+# Constraints and parasitics
+# ============================================================================
+
+# The committed constraints of the mode, as sign-off reads them, on sign-off's
+# own extraction of this database, one file a corner
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(MODE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# With both corners in one session a forwarded clock's latency mixes them,
+# so hold at its ports is left to sign-off, which reads one corner at a time
+if { [info exists ::env(ECO_UNTIMED_HOLD)] } {
+  set_false_path -hold -to [get_ports $::env(ECO_UNTIMED_HOLD)]
+}
+
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_EXTRACTION)/$::env(ECO_SPEF_[string toupper $corner]).spef
+  if { ![file exists $spef] } {
+    utl::error FLW 990 "missing parasitics $spef"
+  }
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  sta::set_path_divider $divider
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+report_corner_slack "$mode mode before the ECO"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Cells that the repair leaves alone stay where they are, so that only new
+# and resized cells move in legalization
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# The routed database has no global routes for its nets, and buffering a
+# net needs them (RSZ-0074), so setup is repaired by sizing, pin swaps and
+# removing buffers only
+repair_design_helper
+if { $mode == "func" } {
+  set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+utl::info FLW 991 "[llength $changed] cells added or resized"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net on a new or resized cell are routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 992 "$rerouted nets to route again"
+global_route -end_incremental
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args OR_SEED -or_seed 1
+detailed_route {*}$route_args
+
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+if { [check_antennas] } {
+  utl::error FLW 993 "antenna violations remain after the ECO"
+}
+if { ![design_is_routed] } {
+  utl::error FLW 994 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close [open $::env(RESULTS_DIR)/eco_$mode.done w]
