@@ -39,7 +39,9 @@ stamps  = $(FLOW_BUILD)/$(1)/stamps
 # library of a name. With EXTRACTION, the folder of sign-off's parasitics
 # of the routed block, each view is timed on them, and with CLOCK its
 # constraints carry the block's derates and its inputs a slew limit.
-VIEWS_INPUT_SLEW := 0.5
+# The views' input slew, in a file of its own so that the views' stage hash
+# counts it
+include flow/dbf_tile/views.mk
 corner_spef_slow := slow_1p08V_125C
 corner_spef_typ  := typ_1p20V_25C
 corner_spef_fast := fast_1p32V_m40C
@@ -200,7 +202,8 @@ view_extraction_gds := $(TILE_EXTRACTION)/parasitics
 
 $(TILE_STAMPS)/abstract.sum: $(TILE_STAMPS)/$(TILE_VIEW_STAGE).done FORCE
 	$(call content_sum,$(TILE_OUT)/$(view_source_$(TILE_VIEW_STAGE)).odb $(TILE_SDC) \
-	  flow/scripts/write_views.tcl flow/scripts/view_derates.py signoff/$(TILE).toml)
+	  flow/scripts/write_views.tcl flow/scripts/view_derates.py signoff/$(TILE).toml \
+	  flow/dbf_tile/views.mk)
 
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sum
 	$(if $(view_extraction_$(TILE_VIEW_STAGE)),rm -rf $(TILE_EXTRACTION) && \

@@ -360,10 +360,14 @@ In test, ``scan_mode`` is held at 1 from before the first shift to the end of
 the pattern set. It selects ``clk_scan`` for every clock, forces every clock
 gate on whatever ``TILE_RUN`` holds, and takes every domain's reset straight
 from ``rst_n``. ``rst_n`` is therefore held high while shifting and
-capturing, and a low ``rst_n`` clears every domain at once.
+capturing, and a low ``rst_n`` clears every domain at once. The tester
+drives ``rst_n`` in step with ``clk_scan``, like ``scan_in``, and the
+inverter of the cascade's falling-edge sampler passes the clock uninverted,
+so that every register shifts on the rising edge.
 
 The seven chains are listed in the interface, Section 5. ``scan_in``,
-``scan_en`` and ``scan_out`` are timed at half the 40 ns scan period.
+``scan_en``, ``rst_n`` and ``scan_out`` are timed at half the 40 ns scan
+period.
 
 The test multiplexers are plain multiplexers and can glitch when their
 select changes. ``scan_mode`` therefore changes only while ``rst_n`` is low,

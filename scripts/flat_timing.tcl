@@ -302,6 +302,22 @@ proc arrival {pin min_max} {
 
 if {$mode eq "func"} {
 
+    # A clock pin whose net an inverting cell drives
+    proc falling_edge_sink {pin} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return 0
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_property [get_cells -of_objects $driver] ref_name]
+            if {[string match sg13g2_inv_* $cell] || [string match sg13g2_xnor2_* $cell]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    set falling_sinks {}
+
     # Sinks by clock, clock gates and clock generators left out
     set tree_clocks {clk_sample clk_tile0 clk_tile1 clk_tile2 clk_tile3 clk_cfg}
     set sinks [dict create]
@@ -312,9 +328,25 @@ if {$mode eq "func"} {
         if {[lsearch -exact $generator_clock_pins $pin] >= 0} {
             continue
         }
+        if {[falling_edge_sink $pin]} {
+            lappend falling_sinks $pin
+            continue
+        }
         foreach clock [get_property $pin clocks] {
             dict lappend sinks [get_name $clock] $pin
         }
+    }
+
+    # Registers behind a clock inverter take the falling edge, half a period
+    # from the rest, so they are counted and shown apart from the skew group
+    figure falling_edge_sinks [llength $falling_sinks]
+    foreach pin $falling_sinks {
+        set fall_arrival [arrival $pin max]
+        if {$fall_arrival eq ""} {
+            problem "no clock arrival at [get_full_name $pin]"
+            continue
+        }
+        puts [format "flat_timing: falling-edge sink %s at %.3f ns" [get_full_name $pin] [expr {1e9 * $fall_arrival}]]
     }
     foreach clock $tree_clocks {
         set count [expr {[dict exists $sinks $clock] ? [llength [dict get $sinks $clock]] : 0}]

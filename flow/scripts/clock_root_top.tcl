@@ -112,12 +112,20 @@ set origin    [lindex [$row getOrigin] 0]
 # to its west (two synchronizer flops overlapped after an upsize, run 033)
 set gap       [expr { 4 * $site }]
 
+# A synchronizer's first stage goes into a row only with room for its second
+# stage beside it, so that the two are never split across rows
+set index 0
 foreach inst $members {
   set width [[$inst getMaster] getWidth]
+  incr index
+  set extra 0
+  if { [string match *stage1* [$inst getName]] && $index < [llength $members] } {
+    set extra [expr { $gap + [[[lindex $members $index] getMaster] getWidth] }]
+  }
   while { 1 } {
     set x [expr { $cursor - $width }]
     set x [expr { $origin + (($x - $origin) / $site) * $site }]
-    if { $x < max($west, [[$row getBBox] xMin]) } {
+    if { $x - $extra < max($west, [[$row getBBox] xMin]) } {
       incr row_index
       if { $row_index >= [llength $rows] } {
         utl::error FLW 963 "the clock root cluster does not fit in the spine"

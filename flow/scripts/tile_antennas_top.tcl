@@ -104,30 +104,6 @@ if { $inputs == 0 } {
 utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates driven by tiles, $short element pins on nets under $short_um um"
 
 # ============================================================================
-# Delay cells on long nets
-# ============================================================================
-
-# A delay cell's input gate is the smallest in the library, and the strict
-# deck found the hold cells on the cascade inputs over the limit in run 033
-# where the router joined them to their driver only on a higher metal. Each
-# one on a net of 20 um or more gets a diode beside it.
-set delay_um 20.0
-set delays 0
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set net [[$inst findITerm A] getNet]
-  if { $net == "NULL" || [net_span $net] < $delay_um } {
-    continue
-  }
-  set location [$inst getLocation]
-  add_diode $net [lindex $location 0] [lindex $location 1]
-  incr delays
-}
-utl::info FLW 983 "antenna diodes beside $delays delay cells on nets of $delay_um um or more"
-
-# ============================================================================
 # Supplies and legal places
 # ============================================================================
 
