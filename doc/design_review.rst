@@ -9,7 +9,9 @@ The plan was reviewed before any design work, against the requirements alone.
 The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
-handling of beam states and tile resets (C1 to C5). No requirement was eased.
+handling of beam states and tile resets (C1 to C5). The routed design and
+its constraints were then read against the requirements (L1 to L6). No
+requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
 stops the block, and medium when it breaks a budget or a margin, or needs a
@@ -301,7 +303,101 @@ The cases of the second review are given in the following table.
        +test=axi resets tile 2 with an access in flight.
      - passed, testbench at 1ea434f
 
-4 Coverage still missing
+4 Implementation review
+=======================
+
+The routed design of runs 031 and 033 and its constraints were read against
+the requirements, and the findings are given in the following table. Each
+was checked by a run or a report before it was fixed, and the table notes
+where a finding was found to be different from what the reading first
+suggested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 23 24 14
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - ``rst_n`` carried the one-period bound and no removal check in both
+       modes, so in shift mode it was held to the functional crossing bound
+       through the scan bypass (-0.389 ns into tile 1 in run 033), and the
+       paths that the tester drives had no removal check.
+     - medium
+     - In shift mode ``rst_n`` is an input of the test port, timed with the
+       shift budget against ``clk_scan`` with recovery and removal checked.
+       The tester drives it in step with ``clk_scan`` (interface, Section 5).
+       Func mode keeps the bound to the synchronizers.
+     - sign-off slack items recovery/shift and removal/shift; flat timing
+       ``rst_n`` checks in ``doc/timing_checks.rst``
+     - open: constraint in place; flat timing on run 033 with it reads removal -0.045 ns (shift, fast); no sign-off run yet
+   * - L2
+     - The flat skew figure (4.16 ns) came from the ``clk_cfg`` divider's own
+       clock pin, which sits at the root on purpose. Without it, the spread
+       was still 2.47 ns, from the cascade SRAM's read clock (1.99 ns) to the
+       tile reset synchronizers (4.46 ns), both found by the new measure.
+     - medium
+     - Flat timing finds clock-generating registers from the netlist, leaves
+       them out of the skew group and reports their arrival beside it, and
+       times every data path from the divider's output. Falling-edge sinks
+       are shown apart. The cascade SRAM's read clock moved onto the register
+       tree, and the synchronizer clock chains were shortened (L4).
+     - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
+     - open: measure built, fails on its bad input; 2.47 ns on run 033; run 036 not yet measured
+   * - L3
+     - The tile's views were timed on the flow's own extraction, without the
+       derates and with a strong driver on every input, so hierarchical
+       timing passed the reset into tile 1 while flat timing missed it by
+       0.90 ns.
+     - high
+     - The views are timed on sign-off's extraction of the tile, carry the
+       1.05 and 0.95 derates folded into each setup and hold constraint, and
+       limit the slew at each input to the 0.8 ns at which they are timed.
+       On run 033's top, the reset into tile 0 then read -0.034 ns
+       hierarchically against -0.074 ns flat.
+     - flat against hierarchical timing at the tile pins
+     - open: views rebuilt (run 034); one boundary path compared, within 40 ps
+   * - L4
+     - The routed-floorplan check refused the cascade count synchronizer on
+       a hold buffer between its stages. Reading the DEF showed that the
+       check had taken routing points for pins. The real faults were stages
+       clocked from different leaves, in different rows, and the
+       ``clk_sample`` reset synchronizer split across two rows of the root
+       cluster.
+     - medium
+     - Every second stage is placed beside its first, both stages take one
+       leaf, the net between them is kept from repair, and the root cluster
+       keeps each pair in one row. The check reads connections only and now
+       also refuses split leaves, split rows and any load between the stages.
+     - ``make check-final-top``; run 033's DEF as the bad input
+     - open: check fixed, refuses run 033; flow rules in run 036, not yet checked routed
+   * - L5
+     - The strict antenna deck found 38 items on 8 gates of run 033. The
+       gates were hold cells on the cascade inputs at the top and one hold
+       cell at a tile input (``acc_wdata[24]`` of tile 1) on a net under the
+       50 um below which no diode was placed.
+     - medium
+     - Every tile input but the short element nets gets a diode beside the
+       pin. A diode beside every delay cell on a net of 20 um or more was
+       tried in run 035 and dropped before its effect on routing was known,
+       so the delay cells on the cascade inputs are not covered.
+     - ``make check-antenna``
+     - open: 38 items on run 033; run 036 not yet checked
+   * - L6
+     - The tile passed setup by 0.005 ns, which a rebuild or a change of its
+       views could turn negative.
+     - medium
+     - A scripted ECO after the final report repairs the routed tile on
+       sign-off's extraction with the flow's 0.3 ns setup and 0.1 ns hold
+       margins (run 034).
+     - the tile's whole sign-off run
+     - fixed: tile setup +0.377 ns (runs 034 and 037)
+
+5 Coverage still missing
 ========================
 
 The checks that the tables name but that do not exist or have not run are
@@ -315,4 +411,6 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
+Hierarchical against flat timing on every boundary path    L3           one path compared by hand; no committed check
+Top sign-off of the present RTL and flow                   L1 to L5     not run (run 036 in routing at the last commit)
 =========================================================  ===========  =============================================

@@ -54,19 +54,19 @@ tile first and end on the synchronizer's second stage
 Register clock arrivals at the slow corner are given in the following
 table. The tile columns give the arrival at the tile's clock pin.
 
-============================  =========  =========  =========  =========
-Tree                          1          2          3          4
-============================  =========  =========  =========  =========
-clk_sample trunk stages       12 x buf_2 3 x buf_2  3 x buf_8  8 x buf_8
-clk_cfg trunk stages          8 x buf_2  4 x buf_2  4 x buf_8  4 x buf_8
-Tile trunk stages             none       5 each     5 each     6, 7, 6, 5
-Inferred gates listed         no         yes        yes        yes
-clk_sample mean (ns)          n/a        2.98       2.46       2.97
-clk_cfg mean (ns)             n/a        4.79       2.91       2.91
-Tile clock pins (ns)          0.99-1.14  1.27-1.57  1.30-1.59  1.48-1.59
-Setup WNS, slow (ns)          n/a        -1.95      -1.39      -1.48
-Hold WNS (ns)                 n/a        -4.57      -2.69      -2.69
-============================  =========  =========  =========  =========
+============================  ==========  ==========  ==========  ==========
+Tree                          1           2           3           4
+============================  ==========  ==========  ==========  ==========
+clk_sample trunk stages       12 x buf_2  3 x buf_2   3 x buf_8   8 x buf_8
+clk_cfg trunk stages          8 x buf_2   4 x buf_2   4 x buf_8   4 x buf_8
+Tile trunk stages             none        5 each      5 each      6, 7, 6, 5
+Inferred gates listed         no          yes         yes         yes
+clk_sample mean (ns)          n/a         2.98        2.46        2.97
+clk_cfg mean (ns)             n/a         4.79        2.91        2.91
+Tile clock pins (ns)          0.99-1.14   1.27-1.57   1.30-1.59   1.48-1.59
+Setup WNS, slow (ns)          n/a         -1.95       -1.39       -1.48
+Hold WNS (ns)                 n/a         -4.57       -2.69       -2.69
+============================  ==========  ==========  ==========  ==========
 
 Tree 4 puts the top's ``clk_sample`` registers at a mean of 2.97 ns and
 ``clk_cfg`` at 2.91 ns, against 2.99 ns to 3.44 ns for the tile registers

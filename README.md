@@ -11,75 +11,90 @@ AXI4-Lite slave and the clock and reset controller.
 
 ![Routed top level (run 033): north band, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-The design is **not signed off**. The tile is signed off: one whole
-`signoff` run gave SIGNOFF PASS (run 031). The top is routed to GDS with the
-tiles merged, and its whole `signoff` run (run 033) passes DRC, LVS, gate-level
-simulation, equivalence, IR drop, coverage and mutants, and still fails on
-the slack, clock and electrical items listed under Status. The RTL is frozen at commit 1dc812e.
+The design is **not signed off**. The tile is signed off on the RTL of
+commit 9a69bd2 with 0.377 ns of setup margin after a timing ECO on sign-off's
+own extraction (runs 034 and 037). The top was last judged by a whole
+`signoff` run in run 033, before this session's RTL and flow changes, and
+the top run on the new RTL and flow (run 036) had not reached sign-off at
+the last commit. The RTL is frozen at commit 9a69bd2, which added the
+cascade phase setting of design review case C3 to the freeze of 1dc812e.
 
 ## Targets and results
 
 The specification's targets are compared with the measured results in the
-following table. Figures of run 031 (tile) and run 033 (top) come from whole
-`signoff` runs on extracted parasitics, the top timed on the tile's Liberty
-views.
+following table. Sign-off figures come from whole `signoff` runs on
+extracted parasitics: run 037 for the tile (the ECO database of run 034 on
+the RTL of 9a69bd2) and run 033 for the top, whose RTL and flow predate this
+session. The top figures therefore do not describe the present design.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput | 1 sample per cycle | 1.0 | testbench `+test=workload`, 1dc812e |
-| Element to beam latency at zero delay | at most 20 cycles, fixed | 17 in every run that measures it | testbench, 1dc812e |
-| Cascade to beam latency at minimum alignment | at most 10 cycles | 9 | testbench, 1dc812e |
-| Tile restart | at most 320 cycles | 301 | testbench `+test=restart`, 1dc812e |
-| Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 031 |
+| Beam throughput | 1 sample per cycle | 1.0 | testbench `+test=workload`, 9a69bd2 |
+| Element to beam latency at zero delay | at most 20 cycles, fixed | 17 in every run that measures it | testbench, 9a69bd2 |
+| Cascade to beam latency at minimum alignment | at most 10 cycles, fixed | 9, or 10 with the falling-edge sampler and the edge in the second half of the period; the same at every link-up | testbench `+test=phase`, `+test=cascade`, 9a69bd2 |
+| Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | testbench `+test=restart` and `+test=stops`, 9a69bd2 |
+| Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 037 |
 | Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.005 ns, hold +0.074 ns | run 031, 723aabb |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 034 and 037, 9a69bd2 |
 | Top setup and hold, every mode and corner | no negative slack | setup -0.26 ns, hold -0.09 ns (func); setup -0.39 ns, hold -0.34 ns (shift) | run 033, 5ab3bfb |
-| Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.172 ns, latency 1.54 ns | run 031 |
-| Clock skew across `clk_sample` and all tile branches | at most 0.6 ns | 4.16 ns, missed (the `clk_cfg` divider at the root) | `make check-flat`, run 033, 5ab3bfb |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 4.46 ns | `make check-flat`, run 033, 5ab3bfb |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 031, 033 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 031, 033 |
-| Outline | about 1.4:1, taller than wide, 53 % at start | 1,708.8 x 2,419.2 um (1.42:1); tile 1,560 x 536.76 um at 54 % placed | runs 022, 007 |
+| Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 037 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 2.47 ns (slow), 0.83 ns (fast), missed | `make check-flat` on run 033 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 4.46 ns | `make check-flat` on run 033 |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 037, 033 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 037, 033 |
+| Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,419.2 um (4,133,929 um2, 1.42:1); tile 1,560 x 536.76 um (837,346 um2) | runs 022, 007 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 95 %; tile 100 % and 95 % | runs 031, 033 |
-| Coverage | 90 % of lines and branches | top 99.5 % and 97.2 %; tile 100 % and 100 % | runs 031, 033 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 95 %; tile 96.7 % and 95 % | `signoff --only bench,coverage,mutants`, 9a69bd2; run 037 |
+| Coverage | 90 % of lines and branches | top 99.7 % and 98.2 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants`, 9a69bd2; run 037 |
 
 ## Status
 
 Closed: the specification, the interface, the design review table, the
-full-size RTL of both levels (frozen at 1dc812e), the reference model and
-the self-checking testbench, the tile through sign-off, the top through
-routing, GDS and its views with a hand-built clock tree, and the project's
-own checks in `make checks`.
+full-size RTL of both levels (frozen at 9a69bd2), the reference model and
+the self-checking testbench with its twelve runs, the cascade phase setting
+(design review C3), the tile through sign-off with a timing ECO on
+sign-off's own extraction, and the project's own checks in `make checks`,
+each seen to fail on a bad input.
+
+Changed in the flow and not yet judged by a whole top sign-off run (run 036
+was in detailed routing at the last commit):
+
+- the tile's views are timed on sign-off's extraction with the derates
+  folded in and a 0.8 ns input slew limit (design review L3);
+- `rst_n` is a test-port input in shift mode, with recovery and removal
+  checked (L1);
+- synchronizer stages abutted, on one leaf, with the net between them kept
+  from repair (L4); reset synchronizer clock chains of 13 stages in place of
+  24; a chain on the `clk_cfg` test input for shift mode; the cascade SRAM's
+  read clock on the register tree (L2);
+- diodes at every tile input but the short element nets (L5);
+- a timing ECO on the routed top in func and shift mode, on sign-off's
+  extraction, and `scan_in` port buffers.
 
 Open:
 
-- Top timing (run 033): func setup -0.26 ns on 26 endpoints through the
-  band, func hold -0.09 ns at tile 0's scan output, and shift-mode misses of
-  up to -0.39 ns (setup of `rst_n` into tile 1), -0.19 ns (recovery) and
-  -0.34 ns (hold). The shift-mode repair after the tree needs a margin over
-  the extraction, as the func repair has.
-- Top electrical (run 033): three antenna diodes from the router's repair at
-  2.62 ns slew against 2.507 ns, and no port buffer on `scan_in[5]`.
-- Top clocks (run 033): shift-mode port skew of 1.69 ns at the
-  synchronizers that end the tile scan chains, whose clock chains overshoot
-  in shift mode.
-- Flat timing across both levels (`make check-flat`, run 033): func setup
-  -0.90 ns, shift setup -2.37 ns, hold -0.04 ns (func) and -0.42 ns
-  (shift), and skew 4.16 ns against 0.6 ns. The `clk_cfg` divider is
-  clocked at the root ahead of the balanced registers, so that `clk_cfg`
-  reaches its registers with them, and it sets the skew figure.
-- The strict antenna deck (`make check-antenna`), which the sign-off's own
-  antenna check does not replace at the tile boundaries, found 38 items on
-  8 gates in the top's GDS of run 033 (8 items on 2 gates in run 032).
-- The routed top's floorplan check (`make check-final-top`) refuses a hold
-  buffer between the stages of the cascade count synchronizer.
-- The cascade's phase decision point (design review case C3), stated in the
-  specification, Section 5.4.
-- The tile's setup margin at the slow corner is 0.005 ns.
+- Top sign-off on the present RTL and flow: not run. The last whole top run
+  (run 033, commit 5ab3bfb) failed slack, clocks and electrical, with the
+  figures in the table above and in `signoff/pending`.
+- Flat timing (`make check-flat`) by the new measure, on run 033: skew
+  2.47 ns at the slow corner (cascade SRAM read clock at 1.99 ns, tile reset
+  synchronizers at 4.46 ns), recovery -0.90 ns into tile 1, removal
+  -0.045 ns in shift mode at the fast corner with the new `rst_n`
+  constraint. The run-036 changes address each of these and are not yet
+  measured.
+- Hierarchical against flat timing at the tile boundary (L3): on run 033's
+  top with the new views, the reset into tile 0 reads -0.034 ns
+  hierarchically and -0.074 ns flat. The other boundary paths were not
+  compared one by one, and paths from the ports differ by the reference
+  arrival that each session takes for the port budgets.
+- The strict antenna deck (L5): 38 items on 8 gates in run 033; the
+  delay cells on the cascade inputs are not covered by the present diodes.
+- The C3 sampler resolves the phase to half a period, so an edge that stays
+  inside a guard band without crossing the decision point is not flagged
+  (design review, Section 5).
 
 Each open item that a check judges stands in `signoff/pending` with its
-figure.
+figure and the run that gave it.
 
 ## Using the repository
 
@@ -95,8 +110,11 @@ project's sign-off and which the project does not wrap or copy.
 | `make tile-gds tile-abstract` | the tile to GDS and its views, one Liberty view a corner |
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
 | `make model-test` | the reference model's own test |
-| `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew and insertion, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans, and the bad-input tests |
+| `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, the report of those, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
 | `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, the own checks and the hand-off views in `build/handoff/` |
+| `make handoff` | the hand-off folder `build/handoff/` with its manifest (`scripts/handoff.sh`) |
+| `python3 scripts/restart_results.py --out DIR` | the stop-and-restart results document from a bench run's logs |
+| `make check-timing-report` | the gating, recovery and removal report from the sign-off runs and flat timing |
 | `make tile-picture top-picture` | the layout pictures in `doc/images/` |
 
 Results land under `build/` (a link to a cache folder is fine). The records of
@@ -111,4 +129,6 @@ the flow runs are in `runs/`.
 | `doc/floorplan.rst` | floorplan, clocking and power plan with the derived sizes |
 | `doc/integration.rst` | row connection, bring-up, switch delays, hand-off views |
 | `doc/design_review.rst` | review findings with their fixes and tests |
+| `doc/restart_results.rst` | stop-and-restart results (generated) |
+| `doc/timing_checks.rst` | gating, recovery and removal timing (generated) |
 | `runs/runs.rst` | the table of flow runs and their records |
