@@ -412,5 +412,5 @@ Slow drift of the edge across a decision point             C3           not run;
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
 Hierarchical against flat timing on every boundary path    L3           one path compared by hand; no committed check
-Top sign-off of the present RTL and flow                   L1 to L5     not run (run 036 in routing at the last commit)
+Top sign-off of the present RTL and flow                   L1 to L5     not run (run 036 stopped in detailed routing)
 =========================================================  ===========  =============================================

@@ -57,6 +57,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 033    12-20   top    sign-off            -0.388   n/a      -0.339   0         0      92.9 % with tiles    margins, no inferred gates, commit 5ab3bfb
 034    12-20   tile   ECO, sign-off       0.377    0.00     0.092    0         0      57.5 %               ECO on sign-off parasitics, commit 2431f3b
 035    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  trial on e130d7d RTL, stopped in routing
-036    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  C3 RTL, commit e79cbaa, routing at landing
+036    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  C3 RTL, commit e79cbaa, stopped in routing
 037    12-20   tile   sign-off            0.377    0.00     0.092    0         n/a    57.5 %               whole run on 9a69bd2 RTL, running at landing
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -15,8 +15,8 @@ The design is **not signed off**. The tile is signed off on the RTL of
 commit 9a69bd2 with 0.377 ns of setup margin after a timing ECO on sign-off's
 own extraction (runs 034 and 037). The top was last judged by a whole
 `signoff` run in run 033, before this session's RTL and flow changes, and
-the top run on the new RTL and flow (run 036) had not reached sign-off at
-the last commit. The RTL is frozen at commit 9a69bd2, which added the
+the top run on the new RTL and flow (run 036) was stopped in detailed
+routing before the last commit. The RTL is frozen at commit 9a69bd2, which added the
 cascade phase setting of design review case C3 to the freeze of 1dc812e.
 
 ## Targets and results
@@ -57,7 +57,7 @@ sign-off's own extraction, and the project's own checks in `make checks`,
 each seen to fail on a bad input.
 
 Changed in the flow and not yet judged by a whole top sign-off run (run 036
-was in detailed routing at the last commit):
+was stopped in detailed routing):
 
 - the tile's views are timed on sign-off's extraction with the derates
   folded in and a 0.8 ns input slew limit (design review L3);
