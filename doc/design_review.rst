@@ -395,7 +395,7 @@ suggested.
        sign-off's extraction with the flow's 0.3 ns setup and 0.1 ns hold
        margins (run 034).
      - the tile's whole sign-off run
-     - fixed: tile setup +0.377 ns (runs 034 and 037)
+     - fixed: tile setup +0.377 ns (run 034); slack also passed in run 037
 
 5 Coverage still missing
 ========================

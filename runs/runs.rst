@@ -58,5 +58,5 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 034    12-20   tile   ECO, sign-off       0.377    0.00     0.092    0         0      57.5 %               ECO on sign-off parasitics, commit 2431f3b
 035    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  trial on e130d7d RTL, stopped in routing
 036    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  C3 RTL, commit e79cbaa, stopped in routing
-037    12-20   tile   sign-off            0.377    0.00     0.092    0         n/a    57.5 %               whole run on 9a69bd2 RTL, running at landing
+037    12-20   tile   sign-off            0.377    0.00     0.092    0         n/a    57.5 %               9a69bd2 RTL, gatesim fails (axi, seed 3)
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -11,9 +11,11 @@ AXI4-Lite slave and the clock and reset controller.
 
 ![Routed top level (run 033): north band, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-The design is **not signed off**. The tile is signed off on the RTL of
-commit 9a69bd2 with 0.377 ns of setup margin after a timing ECO on sign-off's
-own extraction (runs 034 and 037). The top was last judged by a whole
+The design is **not signed off**. The tile's timing ECO on sign-off's own
+extraction (run 034) passed every check of a whole run but the record of
+its changed figures, with 0.377 ns of setup margin. Its whole run on the RTL
+of commit 9a69bd2 (run 037) fails gate-level simulation in one run from one
+random start. The top was last judged by a whole
 `signoff` run in run 033, before this session's RTL and flow changes, and
 the top run on the new RTL and flow (run 036) was stopped in detailed
 routing before the last commit. The RTL is frozen at commit 9a69bd2, which added the
@@ -23,8 +25,10 @@ cascade phase setting of design review case C3 to the freeze of 1dc812e.
 
 The specification's targets are compared with the measured results in the
 following table. Sign-off figures come from whole `signoff` runs on
-extracted parasitics: run 037 for the tile (the ECO database of run 034 on
-the RTL of 9a69bd2) and run 033 for the top, whose RTL and flow predate this
+extracted parasitics: run 034 for the tile (the ECO database; run 037, the
+same database judged on the RTL of 9a69bd2, passed slack, clocks, DRC-free
+routing, LVS, coverage and mutants and was still running its DRC deck at the
+last commit) and run 033 for the top, whose RTL and flow predate this
 session. The top figures therefore do not describe the present design.
 
 | Target | Specification | Measured | Run, commit |
@@ -33,19 +37,19 @@ session. The top figures therefore do not describe the present design.
 | Element to beam latency at zero delay | at most 20 cycles, fixed | 17 in every run that measures it | testbench, 9a69bd2 |
 | Cascade to beam latency at minimum alignment | at most 10 cycles, fixed | 9, or 10 with the falling-edge sampler and the edge in the second half of the period; the same at every link-up | testbench `+test=phase`, `+test=cascade`, 9a69bd2 |
 | Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | testbench `+test=restart` and `+test=stops`, 9a69bd2 |
-| Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 037 |
+| Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 034 |
 | Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 034 and 037, 9a69bd2 |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | run 034 (slack also passed in run 037, 9a69bd2) |
 | Top setup and hold, every mode and corner | no negative slack | setup -0.26 ns, hold -0.09 ns (func); setup -0.39 ns, hold -0.34 ns (shift) | run 033, 5ab3bfb |
-| Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 037 |
+| Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 034 |
 | Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 2.47 ns (slow), 0.83 ns (fast), missed | `make check-flat` on run 033 |
 | Clock insertion from `clk_sample` | at most 4.6 ns | 4.46 ns | `make check-flat` on run 033 |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 037, 033 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 037, 033 |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 034, 033 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 034, 033 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,419.2 um (4,133,929 um2, 1.42:1); tile 1,560 x 536.76 um (837,346 um2) | runs 022, 007 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 95 %; tile 96.7 % and 95 % | `signoff --only bench,coverage,mutants`, 9a69bd2; run 037 |
-| Coverage | 90 % of lines and branches | top 99.7 % and 98.2 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants`, 9a69bd2; run 037 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 95 %; tile 96.7 % and 95 % | `signoff --only bench,coverage,mutants`, 9a69bd2; run 037 (tile) |
+| Coverage | 90 % of lines and branches | top 99.7 % and 98.2 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants`, 9a69bd2; run 037 (tile) |
 
 ## Status
 
@@ -89,6 +93,11 @@ Open:
   arrival that each session takes for the port budgets.
 - The strict antenna deck (L5): 38 items on 8 gates in run 033; the
   delay cells on the cascade inputs are not covered by the present diodes.
+- Gate-level simulation (run 037, the tile's whole sign-off run on the RTL
+  of 9a69bd2): `+test=axi` from random start seed 3 reads `CASC_STATUS` as
+  0x00000008 (PHASE set) right after reset, where 0 is expected, on both
+  netlists. The cause is not yet established (see `signoff/pending`); the
+  top's gate-level runs share the bench and the RTL.
 - The C3 sampler resolves the phase to half a period, so an edge that stays
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
