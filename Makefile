@@ -24,8 +24,9 @@ FORCE:
 # ============================================================================
 
 # $(call orfs,DESIGN) runs the ORFS makefile on one design, with its own
-# work folder under build/flow/DESIGN
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# work folder under build/flow/DESIGN. It runs one step at a time (-j1),
+# also under make -j, so that its results repeat at NUM_CORES threads.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base
 
@@ -81,7 +82,7 @@ eco_untimed_hold_covey_dbf := beam_* axi_*
 
 define eco_round
 	rm -rf $(FLOW_BUILD)/$(1)/eco_extraction
-	$(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(FLOW_BUILD)/$(1)/eco_extraction
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only parasitics --out $(FLOW_BUILD)/$(1)/eco_extraction
 	test -s $(FLOW_BUILD)/$(1)/eco_extraction/parasitics/$(corner_spef_fast).spef
 	rm -f $(call results,$(1))/eco_$(2).done
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
@@ -207,7 +208,7 @@ $(TILE_STAMPS)/abstract.sum: $(TILE_STAMPS)/$(TILE_VIEW_STAGE).done FORCE
 
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sum
 	$(if $(view_extraction_$(TILE_VIEW_STAGE)),rm -rf $(TILE_EXTRACTION) && \
-	  $(SIGNOFF) run signoff/$(TILE).toml --only parasitics --out $(TILE_EXTRACTION) && \
+	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TILE).toml --only parasitics --out $(TILE_EXTRACTION) && \
 	  test -s $(TILE_EXTRACTION)/parasitics/$(corner_spef_fast).spef)
 	$(call abstract_views,$(TILE),$(view_source_$(TILE_VIEW_STAGE)),$(view_extraction_$(TILE_VIEW_STAGE)),clk_tile)
 	touch $@
@@ -471,13 +472,27 @@ check-tests:
 	tests/test_checks.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
 
 .PHONY: signoff signoff-tile signoff-top
+# Cores for each whole sign-off run. The tile's run goes on beside the
+# top's flow (make -j2 signoff-levels), 8 flow threads and 6 here on 15 cores.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-levels
 signoff-tile: tile-gds tile-abstract
-	$(SIGNOFF) run signoff/$(TILE).toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TILE).toml
 
 signoff-top: top-gds top-abstract
-	$(SIGNOFF) run signoff/$(TOP).toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml
 
-signoff: signoff-tile signoff-top checks handoff
+signoff-levels: signoff-tile signoff-top
+
+# Both levels side by side, then the own checks on their outputs and the
+# hand-off; every part runs, and the target fails if any part failed
+signoff:
+	rc=0; \
+	$(MAKE) -k -j2 signoff-levels || rc=1; \
+	$(MAKE) -k checks || rc=1; \
+	$(MAKE) handoff || rc=1; \
+	exit $$rc
 
 # Hand-off views of both levels in one folder, each level's files named
 # after it: GDS, LEF, Liberty a corner, netlist, SPEF at each extraction

@@ -186,6 +186,27 @@ module covey_dbf_tb;
     rst_n = 1'b0;
   end
 
+  // The simulators model an asynchronous clear by its falling edge: a flop
+  // that starts from a random value with its clear already low keeps that
+  // value until a clock edge, where silicon is cleared by the level alone.
+  // The cascade domain's clear comes from its own reset synchronizer, whose
+  // output may start low, and clk_casc is stopped in most runs, so its write
+  // count kept a random start and the falling-edge parity read it (gate-level
+  // +test=axi from random start seeds 3 and 6 read CASC_STATUS.PHASE set
+  // after reset). Two clk_casc edges inside the first reset give that domain
+  // the clock edge that the simulators need; the domain is held in reset at
+  // both, so they carry no word.
+  initial begin
+    #0.6;
+    clk_casc = 1'b1;
+    #0.05;
+    clk_casc = 1'b0;
+    #0.1;
+    clk_casc = 1'b1;
+    #0.05;
+    clk_casc = 1'b0;
+  end
+
   // clk_casc follows each clk_sample edge by the phase of the run, moved at
   // each edge by up to casc_jitter_ps either way, and stops when
   // casc_running is low at that edge

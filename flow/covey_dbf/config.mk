@@ -145,6 +145,13 @@ export TOP_SYNC_STAGES        ?= 13
 # the divider and its gate in shift mode (1.85 ns at the slow corner in run
 # 033, about twelve sg13g2_buf_2 stages)
 export TOP_SCAN_CFG_STAGES    ?= 12
+
+# Buffers ahead of the clk_casc multiplexer's test input. At global route
+# of run 036, in shift mode, the cascade registers were clocked 1.67 ns
+# (slow) and 0.82 ns (fast) ahead of the clk_sample synchronizers that
+# take their count; ten sg13g2_buf_2 stages at about 0.155 ns close most
+# of it at both corners and stay short of it
+export TOP_SCAN_CASC_STAGES   ?= 10
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
 

@@ -34,6 +34,7 @@ set ::top_sync_cell     sg13g2_buf_2
 set ::top_sync_stages   [expr { [info exists ::env(TOP_SYNC_STAGES)] ? $::env(TOP_SYNC_STAGES) : 24 }]
 set ::top_sample_stages [expr { [info exists ::env(TOP_SAMPLE_STAGES)] ? $::env(TOP_SAMPLE_STAGES) : 0 }]
 set ::top_scan_cfg_stages [expr { [info exists ::env(TOP_SCAN_CFG_STAGES)] ? $::env(TOP_SCAN_CFG_STAGES) : 0 }]
+set ::top_scan_casc_stages [expr { [info exists ::env(TOP_SCAN_CASC_STAGES)] ? $::env(TOP_SCAN_CASC_STAGES) : 0 }]
 set ::top_cfg_stages    [expr { [info exists ::env(TOP_CFG_STAGES)] ? $::env(TOP_CFG_STAGES) : 0 }]
 
 proc inst_of { name } {
@@ -164,6 +165,45 @@ foreach iterm [$scan_net getITerms] {
 set cfg_microns [list [ord::dbu_to_microns [lindex $cfg_loc 0]] [ord::dbu_to_microns [lindex $cfg_loc 1]]]
 trunk $scan_net $scan_keep $::top_scan_cfg_stages clk_scan_cfg $cfg_microns $::top_sync_cell
 utl::info FLW 961 "clk_scan: port buffer upsized, $::top_scan_cfg_stages stages ahead of the clk_cfg test input"
+
+# The clk_casc tree is the shallowest of the top: in shift mode, where its
+# multiplexer passes clk_scan, the cascade registers were clocked 1.67 ns
+# (slow) and 0.82 ns (fast) ahead of the clk_sample synchronizers that take
+# their count, at global route of run 036, and the flow strung 266 hold
+# buffers on the shift paths between them. A chain on the multiplexer's
+# test input moves them back; in func mode it passes clk_casc and the chain
+# is off the path.
+# Placement repair may have put wire buffers between the clk_scan port
+# buffer and the multiplexer (run 036: one sg13g2_buf_8), so the chain goes
+# on the multiplexer's own input net, once that is traced back to clk_scan.
+set casc_test [[inst_of u_clock.u_casc_mux.u_mux] findITerm A1]
+set casc_test_net [$casc_test getNet]
+set traced $casc_test_net
+for { set level 0 } { $level < 6 && $traced != $scan_net } { incr level } {
+  set driver "NULL"
+  foreach iterm [$traced getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    break
+  }
+  set traced [[$driver findITerm A] getNet]
+}
+if { $traced != $scan_net } {
+  utl::error FLW 962 "u_clock.u_casc_mux.u_mux/A1 is not reached from the clk_scan buffer through buffers"
+}
+set scan_keep {}
+foreach iterm [$casc_test_net getITerms] {
+  if { [$iterm isInputSignal] && $iterm != $casc_test } {
+    lappend scan_keep [[$iterm getInst] getName]
+  }
+}
+set casc_loc [[inst_of u_clock.u_casc_mux.u_mux] getLocation]
+set casc_microns [list [ord::dbu_to_microns [lindex $casc_loc 0]] [ord::dbu_to_microns [lindex $casc_loc 1]]]
+trunk $casc_test_net $scan_keep $::top_scan_casc_stages clk_scan_casc $casc_microns $::top_sync_cell
+utl::info FLW 963 "clk_scan: $::top_scan_casc_stages stages ahead of the clk_casc test input"
 
 # ============================================================================
 # Divider output

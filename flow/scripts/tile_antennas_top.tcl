@@ -104,6 +104,64 @@ if { $inputs == 0 } {
 utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates driven by tiles, $short element pins on nets under $short_um um"
 
 # ============================================================================
+# Hold cells on the cascade inputs
+# ============================================================================
+
+# The cascade inputs carry hold cells from the clock tree stage, strung
+# from the port buffers in the west band to the cascade registers. In run
+# 033 the strict deck found six of the eight failing gates on such cells
+# (near x 53 to 100 um, y 2216 um), which the kit's deck passes because a
+# later diode on a higher metal is counted. Each buffer or delay cell on
+# those paths, and the register that ends them, gets a diode beside its
+# input.
+set ::casc_hold_diodes 0
+proc casc_walk { net depth } {
+  if { $depth > 40 } {
+    return
+  }
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if { [$inst getMaster] == $::tile_antenna_master } {
+      continue
+    }
+    if { [string match sg13g2_dlygate* $master] || [string match sg13g2_buf_* $master] } {
+      set location [$inst getLocation]
+      add_diode $net [lindex $location 0] [lindex $location 1]
+      incr ::casc_hold_diodes
+      set out [[$inst findITerm X] getNet]
+      if { $out != "NULL" } {
+        casc_walk $out [expr { $depth + 1 }]
+      }
+    } elseif { $depth > 0 && [string match sg13g2_*df* $master] } {
+      set location [$inst getLocation]
+      add_diode $net [lindex $location 0] [lindex $location 1]
+      incr ::casc_hold_diodes
+    }
+  }
+}
+set casc_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getIoType] != "INPUT" || ![regexp {^casc_(i|q|valid|strobe)} $name] } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  incr casc_ports
+  casc_walk $net 0
+}
+if { $casc_ports != 34 } {
+  utl::error FLW 983 "expected 34 cascade data inputs, found $casc_ports"
+}
+utl::info FLW 984 "cascade inputs: $::casc_hold_diodes diodes beside buffers, hold cells and the registers that end them"
+
+# ============================================================================
 # Supplies and legal places
 # ============================================================================
 
