@@ -475,13 +475,15 @@ check-tests:
 # Cores for each whole sign-off run. The tile's run goes on beside the
 # top's flow (make -j2 signoff-levels), 8 flow threads and 6 here on 15 cores.
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_FLAGS=--record writes the whole runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-levels
 signoff-tile: tile-gds tile-abstract
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TILE).toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml
 
 signoff-top: top-gds top-abstract
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml
 
 signoff-levels: signoff-tile signoff-top
 
