@@ -501,6 +501,16 @@ signoff:
 # corner from the whole sign-off run, and the constraints
 HANDOFF := $(BUILD)/handoff
 
+# Short excerpts of the whole runs' timing reports and of flat timing, for
+# the documents: make report-excerpts RUN=NNN COMMIT=HASH
+.PHONY: report-excerpts
+report-excerpts:
+	test -n "$(RUN)" && test -n "$(COMMIT)"
+	$(PYTHON) scripts/report_excerpts.py --signoff $(SIGNOFF_TILE) --run $(RUN) --commit $(COMMIT) \
+	  --out doc/reports/$(TILE)_timing.txt
+	$(PYTHON) scripts/report_excerpts.py --signoff $(SIGNOFF_TOP) --flat $(BUILD)/checks/flat_timing \
+	  --run $(RUN) --commit $(COMMIT) --out doc/reports/$(TOP)_timing.txt
+
 .PHONY: handoff
 handoff: tile-abstract top-abstract
 	scripts/handoff.sh --flow $(FLOW_BUILD) --signoff $(BUILD)/signoff --out $(HANDOFF)
