@@ -52,6 +52,7 @@ proc net_span { net } {
 # the pin (acc_wdata[24] of tile 1 failed the strict deck in run 033 on a
 # net under 50 um).
 set short_um 50.0
+set ::short_um $short_um
 
 # ============================================================================
 # Tile inputs and the gates that tile outputs drive
@@ -111,9 +112,12 @@ utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates 
 # from the port buffers in the west band to the cascade registers. In run
 # 033 the strict deck found six of the eight failing gates on such cells
 # (near x 53 to 100 um, y 2216 um), which the kit's deck passes because a
-# later diode on a higher metal is counted. Each buffer or delay cell on
-# those paths, and the register that ends them, gets a diode beside its
-# input.
+# later diode on a higher metal is counted. Each delay cell, buffer or
+# register on those paths whose input net spans 50 um or more gets a diode
+# beside its input; the short nets between cells of one chain gather too
+# little metal to matter. A diode beside every cell (204 in all) left two
+# global-route cells beside the cascade port buffers one track over
+# capacity after repair_design, which stopped the global route (run 038).
 set ::casc_hold_diodes 0
 proc casc_walk { net depth } {
   if { $depth > 40 } {
@@ -128,15 +132,19 @@ proc casc_walk { net depth } {
     if { [$inst getMaster] == $::tile_antenna_master } {
       continue
     }
-    if { [string match sg13g2_dlygate* $master] || [string match sg13g2_buf_* $master] } {
-      set location [$inst getLocation]
-      add_diode $net [lindex $location 0] [lindex $location 1]
-      incr ::casc_hold_diodes
+    set delay [string match sg13g2_dlygate* $master]
+    set long [expr { [net_span $net] >= $::short_um }]
+    if { $delay || [string match sg13g2_buf_* $master] } {
+      if { $long } {
+        set location [$inst getLocation]
+        add_diode $net [lindex $location 0] [lindex $location 1]
+        incr ::casc_hold_diodes
+      }
       set out [[$inst findITerm X] getNet]
       if { $out != "NULL" } {
         casc_walk $out [expr { $depth + 1 }]
       }
-    } elseif { $depth > 0 && [string match sg13g2_*df* $master] } {
+    } elseif { $long && [string match sg13g2_*df* $master] } {
       set location [$inst getLocation]
       add_diode $net [lindex $location 0] [lindex $location 1]
       incr ::casc_hold_diodes
@@ -159,7 +167,7 @@ foreach bterm [$block getBTerms] {
 if { $casc_ports != 34 } {
   utl::error FLW 983 "expected 34 cascade data inputs, found $casc_ports"
 }
-utl::info FLW 984 "cascade inputs: $::casc_hold_diodes diodes beside buffers, hold cells and the registers that end them"
+utl::info FLW 984 "cascade inputs: $::casc_hold_diodes diodes beside delay cells, buffers and registers on nets of $::short_um um or more"
 
 # ============================================================================
 # Supplies and legal places
