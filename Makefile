@@ -444,6 +444,12 @@ check-reset-netlist:
 check-flat:
 	scripts/flat_timing.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE)
 
+# Hierarchical against flat slack at every tile pin, the tiles timed by
+# the views that the top was built on
+.PHONY: check-boundary
+check-boundary:
+	scripts/boundary_timing.sh $(SIGNOFF_TOP) $(SIGNOFF_TILE) $(TILE_OUT)
+
 # Reads the flat timing logs that check-flat leaves, without running it
 check-timing-report:
 	$(PYTHON) scripts/timing_checks_report.py --top $(SIGNOFF_TOP) --tile $(SIGNOFF_TILE) \

@@ -382,9 +382,11 @@ suggested.
        50 um below which no diode was placed.
      - medium
      - Every tile input but the short element nets gets a diode beside the
-       pin. A diode beside every delay cell on a net of 20 um or more was
-       tried in run 035 and dropped before its effect on routing was known,
-       so the delay cells on the cascade inputs are not covered.
+       pin, and every delay cell, buffer or register on a cascade input path
+       whose input net spans 50 um or more gets one beside its input (80 in
+       run 038). A diode beside every cell of those paths (204) stopped
+       global routing on a one-track overflow beside the cascade port
+       buffers in run 038's first start.
      - ``make check-antenna``
      - open: 38 items on run 033; run 036 not yet checked
    * - L6
@@ -396,6 +398,33 @@ suggested.
        margins (run 034).
      - the tile's whole sign-off run
      - fixed: tile setup +0.377 ns (run 034); slack also passed in run 037
+   * - L7
+     - In shift mode the ``clk_casc`` multiplexer passes ``clk_scan`` to the
+       shallowest tree of the top, so the cascade registers were clocked
+       1.67 ns (slow) and 0.82 ns (fast) ahead of the ``clk_sample``
+       synchronizers that take their count (run 036, global route), and the
+       flow strung 266 hold buffers on the shift paths between them.
+     - medium
+     - Ten ``sg13g2_buf_2`` stages on the multiplexer's test input, as for
+       ``clk_cfg`` (``TOP_SCAN_CASC_STAGES``). In func mode the chain is off
+       the path.
+     - shift-mode hold before repair and the hold buffer count at the clock
+       tree stage; sign-off clocks and slack items in shift mode
+     - @L7@
+   * - G1
+     - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
+       ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
+       an asynchronously reset flop on the falling edge of its clear, and the
+       cascade domain's clear comes from a synchronizer whose output can
+       start low, with ``clk_casc`` stopped in most runs, so the write count
+       kept its random start. Silicon clears by level, so the design is
+       right and the testbench was not.
+     - low
+     - The testbench gives ``clk_casc`` two edges inside the first reset,
+       while the cascade domain is held in reset. The RTL is unchanged.
+     - the RTL testbench with random start (Verilator ``+verilator+rand+reset+2``)
+       at seeds 1 to 8, and sign-off's gate-level runs
+     - @G1@
 
 5 Coverage still missing
 ========================
