@@ -430,8 +430,8 @@ SIGNOFF_TILE := $(BUILD)/signoff/$(TILE)
 
 .PHONY: checks check-reset check-reset-netlist check-flat check-timing-report check-scan \
   check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
-checks: check-reset check-reset-netlist check-flat check-timing-report check-scan check-abstract \
-  check-grt check-antenna check-final-tile check-final-top check-tests
+checks: check-reset check-reset-netlist check-flat check-boundary check-timing-report check-scan \
+  check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
 
 # Each check is a target of its own, so that make -k runs them all
 check-reset:

@@ -34,7 +34,7 @@ rm -f "$out"/*.log "$out"/*.status
 # ============================================================================
 
 # Eight single-threaded sessions, four at a time. A flat session takes
-# about four minutes and a hierarchical one under one.
+# about five minutes and a hierarchical one under one.
 started=$SECONDS
 names=()
 for form in flat hier; do
