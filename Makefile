@@ -330,10 +330,16 @@ $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
 TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
                  $(TILE_OUT)/6_final.gds
 
+# ECO rounds of the routed top, one a mode. Each round routes again for 30
+# to 40 minutes on a loaded machine, and shift-mode hold is repaired after
+# the tree (shift_hold_top.tcl) on trees that the test-input chains balance,
+# so the round in shift mode is left to TOP_ECO_MODES="func shift".
+TOP_ECO_MODES ?= func
+
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call eco_round,$(TOP),func)
-	$(call eco_round,$(TOP),shift)
+	$(if $(filter func,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),func))
+	$(if $(filter shift,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),shift))
 	$(call orfs,$(TOP)) ADDITIONAL_GDS="$(TOP_GDS_FILES)" do-gds
 	touch $@
 
@@ -488,7 +494,7 @@ SIGNOFF_FLAGS ?=
 signoff-tile: tile-gds tile-abstract
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml
 
-signoff-top: top-gds top-abstract
+signoff-top: top-gds
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml
 
 signoff-levels: signoff-tile signoff-top
