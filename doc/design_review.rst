@@ -360,7 +360,10 @@ suggested.
        On run 033's top, the reset into tile 0 then read -0.034 ns
        hierarchically against -0.074 ns flat.
      - flat against hierarchical timing at the tile pins
-     - open: views rebuilt (run 034); one boundary path compared, within 40 ps
+     - open: views rebuilt (run 034); ``make check-boundary`` compares every
+       tile pin; its development run (run 033's top, run 037's tile) differs
+       by about 0.3 ns at the element inputs, from the view's hold constraint
+       there and from the input-delay reference register, neither fixed
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -397,7 +400,7 @@ suggested.
        sign-off's extraction with the flow's 0.3 ns setup and 0.1 ns hold
        margins (run 034).
      - the tile's whole sign-off run
-     - fixed: tile setup +0.377 ns (run 034); slack also passed in run 037
+     - fixed: tile setup +0.377 ns and hold +0.092 ns in run 034, and the same from a clean checkout and an empty build folder at eight threads in run 038
    * - L7
      - In shift mode the ``clk_casc`` multiplexer passes ``clk_scan`` to the
        shallowest tree of the top, so the cascade registers were clocked
@@ -410,7 +413,9 @@ suggested.
        the path.
      - shift-mode hold before repair and the hold buffer count at the clock
        tree stage; sign-off clocks and slack items in shift mode
-     - @L7@
+     - open: at the clock tree stage of run 038, shift-mode hold before
+       repair read -0.53 ns (run 036: -0.57 ns) and 168 hold buffers were
+       added (run 036: 266); no top sign-off run yet
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
@@ -424,7 +429,9 @@ suggested.
        while the cascade domain is held in reset. The RTL is unchanged.
      - the RTL testbench with random start (Verilator ``+verilator+rand+reset+2``)
        at seeds 1 to 8, and sign-off's gate-level runs
-     - @G1@
+     - fixed: the RTL testbench from random start passes at seeds 1 to 8
+       (3 and 6 failed before); sign-off's gate-level runs passed at the
+       tile in runs 038 and 039
 
 5 Coverage still missing
 ========================
@@ -440,6 +447,7 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           one path compared by hand; no committed check
-Top sign-off of the present RTL and flow                   L1 to L5     not run (run 036 stopped in detailed routing)
+Hierarchical against flat timing on every boundary path    L3           ``make check-boundary`` built; not run on a
+                                                                        top of the present flow
+Top sign-off of the present RTL and flow                   L1 to L7     not reached at the last commit (run 038)
 =========================================================  ===========  =============================================

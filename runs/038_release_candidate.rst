@@ -25,7 +25,16 @@ cells whose input net spans 50 um or more (80 cells, commit b803a33), and
 the top was run again from its global-route stage in the same build folder,
 where global routing finished with no overflow.
 
-@ROUTE@
+Detailed routing took 2 h 59 min at eight threads, the tile's whole run
+and its release run going on beside it for the first half. It needed
+fourteen passes (run 036 had been stopped after three), with the tail spent
+on a few regions, and ended with no violation. The router's antenna check
+then found 60 violations and placed 96 diodes, and the routing was being
+repaired again when the session's last commit was made, so the fill, the
+ECO on sign-off's extraction, the GDS and the top's whole sign-off run were
+not reached. For the same reason the top's ECO was cut to one round in func
+mode before the top reached it (commit c06dfff, ``TOP_ECO_MODES``), since
+each round routes again for 30 to 40 minutes.
 
 2 Tool output
 =============
@@ -40,9 +49,37 @@ where global routing finished with no overflow.
    global route: overflow 0; setup after repair -0.240 (u_casc.word_cr[3])
    [INFO DRT-0199]   Number of violations = 20893.   (first pass)
    [INFO DRT-0199]   Number of violations = 13435.   (second pass)
-@OUTPUT@
+   [INFO DRT-0199]   Number of violations = 12182.   (third pass)
+   [INFO DRT-0199]   Number of violations = 1948.    (fourth pass)
+   [INFO DRT-0199]   Number of violations = 0.       (fourteenth pass)
+   [INFO DRT-0267] cpu time = 10:45:54, elapsed time = 02:59:03
+   [INFO GRT-0012] Found 60 antenna violations.
+   [INFO GRT-0015] Inserted 96 diodes.
 
 3 Result
 ========
 
-@RESULT@
+The results of the two levels are compared with the last runs before them
+in the following table.
+
+==================================  ==========  ==========  ==========
+Figure                              Run 036     Run 038     Run 039
+==================================  ==========  ==========  ==========
+Tile sign-off                       n/a         FAIL (1)    PASS
+Tile setup, hold (ns)               n/a         0.377,      0.377,
+                                                0.092       0.092
+Top shift hold before repair (ns)   -0.57       -0.53       n/a
+Top shift hold buffers              266         168         n/a
+Top setup at global route (ns)      -0.275      -0.240      n/a
+Top router violations               12,311 (2)  0           n/a
+Top sign-off                        n/a         not reached n/a
+==================================  ==========  ==========  ==========
+
+(1) On the stale pending row of gatesim only. (2) Stopped after three passes.
+
+The chain on the ``clk_casc`` test input lowered the shift-mode hold
+buffers by a third but left the worst shift hold before repair nearly
+where it was, so the worst shift paths lie elsewhere; they were not read
+before the last commit. Nothing of the top was judged at sign-off, by flat
+timing, by the boundary comparison or by the strict antenna deck in this
+run.

@@ -8,7 +8,7 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20. Runs 001 to 006 were
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 and 039 (2026-12-21). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -59,4 +59,7 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 035    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  trial on e130d7d RTL, stopped in routing
 036    12-20   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  C3 RTL, commit e79cbaa, stopped in routing
 037    12-20   tile   sign-off            0.377    0.00     0.092    0         n/a    57.5 %               9a69bd2 RTL, gatesim fails (axi, seed 3)
+038    12-21   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               clean checkout a6ea178, stale pending row
+038    12-21   top    detailed route      -0.240   n/a      n/a      0         0      n/a                  global route on b803a33; 0 router violations
+039    12-21   tile   release run         0.377    0.00     0.092    0         0      57.5 %               SIGNOFF PASS with the release bars, commit c06dfff
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
