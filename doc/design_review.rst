@@ -413,9 +413,11 @@ suggested.
        the path.
      - shift-mode hold before repair and the hold buffer count at the clock
        tree stage; sign-off clocks and slack items in shift mode
-     - open: at the clock tree stage of run 038, shift-mode hold before
-       repair read -0.53 ns (run 036: -0.57 ns) and 168 hold buffers were
-       added (run 036: 266); no top sign-off run yet
+     - open: at the clock tree stage of run 038, 168 hold buffers were added
+       in shift mode (run 036: 266); the worst shift hold before repair
+       (-0.53 ns) is now a scan hop into the cascade flag array
+       (``u_casc.u_flags.group_data[24]/SCD``), then AXI input registers;
+       no top sign-off run yet
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

@@ -78,8 +78,9 @@ Top sign-off                        n/a         not reached n/a
 (1) On the stale pending row of gatesim only. (2) Stopped after three passes.
 
 The chain on the ``clk_casc`` test input lowered the shift-mode hold
-buffers by a third but left the worst shift hold before repair nearly
-where it was, so the worst shift paths lie elsewhere; they were not read
-before the last commit. Nothing of the top was judged at sign-off, by flat
+buffers by a third. The worst shift hold before repair (-0.53 ns) is now a
+scan hop into the cascade flag array (``u_casc.u_flags.group_data[24]/SCD``)
+and, after it, the AXI input registers (-0.23 ns), which repair after the
+tree handles. Nothing of the top was judged at sign-off, by flat
 timing, by the boundary comparison or by the strict antenna deck in this
 run.
