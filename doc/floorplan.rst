@@ -321,6 +321,12 @@ gate, so that both trees are clocked together in both modes. The
 ``clk_scan`` port buffer is an ``sg13g2_buf_16``, because it drives the four
 test multiplexers across the die.
 
+The ``clk_casc`` tree is the shallowest of the top, so in shift mode, where
+its multiplexer also passes ``clk_scan``, the cascade registers were clocked
+1.67 ns (slow) and 0.82 ns (fast) ahead of the ``clk_sample`` synchronizers
+that take their count (run 036). A chain of 10 ``sg13g2_buf_2`` stages on
+that multiplexer's test input closes most of it at both corners.
+
 The root net drives only the tile gates, the divider and a trunk of eight
 ``sg13g2_buf_8`` stages, and the top's other ``clk_sample`` sinks hang on a
 tree that the tree builder grows below that trunk. The ``clk_cfg`` gate is
@@ -341,7 +347,9 @@ port buffer count against those budgets.
 ``clk_casc`` passes its own test multiplexer at the west end of the band and
 clocks the capture registers beside the pins and the strobe and lap array
 beside the SRAM. The cascade inputs are timed at the pin, so their hold is
-closed by delay on the inputs.
+closed by delay on the inputs. Each delay cell, buffer or register on those
+paths whose input net spans 50 um or more gets an antenna diode beside its
+input before global routing.
 
 7.2 Budgets
 -----------
