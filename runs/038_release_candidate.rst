@@ -29,8 +29,9 @@ Detailed routing took 2 h 59 min at eight threads, the tile's whole run
 and its release run going on beside it for the first half. It needed
 fourteen passes (run 036 had been stopped after three), with the tail spent
 on a few regions, and ended with no violation. The router's antenna check
-then found 60 violations and placed 96 diodes, and the routing was being
-repaired again when the session's last commit was made, so the fill, the
+then found 60 violations and placed 96 diodes, and routing again after
+them started from 4,382 violations and stood at 45 after nine passes
+(about 45 minutes) at the session's last commit, so the fill, the
 ECO on sign-off's extraction, the GDS and the top's whole sign-off run were
 not reached. For the same reason the top's ECO was cut to one round in func
 mode before the top reached it (commit c06dfff, ``TOP_ECO_MODES``), since
@@ -55,6 +56,8 @@ each round routes again for 30 to 40 minutes.
    [INFO DRT-0267] cpu time = 10:45:54, elapsed time = 02:59:03
    [INFO GRT-0012] Found 60 antenna violations.
    [INFO GRT-0015] Inserted 96 diodes.
+   [INFO DRT-0199]   Number of violations = 4382.    (antenna round, first pass)
+   [INFO DRT-0199]   Number of violations = 45.      (antenna round, ninth pass)
 
 3 Result
 ========

@@ -84,7 +84,7 @@ Changed in the top's flow and not yet judged by a whole top sign-off run:
 
 Open:
 
-- Top sign-off on the present RTL and flow. Run 038's top finished detailed routing with no violation (14 passes from 20,893 violations, 2 h 59 min at eight threads) and was in the antenna repair round that follows it (60 violations, 96 diodes) at this commit, ahead of the fill, the ECO on sign-off's extraction, the GDS and the whole sign-off run.
+- Top sign-off on the present RTL and flow. Run 038's top finished detailed routing with no violation (14 passes from 20,893 violations, 2 h 59 min at eight threads) and was routing again after the antenna repair that follows it (60 violations, 96 diodes; 45 router violations left after nine passes) at this commit, ahead of the fill, the ECO on sign-off's extraction, the GDS and the whole sign-off run.
   The last whole top run (run 033, commit 5ab3bfb) failed slack, clocks
   and electrical, with the figures in the table above.
 - Flat timing, skew and insertion (`make check-flat`), the gating,
