@@ -97,7 +97,7 @@ Open:
   the element inputs in setup and hold, which traced to the tile view's
   hold constraint at those pins (-0.22 ns where flat timing through the
   tile gives about +0.12 ns) and to the input-delay reference register,
-  which the sign-off constraint helper picks from the top in one form and
+  which the sign-off command's constraint procedure picks from the top in one form and
   from inside a tile in the other (about 0.07 ns). Neither is fixed.
 - A shift-mode ECO round is left out of the flow for its routing time
   (`TOP_ECO_MODES`); shift-mode hold rests on the repair after the tree.
@@ -119,7 +119,7 @@ project's sign-off and which the project does not wrap or copy.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check and its bad-input test, `signoff run --early` at both levels |
+| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the stop-and-restart results, the hand-off, the report excerpts and the boundary comparer, and `signoff run --early` at both levels |
 | `signoff run signoff/covey_dbf.toml --only lock,design,bench` | the testbench on the RTL |
 | `make tile-gds tile-abstract` | the tile to GDS and its views, one Liberty view a corner |
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
