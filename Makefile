@@ -43,6 +43,7 @@ stamps  = $(FLOW_BUILD)/$(1)/stamps
 # The views' input slew, in a file of its own so that the views' stage hash
 # counts it
 include flow/dbf_tile/views.mk
+include flow/covey_dbf/route.mk
 corner_spef_slow := slow_1p08V_125C
 corner_spef_typ  := typ_1p20V_25C
 corner_spef_fast := fast_1p32V_m40C
@@ -315,10 +316,10 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
 	touch $@
 
 $(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/grt.done FORCE
-	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/5_1_grt.odb)
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/5_1_grt.odb flow/covey_dbf/route.mk)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
-	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$(TOP)) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The tiles' GDS is merged into the top's, so it counts too

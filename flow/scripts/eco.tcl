@@ -45,13 +45,6 @@ report_corner_slack "$mode mode before the ECO"
 # Repair
 # ============================================================================
 
-# Cells that the repair leaves alone stay where they are, so that only new
-# and resized cells move in legalization
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
 remove_fillers
 if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
   source $::env(FASTROUTE_TCL)
@@ -60,6 +53,24 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
     $::env(ROUTING_LAYER_ADJUSTMENT)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+# Antennas of the routed database are repaired here, ahead of the timing
+# repair, when the route stage leaves them (the top's route.mk): the
+# repair then sees the diodes' load, and one detailed route below serves
+# both, as the flow's own antenna round does after its route
+if { [check_antennas] } {
+  if { [repair_antennas] } {
+    utl::info FLW 995 "diodes inserted ahead of the timing repair"
+  }
+}
+
+# Cells that the repair leaves alone stay where they are, so that only new
+# and resized cells move in legalization
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
 
 # The routed database has no global routes for its nets, and buffering a
