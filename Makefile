@@ -437,8 +437,9 @@ SIGNOFF_TILE := $(BUILD)/signoff/$(TILE)
 
 .PHONY: checks check-reset check-reset-netlist check-flat check-timing-report check-scan \
   check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
-checks: check-reset check-reset-netlist check-flat check-boundary check-timing-report check-scan \
+CHECKS := check-reset check-reset-netlist check-flat check-boundary check-timing-report check-scan \
   check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
+checks: $(CHECKS)
 
 # Each check is a target of its own, so that make -k runs them all
 check-reset:
@@ -490,6 +491,10 @@ check-tests:
 SIGNOFF_JOBS ?= 6
 # SIGNOFF_FLAGS=--record writes the whole runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# The own checks after the whole runs, side by side (flat timing and the
+# boundary comparison run four sessions each, the strict antenna deck one),
+# then the gating, recovery and removal report, which reads flat timing
+CHECK_JOBS ?= 3
 
 .PHONY: signoff-levels
 signoff-tile: tile-gds tile-abstract
@@ -505,7 +510,8 @@ signoff-levels: signoff-tile signoff-top
 signoff:
 	rc=0; \
 	$(MAKE) -k -j2 signoff-levels || rc=1; \
-	$(MAKE) -k checks || rc=1; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(filter-out check-timing-report,$(CHECKS)) || rc=1; \
+	$(MAKE) -k check-timing-report || rc=1; \
 	$(MAKE) handoff || rc=1; \
 	exit $$rc
 
