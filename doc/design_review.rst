@@ -10,7 +10,7 @@ The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
-its constraints were then read against the requirements (L1 to L6). No
+its constraints were then read against the requirements (L1 to L8). No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -362,8 +362,13 @@ suggested.
      - flat against hierarchical timing at the tile pins
      - open: views rebuilt (run 034); ``make check-boundary`` compares every
        tile pin; its development run (run 033's top, run 037's tile) differs
-       by about 0.3 ns at the element inputs, from the view's hold constraint
-       there and from the input-delay reference register, neither fixed
+       by up to 0.36 ns at the element inputs and 0.26 ns at the access
+       inputs. Run 041 traced the element inputs to the single 0.8 ns input
+       transition at which the scalar views are written (flat timing
+       delivers 0.02 to 0.12 ns there): written at the delivered slews, the
+       difference fell to 0.06 ns. Access inputs (up to 0.22 ns), ``scan_in``
+       in func mode (1.8 ns) and the outputs (0.07 to 0.10 ns) remain; the
+       flow's views are unchanged
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -418,6 +423,23 @@ suggested.
        (-0.53 ns) is now a scan hop into the cascade flag array
        (``u_casc.u_flags.group_data[24]/SCD``), then AXI input registers;
        no top sign-off run yet
+   * - L8
+     - The top's detailed routing takes 2 h 59 min at eight threads (runs 038
+       and 040: 20,893 violations after the first pass, 14 passes), most of a
+       build of both levels, and its last passes work in the spine beside
+       tile 0's east pins (118 pins at 0.84 um over 98 um). Its global
+       routing ran with the kit's 0.05 layer reserve, not the configured 0.2:
+       the platform's ``FASTROUTE_TCL`` takes the place of
+       ``ROUTING_LAYER_ADJUSTMENT`` (run 043).
+     - medium
+     - None yet. A flat 0.2 on run 040's placement routes globally with no
+       overflow and cuts the first pass to 16,085 violations (run 043, stopped
+       after that pass); the tile's reserves overflow by 12,106. Spreading the
+       tile's east pins was not tested: run 042's edited LEF did not reach the
+       database.
+     - the route stage's log; runs 042 and 043
+     - open: the configuration's comment on the reserve is wrong; the top's
+       own ``FASTROUTE_TCL`` and the pin spacing wait for the next rebuild
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
