@@ -94,7 +94,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 991 "[llength $changed] cells added or resized"
 
-detailed_placement
+# The top's repair puts buffers on nets over the tiles, whose nearest free
+# row can be far off (its DETAIL_PLACEMENT_ARGS); the tile sets none
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
     $inst setPlacementStatus PLACED
@@ -135,8 +137,11 @@ while { [check_antennas] && $rounds < 3 } {
   detailed_route {*}$route_args
   incr rounds
 }
-if { [check_antennas] } {
-  utl::error FLW 993 "antenna violations remain after the ECO"
+# Violations that three rounds leave are for sign-off's antenna and drc
+# checks to report; the stage goes on to the GDS
+set left [check_antennas]
+if { $left } {
+  utl::warn FLW 993 "$left antenna violations remain after the ECO"
 }
 if { ![design_is_routed] } {
   utl::error FLW 994 "the ECO left unrouted nets"
