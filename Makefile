@@ -324,7 +324,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # The tiles' GDS is merged into the top's, so it counts too
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
-	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl)
+	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES)" > $(TOP_STAMPS)/gds.settings
+	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
+	  $(TOP_STAMPS)/gds.settings)
 
 # The tiles' GDS is merged only here, so it is named at this stage, whose
 # sum counts it, beside the cascade SRAM's that the configuration gives
