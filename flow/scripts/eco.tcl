@@ -64,6 +64,19 @@ if { [check_antennas] } {
   }
 }
 
+# Cells that the flow placed fixed (at the top, the clock root cluster and
+# the synchronizer pairs beside it) are kept as they are: legalization
+# does not move them, so a resized one overlapped its neighbour (run 040's
+# first round stopped on DPL-0033 at the clk_sample reset synchronizer)
+set kept 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 996 "$kept fixed cells kept from the repair"
+
 # Cells that the repair leaves alone stay where they are, so that only new
 # and resized cells move in legalization
 set before [dict create]
