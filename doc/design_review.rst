@@ -334,7 +334,7 @@ suggested.
        Func mode keeps the bound to the synchronizers.
      - sign-off slack items recovery/shift and removal/shift; flat timing
        ``rst_n`` checks in ``doc/timing_checks.rst``
-     - open: constraint in place; flat timing on run 033 with it reads removal -0.045 ns (shift, fast); no sign-off run yet
+     - shift part met: on run 040, sign-off's recovery and removal in shift mode pass at every corner, and flat timing reads ``rst_n`` removal +0.271 ns (shift, fast) over 7,104 endpoints; func recovery stays open at -0.455 ns into the falling-edge cascade synchronizer (sign-off) and -0.494 ns flat
    * - L2
      - The flat skew figure (4.16 ns) came from the ``clk_cfg`` divider's own
        clock pin, which sits at the root on purpose. Without it, the spread
@@ -347,7 +347,7 @@ suggested.
        are shown apart. The cascade SRAM's read clock moved onto the register
        tree, and the synchronizer clock chains were shortened (L4).
      - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
-     - open: measure built, fails on its bad input; 2.47 ns on run 033; run 036 not yet measured
+     - open: measure built, fails on its bad input; 1.114 ns (slow) and 0.613 ns (fast) on run 040, against 2.47 ns on run 033; the divider's data paths are timed and miss setup by 0.827 ns flat (0.625 ns in sign-off)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -382,7 +382,7 @@ suggested.
        keeps each pair in one row. The check reads connections only and now
        also refuses split leaves, split rows and any load between the stages.
      - ``make check-final-top``; run 033's DEF as the bad input
-     - open: check fixed, refuses run 033; flow rules in run 036, not yet checked routed
+     - open: on run 040's routed top, 13 of 17 pairs pass; four stages of the cascade count synchronizer (bits 0, 2, 3, 5) do not abut their first stages
    * - L5
      - The strict antenna deck found 38 items on 8 gates of run 033. The
        gates were hold cells on the cascade inputs at the top and one hold
@@ -396,7 +396,7 @@ suggested.
        global routing on a one-track overflow beside the cascade port
        buffers in run 038's first start.
      - ``make check-antenna``
-     - open: 38 items on run 033; run 036 not yet checked
+     - open: run 040 was built without the ECO round that repairs antennas after routing, so its 685 items on 165 gates do not judge the diodes; sign-off's own check finds 60 nets, which that round's repair covered with 96 diodes in its stopped attempt
    * - L6
      - The tile passed setup by 0.005 ns, which a rebuild or a change of its
        views could turn negative.
@@ -418,11 +418,11 @@ suggested.
        the path.
      - shift-mode hold before repair and the hold buffer count at the clock
        tree stage; sign-off clocks and slack items in shift mode
-     - open: at the clock tree stage of run 038, 168 hold buffers were added
-       in shift mode (run 036: 266); the worst shift hold before repair
-       (-0.53 ns) is now a scan hop into the cascade flag array
-       (``u_casc.u_flags.group_data[24]/SCD``), then AXI input registers;
-       no top sign-off run yet
+     - shift hold met: at the clock tree stage of run 038, 168 hold buffers
+       were added in shift mode (run 036: 266), and run 040's sign-off run
+       meets hold in shift mode at every corner (flat: +0.016 ns, fast); its
+       shift-mode port skew misses only at the ``clk_cfg`` divider, a scan
+       flop at the root (2.76 ns ahead of the mean, slow)
    * - L8
      - The top's detailed routing takes 2 h 59 min at eight threads (runs 038
        and 040: 20,893 violations after the first pass, 14 passes), most of a
@@ -471,7 +471,6 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           ``make check-boundary`` built; not run on a
-                                                                        top of the present flow
-Top sign-off of the present RTL and flow                   L1 to L7     not reached at the last commit (run 038)
+Hierarchical against flat timing on every boundary path    L3           run on run 040: fails, up to 0.48 ns
+The top's ECO round on sign-off's extraction               L1 to L8     stopped twice in run 040; fixes not yet run
 =========================================================  ===========  =============================================

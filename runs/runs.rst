@@ -8,7 +8,7 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 and 039 (2026-12-21). Runs 001 to 006 were
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 043 (2026-12-21). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole

@@ -9,19 +9,21 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 033): north band, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 040, built without the ECO round): north band, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
 ![Routed tile (run 038): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
 The tile is **signed off**: its `signoff run --release` on the database of
 run 038 (run 039) ends in SIGNOFF PASS, with 0.377 ns of setup and 0.092 ns
-of hold margin. The top is **not signed off**. Run 038 built both levels
-from a clean checkout into an empty build folder. Its top was still in the
-antenna repair after detailed routing at this commit, so the top has no
-whole `signoff` run on the present RTL and flow, and its sign-off figures
-below are those of run 033 (commit 5ab3bfb), before this RTL and flow. The RTL is frozen at commit
-9a69bd2, which added the cascade phase setting of design review case C3 to
-the freeze of 1dc812e.
+of hold margin, and run 040 repeated that database byte for byte. The top is
+**not signed off**. Run 040 took the top of run 038 on from its global
+route through detailed routing, the GDS with the tiles merged and a whole
+`signoff` run, but without the ECO round on sign-off's extraction, whose
+first attempt stopped in legalization (the fix, commit ee245b6, has not
+run). Its whole run failed on antenna, slack, electrical and clocks, with
+the figures below; hold is met in func and shift mode at every corner. The
+RTL is frozen at commit 9a69bd2, which added the cascade phase setting of
+design review case C3 to the freeze of 1dc812e.
 
 ## Targets and results
 
@@ -32,8 +34,11 @@ commit a6ea178 into an empty build folder at eight flow threads, with the
 tile's whole run beside the top's flow; the top stopped once in global
 routing and was run again from that stage at commit b803a33 (run record
 038). Run 039 is the tile's `signoff run --release` on run 038's database.
-The RTL and testbench are those of commit 9a69bd2 but for the testbench's
-`clk_casc` edges in the first reset (commit cf2836e).
+Run 040 took the top on from run 038's global route (commit 8546b37 for
+detailed routing, ca2948f for the rest, without the ECO round) and judged
+it with a whole run beside the tile's. The RTL and testbench are those of
+commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
+(commit cf2836e).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,11 +49,11 @@ The RTL and testbench are those of commit 9a69bd2 but for the testbench's
 | Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 039 |
 | Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 038, 039, a6ea178 |
-| Top setup and hold, every mode and corner | no negative slack | run 033: setup -0.26 ns, hold -0.09 ns (func); setup -0.39 ns, hold -0.34 ns (shift). Run 038 routed with no router violation; setup -0.240 ns at global route on the flow's estimate (`u_casc.word_cr[3]`), not yet extracted or signed off | runs 033 (5ab3bfb), 038 (b803a33) |
+| Top setup and hold, every mode and corner | no negative slack | run 040, without the ECO round: func setup -0.625 ns on 65 endpoints (the `clk_cfg` divider's output read as data), func recovery -0.455 ns (reset into the falling-edge cascade synchronizer, half a period), shift output hold -0.071 ns (`scan_out[3]`); hold met in func and shift at every corner | run 040 (ca2948f) |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 039 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 033: 2.47 ns (slow), 0.83 ns (fast), missed; run 038 not measured | `make check-flat` on run 033 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | run 033: 4.46 ns; run 038 not measured | `make check-flat` on run 033 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | not yet run on a routed top of the present flow; on run 033's top with run 037's tile the elements' inputs differ by about 0.3 ns | `make check-boundary`, development run |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 040: 1.114 ns (slow), 0.613 ns (fast), missed (run 033: 2.47 and 0.83 ns) | `make check-flat` on run 040 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | run 040: 3.426 ns (slow) | `make check-flat` on run 040 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | run 040: up to 0.478 ns, 1,289 pin differences over 0.05 ns; at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` on run 040; run 041 |
 | Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 039, 033 |
 | DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 039, 033 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,419.2 um (4,133,929 um2, 1.42:1); tile 1,560 x 536.76 um (837,346 um2) | runs 038, 039 |
@@ -66,46 +71,51 @@ with the release bars, on a database that a clean build repeats exactly at
 eight threads). The project's own checks in `make checks` each fail on a
 bad input; `tests/` holds those cases and CI runs them.
 
-Changed in the top's flow and not yet judged by a whole top sign-off run:
+Judged for the first time by a whole top run in run 040 (without the ECO
+round): the tile's views on sign-off's extraction (L3), `rst_n` as a test
+port input in shift mode (L1), the synchronizer rules (L4), the clock chains
+of the reset synchronizers and of the `clk_cfg` and `clk_casc` test inputs
+(L7), the cascade SRAM's read clock on the register tree (L2), the diodes at
+the tile inputs and on the cascade-input paths (L5). Shift-mode hold, the
+class that failed most in run 033, is now met at every corner; gate-level
+simulation, LVS and the power grid passed.
 
-- the tile's views are timed on sign-off's extraction with the derates
-  folded in and a 0.8 ns input slew limit (design review L3);
-- `rst_n` is a test-port input in shift mode, with recovery and removal
-  checked (L1);
-- synchronizer stages abutted, on one leaf, with the net between them kept
-  from repair (L4); reset synchronizer clock chains of 13 stages in place of
-  24; chains on the `clk_cfg` (12 stages) and `clk_casc` (10 stages) test
-  inputs for shift mode (L7); the cascade SRAM's read clock on the register
-  tree (L2);
-- diodes at every tile input but the short element nets, and on the
-  cascade-input paths where a net spans 50 um or more (L5);
-- one timing ECO round on the routed top in func mode, on sign-off's
-  extraction, and `scan_in` port buffers.
+Open (figures in `signoff/pending`, run records 040 to 043):
 
-Open:
-
-- Top sign-off on the present RTL and flow. Run 038's top finished detailed routing with no violation (14 passes from 20,893 violations, 2 h 59 min at eight threads) and was routing again after the antenna repair that follows it (60 violations, 96 diodes; 45 router violations left after nine passes) at this commit, ahead of the fill, the ECO on sign-off's extraction, the GDS and the whole sign-off run.
-  The last whole top run (run 033, commit 5ab3bfb) failed slack, clocks
-  and electrical, with the figures in the table above.
-- Flat timing, skew and insertion (`make check-flat`), the gating,
-  recovery and removal report, the routed-floorplan check and the strict
-  antenna deck have not been run on a top of the present flow. On run 033
-  they failed with the figures in `signoff/pending`.
-- Hierarchical against flat timing at the tile pins (L3). `make
-  check-boundary` compares the two at every tile pin. Its development run,
-  on run 033's top with the tile of run 037, differed by about 0.3 ns at
-  the element inputs in setup and hold, which traced to the tile view's
-  hold constraint at those pins (-0.22 ns where flat timing through the
-  tile gives about +0.12 ns) and to the input-delay reference register,
-  which the sign-off command's constraint procedure picks from the top in one form and
-  from inside a tile in the other (about 0.07 ns). Neither is fixed.
+- Top sign-off. Run 040's whole run failed on antenna (60 nets, which the
+  ECO round would repair), slack (func setup -0.625 ns on the `clk_cfg`
+  divider's data paths; func recovery -0.455 ns into the cascade parity
+  synchronizer, which the falling-edge sampler clock times at half a
+  period; shift output hold -0.071 ns at `scan_out[3]`), electrical (98
+  slew misses on nets that the ECO round repairs) and clocks (421 ps of
+  clock slew at the cascade parity synchronizer; the `clk_cfg` divider,
+  a scan flop at the root, 2.76 ns ahead of the mean in shift mode). The
+  release run (`signoff run --release`) on the same database failed on
+  antenna and on the kit's off-grid rule for Metal1 pins (4,096 items
+  inside tile 0's outline), besides the open items.
+- The ECO round on the routed top stopped twice in run 040 (legalization
+  reach, then a resized fixed synchronizer); both causes are fixed in
+  `flow/scripts/eco.tcl` but not yet run.
+- Flat timing (`make check-flat`): skew 1.114 ns (slow) and 0.613 ns (fast)
+  against 0.6 ns, func setup -0.827 ns and recovery -0.494 ns; insertion
+  3.426 ns passes. The strict antenna deck finds 685 items on 165 gates on
+  the GDS built without the ECO round. The routed-floorplan check refuses
+  four stages of the cascade count synchronizer that do not abut (L4).
+- Hierarchical against flat timing at the tile pins (L3): up to 0.48 ns on
+  run 040. The element inputs are explained by the single 0.8 ns input
+  transition at which the tile's scalar views are written (run 041); the
+  access inputs, `scan_in` in func mode and the outputs are not.
+- The top's detailed routing takes 3 h (L8). Its global routing ran with
+  the kit's 0.05 layer reserve, not the configured 0.2 (run 043), and the
+  configuration's comment on that is wrong until the top is rebuilt.
 - A shift-mode ECO round is left out of the flow for its routing time
-  (`TOP_ECO_MODES`); shift-mode hold rests on the repair after the tree.
+  (`TOP_ECO_MODES`).
 - The C3 sampler resolves the phase to half a period, so an edge that stays
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
-- Release 1.0 (`signoff run --release` at the top, the hand-off folder from
-  final runs, the tag) waits for a top sign-off run.
+- Release 1.0: the `make -k signoff` from a clean checkout that the release
+  needs has not been run on the present flow, and the top is not signed
+  off, so no release tag is set.
 
 Each open item that a check judges stands in `signoff/pending` with its
 figure and the run that gave it.
