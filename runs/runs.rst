@@ -62,4 +62,8 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 038    12-21   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               clean checkout a6ea178, stale pending row
 038    12-21   top    detailed route      -0.240   n/a      n/a      0         0      n/a                  global route on b803a33; 0 router violations
 039    12-21   tile   release run         0.377    0.00     0.092    0         0      57.5 %               SIGNOFF PASS with the release bars, commit c06dfff
+040    12-21   top    sign-off            -0.625   -17.0    -0.071   0         n/a    n/a                  run 038's global route on, no ECO round, ca2948f
+041    12-21   tile   views               n/a      n/a      n/a      n/a       n/a    n/a                  views at delivered input slews, boundary check
+042    12-21   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  spread tile pins, invalid (LEF not read), stopped
+043    12-21   top    global route        n/a      n/a      n/a      0         n/a    n/a                  layer reserve trials, one pass of routing
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -20,8 +20,9 @@ of hold margin, and run 040 repeated that database byte for byte. The top is
 route through detailed routing, the GDS with the tiles merged and a whole
 `signoff` run, but without the ECO round on sign-off's extraction, whose
 first attempt stopped in legalization (the fix, commit ee245b6, has not
-run). Its whole run failed on antenna, slack, electrical and clocks, with
-the figures below; hold is met in func and shift mode at every corner. The
+run). Its whole run had failed on antenna, slack, electrical and clocks by
+the time of this commit, with the figures below, and had not finished;
+hold is met in func and shift mode at every corner. The
 RTL is frozen at commit 9a69bd2, which added the cascade phase setting of
 design review case C3 to the freeze of 1dc812e.
 
@@ -77,22 +78,27 @@ port input in shift mode (L1), the synchronizer rules (L4), the clock chains
 of the reset synchronizers and of the `clk_cfg` and `clk_casc` test inputs
 (L7), the cascade SRAM's read clock on the register tree (L2), the diodes at
 the tile inputs and on the cascade-input paths (L5). Shift-mode hold, the
-class that failed most in run 033, is now met at every corner; gate-level
-simulation, LVS and the power grid passed.
+class that failed most in run 033, is now met at every corner; routing,
+equivalence, the power grid and IR drop passed. The whole run's LVS,
+gate-level simulation, coverage, mutants and DRC had not reported when
+this commit was made, so the run wrote no record and no `report.json`.
 
 Open (figures in `signoff/pending`, run records 040 to 043):
 
-- Top sign-off. Run 040's whole run failed on antenna (60 nets, which the
-  ECO round would repair), slack (func setup -0.625 ns on the `clk_cfg`
+- Top sign-off. Run 040's whole run had failed on antenna (60 nets; the ECO
+  round's repair placed 96 diodes for them in its stopped attempt), slack (func setup -0.625 ns on the `clk_cfg`
   divider's data paths; func recovery -0.455 ns into the cascade parity
   synchronizer, which the falling-edge sampler clock times at half a
   period; shift output hold -0.071 ns at `scan_out[3]`), electrical (98
-  slew misses on nets that the ECO round repairs) and clocks (421 ps of
+  slew misses; the ECO round, which repairs on sign-off's extraction, did
+  not run) and clocks (421 ps of
   clock slew at the cascade parity synchronizer; the `clk_cfg` divider,
-  a scan flop at the root, 2.76 ns ahead of the mean in shift mode). The
-  release run (`signoff run --release`) on the same database failed on
-  antenna and on the kit's off-grid rule for Metal1 pins (4,096 items
-  inside tile 0's outline), besides the open items.
+  a scan flop at the root, 2.76 ns ahead of the mean in shift mode) by
+  the time of this commit, with LVS, gate-level simulation, coverage,
+  mutants and DRC still running. The release run (`signoff run --release`) on the same database
+  had reported failures on antenna and on the kit's off-grid rule for
+  Metal1 pins (4,096 items, the first inside tile 0's outline) and had
+  not finished.
 - The ECO round on the routed top stopped twice in run 040 (legalization
   reach, then a resized fixed synchronizer); both causes are fixed in
   `flow/scripts/eco.tcl` but not yet run.
