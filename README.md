@@ -141,7 +141,7 @@ project's sign-off and which the project does not wrap or copy.
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
 | `make model-test` | the reference model's own test |
 | `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`), the report of those, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
-| `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks and the hand-off views in `build/handoff/` |
+| `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; `TOP_ECO_MODES=` leaves out the top's ECO round |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest (`scripts/handoff.sh`) |
 | `python3 scripts/restart_results.py --out DIR` | the stop-and-restart results document from a bench run's logs |
 | `make check-timing-report` | the gating, recovery and removal report from the sign-off runs and flat timing |
