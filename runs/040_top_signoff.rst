@@ -40,7 +40,7 @@ by hand once the whole run's netlists and parasitics were written.
    [ERROR DPL-0036] Detailed placement failed.        (first ECO attempt)
    [ERROR DPL-0033] detailed placement checks failed. (second ECO attempt)
 
-   signoff run -j 6 --record signoff/covey_dbf.toml   (run 040, by 11:05)
+   signoff run -j 6 --record signoff/covey_dbf.toml   (run 040)
    PASS  lock, design, size, placement, structure, crossings, grid,
          parasitics, corners, routing, equiv, exceptions, constrained,
          sdc, power, macros, bench, rtl, ir
@@ -57,9 +57,14 @@ by hand once the whole run's netlists and parasitics were written.
    OPEN  clocks       23 of 28 items passed
            fail slew/func/typ_1p20V_25C: 421.54 ps (at most 150), u_casc.u_sync_parity.stage1/CLK; 3 of 1992 pins over
            fail port_skew/shift/slow_1p08V_125C/clk_scan: 2.759 ns (at most 1.2), u_clock.cfg_divider/CLK at 0.9214, mean 3.68
-   not reported by 11:05: lvs, gatesim, coverage, mutants, drc
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   not reported at the last commit: lvs, mutants, drc
 
-   signoff run -j 4 --release   (by 11:05)
+   signoff run -j 6 --record signoff/dbf_tile.toml   (run 040, the tile)
+   SIGNOFF PASS dbf_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run -j 4 --release signoff/covey_dbf.toml
    FAIL  antenna      0 of 1 items passed   (the same 60 nets)
    FAIL  drc          3 of 4 items passed
            fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: ...' at (781.48, 2118.56) in covey_dbf, ...
@@ -104,8 +109,9 @@ decks. Their cause was not read.
 4 Result
 ========
 
-The top is not signed off. Run 040's figures are those of a top without
-the ECO round. The two ECO failures are fixed in the flow (commits
+The tile's whole run in run 040 ended in SIGNOFF PASS, on the database
+that runs 034 and 038 built. The top is not signed off. Run 040's figures
+are those of a top without the ECO round. The two ECO failures are fixed in the flow (commits
 856dc73 and ee245b6) but not run. The whole run had not finished when the
 session's last commit was made, so it wrote neither ``runs/signoff.csv``
 nor its ``report.json``, the gating, recovery and removal report

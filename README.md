@@ -15,7 +15,8 @@ AXI4-Lite slave and the clock and reset controller.
 
 The tile is **signed off**: its `signoff run --release` on the database of
 run 038 (run 039) ends in SIGNOFF PASS, with 0.377 ns of setup and 0.092 ns
-of hold margin, and run 040 repeated that database byte for byte. The top is
+of hold margin; run 040 repeated that database byte for byte, and its whole
+run there (`make -k signoff`, commit ca2948f) ended in SIGNOFF PASS. The top is
 **not signed off**. Run 040 took the top of run 038 on from its global
 route through detailed routing, the GDS with the tiles merged and a whole
 `signoff` run, but without the ECO round on sign-off's extraction, whose
@@ -79,8 +80,8 @@ of the reset synchronizers and of the `clk_cfg` and `clk_casc` test inputs
 (L7), the cascade SRAM's read clock on the register tree (L2), the diodes at
 the tile inputs and on the cascade-input paths (L5). Shift-mode hold, the
 class that failed most in run 033, is now met at every corner; routing,
-equivalence, the power grid and IR drop passed. The whole run's LVS,
-gate-level simulation, coverage, mutants and DRC had not reported when
+equivalence, gate-level simulation (24 of 24), coverage, the power grid and
+IR drop passed. The whole run's LVS, mutants and DRC had not reported when
 this commit was made, so the run wrote no record and no `report.json`.
 
 Open (figures in `signoff/pending`, run records 040 to 043):
@@ -94,8 +95,7 @@ Open (figures in `signoff/pending`, run records 040 to 043):
   not run) and clocks (421 ps of
   clock slew at the cascade parity synchronizer; the `clk_cfg` divider,
   a scan flop at the root, 2.76 ns ahead of the mean in shift mode) by
-  the time of this commit, with LVS, gate-level simulation, coverage,
-  mutants and DRC still running. The release run (`signoff run --release`) on the same database
+  the time of this commit, with LVS, mutants and DRC still running. The release run (`signoff run --release`) on the same database
   had reported failures on antenna and on the kit's off-grid rule for
   Metal1 pins (4,096 items, the first inside tile 0's outline) and had
   not finished.
