@@ -265,7 +265,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
 $(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.done $(TILE_STAMPS)/abstract.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_2_yosys.sdc \
 	  $(TILE_OUT)/$(TILE).lef $(TILE_OUT)/$(TILE)_slow.lib $(TILE_OUT)/$(TILE)_fast.lib \
-	  $(addprefix flow/scripts/,make_tracks.tcl scan_replace.tcl \
+	  $(addprefix flow/scripts/,make_tracks.tcl fastroute_top.tcl scan_replace.tcl \
 	    macro_place_top.tcl pins_top.tcl pdn_top.tcl))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum
@@ -309,7 +309,8 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
 	touch $@
 
 $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
-	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb flow/scripts/tile_antennas_top.tcl)
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb flow/scripts/pre_grt_top.tcl \
+	  flow/scripts/tile_antennas_top.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
 	$(call orfs,$(TOP)) do-5_1_grt
@@ -326,7 +327,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
 	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES)" > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
-	  $(TOP_STAMPS)/gds.settings)
+	  flow/scripts/fastroute_top.tcl $(TOP_STAMPS)/gds.settings)
 
 # The tiles' GDS is merged only here, so it is named at this stage, whose
 # sum counts it, beside the cascade SRAM's that the configuration gives

@@ -563,13 +563,20 @@ clock passes a gate and then its own test multiplexer. ``clk_casc`` passes
 its own test multiplexer and clocks a small tree at the west end of the north
 band. Beside it, an inverter on ``clk_sample`` clocks the two flops of the
 falling-edge sampler of the cascade count (Section 5.2). The inverter is an
-exclusive-NOR with ``scan_mode``, so in test mode it passes the clock
-uninverted and the sampler shifts on the rising edge with its scan chain.
+exclusive-OR with ``scan_mode`` followed by a strong inverter, so in test mode
+it passes the clock uninverted and the sampler shifts on the rising edge with
+its scan chain. The sampler's reset comes from a register beside it that
+``rst_n_sample`` releases, one ``clk_sample`` cycle after ``rst_n_sample``
+itself, so that the half-period path from a rising edge to the sampler's
+reset pins is a short one; in test mode the reset passes from ``rst_n`` as
+it does for every synchronizer.
 ``clk_beam`` is taken from a leaf that is balanced with the beam registers.
 
 The ``clk_cfg`` domain is synchronous to ``clk_sample``: every ``clk_cfg``
 rising edge is a ``clk_sample`` rising edge, and the ``clk_sample`` logic
-knows the phase from the divider register. A register written over AXI
+knows the phase from a phase register that toggles with the divider from the
+same reset. The phase register is clocked on the balanced tree with the
+registers that read it, and the divider drives the ``clk_cfg`` clock alone. A register written over AXI
 changes on the ``clk_cfg`` edge at which ``axi_bvalid`` rises for that write,
 one ``clk_cfg`` cycle after the write's handshake. The write takes effect in
 the ``clk_sample`` cycle R that starts on that edge, which is the first

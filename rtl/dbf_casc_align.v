@@ -135,11 +135,31 @@ module dbf_casc_align (
         .clk_out   (clk_fall)
     );
 
+    // The sampler's reset comes from a register of its own beside it,
+    // released one cycle after rst_n_sample. rst_n_sample leaves a rising
+    // edge and reaches the sampler half a period later, which its fanout
+    // tree across the die did not meet (recovery -0.46 ns); the local
+    // register drives two pins. In scan mode the reset passes from rst_n, as
+    // every reset synchronizer's does, so that shifting never resets the
+    // sampler.
+    reg  fall_rst_reg;
+    wire rst_n_fall;
+
+    always @(posedge clk_sample or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            fall_rst_reg <= 1'b0;
+        end else begin
+            fall_rst_reg <= 1'b1;
+        end
+    end
+
+    assign rst_n_fall = scan_mode ? rst_n_sample : fall_rst_reg;
+
     dbf_sync2 #(
         .WIDTH (1)
     ) u_sync_parity (
         .clk   (clk_fall),
-        .rst_n (rst_n_sample),
+        .rst_n (rst_n_fall),
         .d     (wcnt[0]),
         .q     (parity_fall)
     );

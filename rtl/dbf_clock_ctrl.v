@@ -67,9 +67,26 @@ module dbf_clock_ctrl (
         end
     end
 
-    // clk_cfg rises when the divider goes from 0 to 1, so the divider is
-    // also the phase flag of the sample cycle that starts on that edge.
-    assign cfg_phase = cfg_divider;
+    // clk_cfg rises when the divider goes from 0 to 1, so the divider's
+    // state is also the phase flag of the sample cycle that starts on that
+    // edge. The flag comes from a register of its own that toggles with the
+    // divider from the same reset, so that the divider drives the clk_cfg
+    // clock alone. The divider is clocked at the root of clk_root, ahead of
+    // the balanced registers, for clk_cfg to reach its registers with them;
+    // read as data, its output was launched there and missed setup by
+    // 0.63 ns (design review L2). The flag register sits on the balanced
+    // tree like the registers that read it.
+    reg  cfg_phase_reg;
+
+    always @(posedge clk_root or negedge rst_n_sample) begin
+        if (!rst_n_sample) begin
+            cfg_phase_reg <= 1'b0;
+        end else begin
+            cfg_phase_reg <= ~cfg_phase_reg;
+        end
+    end
+
+    assign cfg_phase = cfg_phase_reg;
 
     dbf_clock_buf u_cfg_gate (
         .clk_in  (cfg_divider),

@@ -302,17 +302,24 @@ proc arrival {pin min_max} {
 
 if {$mode eq "func"} {
 
-    # A clock pin whose net an inverting cell drives
+    # A clock pin whose net an inverting cell drives, directly or through
+    # buffers (the cascade sampler's clock passes a buffer after its
+    # exclusive-NOR)
     proc falling_edge_sink {pin} {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            return 0
-        }
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set cell [get_property [get_cells -of_objects $driver] ref_name]
-            if {[string match sg13g2_inv_* $cell] || [string match sg13g2_xnor2_* $cell]} {
-                return 1
+        for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+            set next ""
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_property [get_cells -of_objects $driver] ref_name]
+                if {[string match sg13g2_inv_* $cell] || [string match sg13g2_xnor2_* $cell]} {
+                    return 1
+                }
+                if {[string match sg13g2_buf_* $cell]} {
+                    set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+                    set next [get_nets -quiet -of_objects $input]
+                }
             }
+            set net $next
         }
         return 0
     }

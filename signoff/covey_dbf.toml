@@ -39,6 +39,21 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # ============================================================================
+# Registers clocked apart
+# ============================================================================
+
+# The clk_cfg divider is clocked at the root of clk_root, ahead of the
+# balanced registers, so that clk_cfg, which it generates, reaches its own
+# registers together with the clk_sample and tile registers (Floorplan,
+# Clocks and Power, Section 7.1). In shift mode it is a scan flop on
+# clk_scan and rst_n reaches its reset pin, which puts it on a port path
+# 2.8 ns ahead of the mean arrival (run 040). Its port checks are read at
+# its own clock pin.
+[[timing.offset]]
+name   = ["u_clock.cfg_divider*"]
+reason = "the clk_cfg divider is clocked at the clock root on purpose, ahead of the balanced registers, so that the clk_cfg registers that it clocks arrive with them; its port paths are timed at its own clock pin"
+
+# ============================================================================
 # Macros
 # ============================================================================
 

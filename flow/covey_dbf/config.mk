@@ -84,11 +84,11 @@ export PDN_TCL              = $(PROJECT_DIR)/flow/scripts/pdn_top.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Every north-south net runs in the spine, which needs the Metal2 and
-# Metal3 tracks that the tile's pin-access reserve would take. The placed
-# top routed globally with no overflow at a flat 0.2, and with 2,264
-# overflows at the tile's 0.65 and 0.5.
-export ROUTING_LAYER_ADJUSTMENT = 0.2
+# Global-route layer reserves: a flat 0.2 (fastroute_top.tcl, design review
+# L8). The kit's platform sets FASTROUTE_TCL to its own flat 0.05, and the
+# floorplan step then ignores ROUTING_LAYER_ADJUSTMENT, so the reserve is
+# named here by a script of the project's.
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute_top.tcl
 
 # ============================================================================
 # Placement
@@ -165,7 +165,8 @@ export SETUP_SLACK_MARGIN     = 0.3
 
 # Diodes at the tile boundaries ahead of global routing, since the tile's
 # abstract has no antenna areas
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/tile_antennas_top.tcl
+# (and the global-route stage's legalization at the design's reach)
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/pre_grt_top.tcl
 
 # Fill comes after detailed routing, where the decap cells are not clean
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -20,6 +20,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The scan outputs' hold is read against the mean clk_scan arrival, and
+# sign-off's extraction of the routed top found scan_out[3] 0.071 ns short
+# at the fast corner (run 040) where this repair, on placement estimates,
+# had left the 0.05 ns margin. Their repair here keeps 0.15 ns more, which
+# only this session's constraints carry.
+set scan_out_arrival [at_mean_arrival clk_scan]
+set_output_delay {*}$scan_out_arrival -min -0.15 [get_ports scan_out*]
+
 estimate_parasitics -placement
 report_corner_slack "shift mode before hold repair"
 

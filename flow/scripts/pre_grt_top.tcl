@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# pre_grt_top.tcl : hook ahead of the top's global routing
+# ----------------------------------------------------------------------------
+
+# Diodes at the tile boundaries
+source [file join [file dirname [info script]] tile_antennas_top.tcl]
+
+# The global-route stage repairs the design on global-route parasitics and
+# legalizes with a plain detailed_placement, whose default reach is too
+# short for a repair buffer on a net over a tile: its nearest free row can
+# be 1,600 sites away in the spine or the column (run 043 stopped so on
+# DPL-0036). Called without arguments, detailed_placement takes the
+# design's DETAIL_PLACEMENT_ARGS here, as the flow's own detailed placement
+# step and the ECO round do.
+if { [info commands ::dpl_stock_detailed_placement] == "" } {
+  rename ::detailed_placement ::dpl_stock_detailed_placement
+  proc ::detailed_placement { args } {
+    if { [llength $args] == 0 && [info exists ::env(DETAIL_PLACEMENT_ARGS)] } {
+      set args $::env(DETAIL_PLACEMENT_ARGS)
+    }
+    uplevel 1 [list ::dpl_stock_detailed_placement {*}$args]
+  }
+  utl::info FLW 940 "global-route legalization takes DETAIL_PLACEMENT_ARGS"
+}
