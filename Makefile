@@ -178,7 +178,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sum
 	touch $@
 
 $(TILE_STAMPS)/gds.sum: $(TILE_STAMPS)/route.done FORCE
-	$(call content_sum,$(TILE_OUT)/5_route.odb $(TILE_SDC) flow/scripts/eco.tcl)
+	$(call content_sum,$(TILE_OUT)/5_route.odb $(TILE_SDC) flow/scripts/eco.tcl flow/scripts/sync_pairs.tcl)
 
 $(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/gds.sum
 	$(call orfs,$(TILE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -295,7 +295,8 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
 $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
 	  $(TOP_OUT)/3_place.odb \
-	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl \
+	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/sync_pairs.tcl \
+	  flow/scripts/post_cts.tcl \
 	  flow/scripts/shift_hold_top.tcl flow/scripts/corner_slack.tcl)
 
 # The flow times func mode alone, so shift-mode hold is repaired after the
@@ -327,7 +328,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
 	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES)" > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
-	  flow/scripts/fastroute_top.tcl $(TOP_STAMPS)/gds.settings)
+	  flow/scripts/sync_pairs.tcl flow/scripts/fastroute_top.tcl $(TOP_STAMPS)/gds.settings)
 
 # The tiles' GDS is merged only here, so it is named at this stage, whose
 # sum counts it, beside the cascade SRAM's that the configuration gives

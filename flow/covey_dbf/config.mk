@@ -110,6 +110,9 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/repair_place_top.tcl
 # Repair buffers on nets that cross the tiles can land over a tile, and the
 # nearest free row is then up to 1,600 sites away in the spine or the column
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {1700 150}
+# The flow keeps DETAIL_PLACEMENT_ARGS for its placement stage, so the
+# legalizations after the tree and at global route take this copy
+export TOP_LEGALIZE_ARGS      = $(DETAIL_PLACEMENT_ARGS)
 
 # Chain k collects the flops clocked through the first source named here
 # on the way up their clock. Chains 1 to 4 then run into tiles 0 to 3.

@@ -65,17 +65,13 @@ if { [check_antennas] } {
 }
 
 # Cells that the flow placed fixed (at the top, the clock root cluster and
-# the synchronizer pairs beside it) are kept as they are: legalization
-# does not move them, so a resized one overlapped its neighbour (run 040's
-# first round stopped on DPL-0033 at the clk_sample reset synchronizer)
-set kept 0
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-utl::info FLW 996 "$kept fixed cells kept from the repair"
+# the synchronizer pairs) are not kept from the repair: a kept synchronizer
+# stage that is the only load of a scan path stopped hold repair with
+# RSZ-3009. A fixed cell that the repair resizes is released to
+# legalization instead (run 040's first round stopped on DPL-0033 at a
+# resized fixed cell), and the synchronizer pairs are abutted again after
+# the repair (design review L4)
+source [file join [file dirname [info script]] sync_pairs.tcl]
 
 # Cells that the repair leaves alone stay where they are, so that only new
 # and resized cells move in legalization
@@ -96,9 +92,15 @@ if { $mode == "func" } {
 }
 repair_timing_helper -hold
 
-set changed {}
+release_resized_fixed $before
+set moved [abut_sync_pairs]
+
+set changed $moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { $inst in $moved } {
+    continue
+  }
   if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] == "PLACED" } {

@@ -231,61 +231,11 @@ utl::info FLW 977 "$split synchronizers split by the tree builder joined on one 
 # Synchronizer pairs abutted
 # ============================================================================
 
-# The second stage of each synchronizer goes into the site beside its first
-# stage, in the same row, and both are made FIRM, so that legalization
-# moves other cells around them and the repairs leave them alone (design
-# review L4: run 040's placer left four stages of the cascade count
-# synchronizer apart). The net between them is already kept from repair
-# (scan_stitch_top.tcl). Pairs of the clock root cluster are placed so
-# before global placement and are left as they are.
-proc row_of { inst } {
-  lassign [$inst getLocation] x y
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if { [$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax] } {
-      return $row
-    }
-  }
-  return "NULL"
-}
-
-set abutted 0
-foreach first [$block getInsts] {
-  set name [$first getName]
-  if { ![string match *stage1* $name] || [[$first getMaster] findMTerm CLK] == "NULL" } {
-    continue
-  }
-  set second [$block findInst [string map {stage1 stage2} $name]]
-  if { $second == "NULL" } {
-    utl::error FLW 973 "$name has no second stage"
-  }
-  if { [$first getPlacementStatus] == "FIRM" && [$second getPlacementStatus] == "FIRM" } {
-    continue
-  }
-  set row [row_of $first]
-  if { $row == "NULL" } {
-    utl::error FLW 974 "$name lies in no row"
-  }
-  set box [$row getBBox]
-  lassign [$first getLocation] x y
-  set first_width  [[$first getMaster] getWidth]
-  set second_width [[$second getMaster] getWidth]
-  if { $x + $first_width + $second_width <= [$box xMax] } {
-    set second_x [expr { $x + $first_width }]
-  } elseif { $x - $second_width >= [$box xMin] } {
-    set second_x [expr { $x - $second_width }]
-  } else {
-    utl::error FLW 975 "no room beside $name in its row"
-  }
-  $second setOrient [$first getOrient]
-  $second setLocation $second_x $y
-  foreach inst [list $first $second] {
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-  }
-  incr abutted
-}
-utl::info FLW 972 "$abutted synchronizers placed with their stages abutted"
+# Run 040's placer left four stages of the cascade count synchronizer apart
+# from their first stages (design review L4), so the pairs are abutted and
+# fixed here, and again after the repair below
+source [file join [file dirname [info script]] sync_pairs.tcl]
+abut_sync_pairs
 
 # ============================================================================
 # Port budgets on the built tree, then repair
@@ -306,11 +256,21 @@ set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {beam_* axi_*}]
 set_false_path -hold -from [get_ports -filter "direction == input" {axi_*}]
 
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+release_resized_fixed $masters
+abut_sync_pairs
+
+# The flow keeps DETAIL_PLACEMENT_ARGS for its placement stage only, so
+# the design's reach comes under a name of the project's here
+detailed_placement {*}[env_var_or_empty TOP_LEGALIZE_ARGS]
 check_placement -verbose
 
 estimate_parasitics -placement

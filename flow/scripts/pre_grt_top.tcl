@@ -10,15 +10,16 @@ source [file join [file dirname [info script]] tile_antennas_top.tcl]
 # short for a repair buffer on a net over a tile: its nearest free row can
 # be 1,600 sites away in the spine or the column (run 043 stopped so on
 # DPL-0036). Called without arguments, detailed_placement takes the
-# design's DETAIL_PLACEMENT_ARGS here, as the flow's own detailed placement
-# step and the ECO round do.
+# design's reach (TOP_LEGALIZE_ARGS) here, as the flow's own detailed
+# placement step and the ECO round do. The flow keeps DETAIL_PLACEMENT_ARGS
+# for its placement stage only.
 if { [info commands ::dpl_stock_detailed_placement] == "" } {
   rename ::detailed_placement ::dpl_stock_detailed_placement
   proc ::detailed_placement { args } {
-    if { [llength $args] == 0 && [info exists ::env(DETAIL_PLACEMENT_ARGS)] } {
-      set args $::env(DETAIL_PLACEMENT_ARGS)
+    if { [llength $args] == 0 && [info exists ::env(TOP_LEGALIZE_ARGS)] } {
+      set args $::env(TOP_LEGALIZE_ARGS)
     }
     uplevel 1 [list ::dpl_stock_detailed_placement {*}$args]
   }
-  utl::info FLW 940 "global-route legalization takes DETAIL_PLACEMENT_ARGS"
+  utl::info FLW 943 "global-route legalization takes TOP_LEGALIZE_ARGS"
 }
