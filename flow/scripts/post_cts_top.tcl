@@ -93,12 +93,14 @@ foreach { clock pattern } {
 
 # The tree builder gives SRAM clock pins a tree of their own, which put the
 # cascade buffer's read clock 0.8 ns ahead of the clk_sample registers in
-# run 033. B_CLK moves to the nearest register leaf with room for a load,
-# and the emptied macro tree is removed.
+# run 033. B_CLK moves to the register leaf nearest the pin with room for
+# a load, and the emptied macro tree is removed.
 set sram [inst_of u_casc.u_buffer.u_macro]
 set read_clock [$sram findITerm B_CLK]
 set macro_net [$read_clock getNet]
-lassign [$sram getLocation] sram_x sram_y
+set pin_box [$read_clock getBBox]
+set sram_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set sram_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
 set best "NULL"
 set best_distance 0
 foreach net [$block getNets] {

@@ -55,8 +55,8 @@ proc sync_pairs { } {
   return $pairs
 }
 
-# Places every second stage that does not abut its first beside it and
-# makes both FIRM. Returns the second stages that moved.
+# Places every second stage that is not beside its first (abutted, or up
+# to 2 um apart in the same row) beside it and makes both FIRM. Returns the second stages that moved.
 proc abut_sync_pairs { } {
   set block [ord::get_db_block]
   set fixed {}
@@ -65,12 +65,18 @@ proc abut_sync_pairs { } {
       lappend fixed $inst
     }
   }
+  # The clock root cluster leaves four sites between the stages for an
+  # upsize in place, as the routed-floorplan check allows
+  set reach [ord::microns_to_dbu 2.0]
   set moved {}
   foreach pair [sync_pairs] {
     lassign $pair first second
     set a [$first getBBox]
     set b [$second getBBox]
-    set abutting [expr { [$a yMin] == [$b yMin] && ([$b xMin] == [$a xMax] || [$b xMax] == [$a xMin]) }]
+    set west_gap [expr { [$a xMin] - [$b xMax] }]
+    set east_gap [expr { [$b xMin] - [$a xMax] }]
+    set abutting [expr { [$a yMin] == [$b yMin]
+                         && ((0 <= $east_gap && $east_gap <= $reach) || (0 <= $west_gap && $west_gap <= $reach)) }]
     if { $abutting && ![sync_fixed_between $fixed [$b yMin] [$b xMin] [$b xMax] $pair]
          && ![sync_fixed_between $fixed [$a yMin] [$a xMin] [$a xMax] $pair] } {
       $first setPlacementStatus FIRM
@@ -96,6 +102,7 @@ proc abut_sync_pairs { } {
     if { $second_x == "" } {
       utl::error FLW 969 "no free site beside [$first getName] in its row"
     }
+    $second setPlacementStatus PLACED
     $second setOrient [$first getOrient]
     $second setLocation $second_x $y
     foreach inst $pair {
