@@ -1618,6 +1618,32 @@ module covey_dbf_tb;
     wait_cycles(40);
   endtask
 
+  // A tile reset that lands just after an apply meets the tile's prefetch,
+  // whose command is on the bus in a + 1. The clock stops only once that
+  // load has completed, so the first quiet cycle is a + 5 and the restart
+  // comes TILE_RESET_GAP cycles later. The read is judged in the last
+  // refused cycle, then on the second pass in the first served one, each
+  // moved onto the parity of the request's clk_cfg edge.
+  task automatic reset_in_prefetch(int t, int pass);
+    int          apply;
+    int          effect;
+    int          restart;
+    int          target;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    local_strobe(apply);
+    write_at(apply + 1, ADDR_TILE_RESET, 32'(1 << t), effect);
+    restart = (effect > apply + 5 ? effect : apply + 5) + TILE_RESET_GAP;
+    target = restart + LOADS_DONE - (pass ? 0 : 1);
+    if ((target - effect) % 2 != 0)
+      target += pass ? 1 : -1;
+    read_at(target, state_addr(t, 8'h5A, 0), data, resp);
+    if (resp !== (pass ? 2'd0 : 2'd2))
+      fail($sformatf("tile %0d reset in %0d after the apply in %0d: read judged in %0d answered %0d",
+                     t, effect, apply, target, resp));
+    wait_cycles(60);
+  endtask
+
   task automatic run_axi();
     int          accepted;
     logic [31:0] data;
@@ -1733,6 +1759,12 @@ module covey_dbf_tb;
     for (int kind = 0; kind < 4; kind++)
       for (int offset = -4; offset <= 4; offset++)
         access_case(kind[1], kind[0], offset);
+
+    // Tile reset with a prefetch in flight
+    write_reg(ADDR_SWITCH_DELAY, 20);
+    for (int pass = 0; pass < 2; pass++)
+      for (int t = 0; t < TILES; t++)
+        reset_in_prefetch(t, pass);
     read_model(ADDR_SEQ_POS);
     read_model(ADDR_TILE_STATUS, 32'h10FF);
   endtask
