@@ -10,7 +10,8 @@ The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
-its constraints were then read against the requirements (L1 to L8). No
+its constraints were then read against the requirements (L1 to L8), and the
+runs that followed added L9 to L15. No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -347,7 +348,7 @@ suggested.
        are shown apart. The cascade SRAM's read clock moved onto the register
        tree, and the synchronizer clock chains were shortened (L4).
      - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
-     - open: measure built, fails on its bad input; 1.114 ns (slow) and 0.613 ns (fast) on run 040, against 2.47 ns on run 033; the divider's data paths are timed and miss setup by 0.827 ns flat (0.625 ns in sign-off)
+     - open: measure built, fails on its bad input; 1.114 ns (slow) and 0.613 ns (fast) on run 040, against 2.47 ns on run 033; the divider's data paths are timed and miss setup by 0.827 ns flat (0.625 ns in sign-off). The RTL of commit d6ae4a7 takes ``cfg_phase`` from a register of its own on the balanced tree, so the divider drives ``clk_cfg`` alone; the testbench passes on it, and no routed top has been built on it (run 044 stopped at global route)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -382,7 +383,7 @@ suggested.
        keeps each pair in one row. The check reads connections only and now
        also refuses split leaves, split rows and any load between the stages.
      - ``make check-final-top``; run 033's DEF as the bad input
-     - open: on run 040's routed top, 13 of 17 pairs pass; four stages of the cascade count synchronizer (bits 0, 2, 3, 5) do not abut their first stages
+     - open: on run 040's routed top, 13 of 17 pairs pass; four stages of the cascade count synchronizer (bits 0, 2, 3, 5) do not abut their first stages. The flow now abuts and fixes every pair after the tree and again after each repair, without keeping the stages from the repair (L14). Run 044's clock tree stage moved 7 second stages and found all 17 pairs in place after its repair; no routed top has been checked since
    * - L5
      - The strict antenna deck found 38 items on 8 gates of run 033. The
        gates were hold cells on the cascade inputs at the top and one hold
@@ -396,7 +397,7 @@ suggested.
        global routing on a one-track overflow beside the cascade port
        buffers in run 038's first start.
      - ``make check-antenna``
-     - open: run 040 was built without the ECO round that repairs antennas after routing, so its 685 items on 165 gates do not judge the diodes; sign-off's own check finds 60 nets, which that round's repair covered with 96 diodes in its stopped attempt
+     - open: run 040 was built without the ECO round that repairs antennas after routing, so its 685 items on 165 gates do not judge the diodes; sign-off's own check finds 60 nets, which that round's repair covered with 96 diodes in its stopped attempt. From run 044 on, the cascade-input diodes are left out for the band's room (L15), so the strict deck is expected to find those gates again
    * - L6
      - The tile passed setup by 0.005 ns, which a rebuild or a change of its
        views could turn negative.
@@ -438,8 +439,94 @@ suggested.
        tile's east pins was not tested: run 042's edited LEF did not reach the
        database.
      - the route stage's log; runs 042 and 043
-     - open: the configuration's comment on the reserve is wrong; the top's
-       own ``FASTROUTE_TCL`` and the pin spacing wait for the next rebuild
+     - open: the top's own ``FASTROUTE_TCL`` sets 0.2 at the floorplan
+       (commit d6ae4a7) and detailed routing runs at twelve threads. Run
+       044 overflowed at that reserve in the west end of the band after the
+       clock tree stage (L15), so global routing takes no reserve there;
+       the pin spacing is not tested
+   * - L9
+     - The falling-edge cascade sampler took its clear from the
+       ``clk_sample`` reset synchronizer, so its recovery was timed to the
+       falling edge, half a period after release (func recovery -0.455 ns
+       in run 040's sign-off run, -0.494 ns flat).
+     - medium
+     - A local register on ``clk_sample``, cleared by that synchronizer,
+       releases the sampler's clear one cycle later. In test the sampler
+       takes the synchronizer's output directly.
+     - sign-off recovery items; the testbench (``+test=phase``, reset runs)
+     - open: the testbench, coverage and mutants pass on commit d6ae4a7; no
+       routed top has been built on it
+   * - L10
+     - The sampler's inverted clock came from a single ``sg13g2_xnor2_1``,
+       whose output slew was 421.5 ps against the 150 ps clock slew limit
+       (run 040).
+     - low
+     - An exclusive-OR with ``scan_mode`` and an ``sg13g2_inv_4``. A buffer
+       after the gate was tried first and removed by synthesis, which
+       drops buffers that the constraints do not name.
+     - sign-off clocks item
+     - open: in the RTL of commit d6ae4a7; not yet built
+   * - L11
+     - In shift mode the ``clk_cfg`` divider, a scan flop clocked at the
+       root on purpose (L2), sat 2.76 ns ahead of the mean clock arrival at
+       the port registers, against the 1.2 ns port skew limit (run 040).
+     - low
+     - The sign-off configuration lists the divider as clocked apart from
+       the port registers, with the reason written beside it.
+     - sign-off clocks item in shift mode
+     - open: configuration validated by the sign-off command; not yet run
+       on a routed top
+   * - L12
+     - ``scan_out[3]`` missed output hold by 0.071 ns in shift mode (run
+       040), from tile 2's reset synchronizer.
+     - low
+     - The shift-mode hold repair after the tree keeps 0.15 ns more at the
+       scan outputs.
+     - sign-off slack item, shift output hold
+     - open: in the flow since commit d6ae4a7; not yet run to sign-off
+   * - L13
+     - The flow passes ``DETAIL_PLACEMENT_ARGS`` to its placement stage
+       only, so the legalizations after the clock tree and at global route
+       ran at the default reach, short of the 1,700 um that a repair buffer
+       over a tile can need.
+     - medium
+     - The design's reach is given a second time as ``TOP_LEGALIZE_ARGS``,
+       which the clock tree hook and the global-route wrapper read.
+     - the clock tree and global-route logs (``DPL-0005`` reach, no
+       ``DPL-0036``)
+     - fixed: run 044's clock tree stage legalized at 3,541 sites and 39
+       rows, and moved one cell 391.7 um
+   * - L14
+     - Keeping the synchronizer stages from repair (``DoNotTouch``) stopped
+       the shift-mode hold repair with ``RSZ-3009``, where such a stage was
+       the only load of a scan path that needed a hold buffer. The first
+       ECO round of run 040 stopped on a resized fixed cell (``DPL-0033``).
+     - medium
+     - The pairs are fixed but not kept: after each repair they are abutted
+       again around the sizes that it chose, and fixed cells that it
+       resized elsewhere are released to legalization. Pairs of the clock
+       root cluster, 1.92 um apart for an upsize in place, count as side by
+       side, as the routed-floorplan check allows.
+     - the clock tree stage and ECO round logs (``FLW-0966``, ``FLW-0985``)
+     - fixed at the clock tree stage: run 044 abutted 17 pairs, moved 7
+       second stages and finished its shift-mode hold repair; the ECO round
+       has not run on it
+   * - L15
+     - Global routing of run 044 stopped with 4,591 overflows, nearly all
+       in the west end of the band, between tile 0 and the cascade SRAM
+       (x 0 to 430 um). The placement routes there with none at the 0.2
+       reserve; the clock tree stage adds 158 hold cells on the cascade
+       inputs and 31 ``clk_casc`` buffers to that corner (1,259 overflows at
+       0.2), and the 125 cascade-input diodes of L5 add about 500 more.
+     - high
+     - No reserve in global routing, the cascade-input diodes left out
+       (``TOP_CASCADE_DIODES``) and the global-route stage's timing repair
+       skipped, whose buffers stopped its incremental route on
+       ``GRT-0232``, so that the corner routes with none. The cause is the
+       corner's room, which the floorplan has to give.
+     - run 044's global-route trials
+     - open: the trials on run 044's database overflowed by 62 at 0.05 and
+       routed with none at 0.0; the band's room is not changed
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
@@ -472,5 +559,5 @@ Slow drift of the edge across a decision point             C3           not run;
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
 Hierarchical against flat timing on every boundary path    L3           run on run 040: fails, up to 0.48 ns
-The top's ECO round on sign-off's extraction               L1 to L8     stopped twice in run 040; fixes not yet run
+The top's ECO round on sign-off's extraction               L1 to L14    stopped twice in run 040; fixes not yet run
 =========================================================  ===========  =============================================

@@ -18,8 +18,11 @@ tile sample registers, the per-tile scale, the sum with the cascade input,
 the cascade alignment buffer, the beam-state sequencer, the AXI4-Lite slave
 and the clock and reset controller.
 
-The RTL is frozen at commit 9a69bd2, which added the cascade phase setting
-for design review case C3 to the freeze of commit 1dc812e. From that commit
+The RTL is frozen at commit d6ae4a7. Commit 9a69bd2 added the cascade phase
+setting for design review case C3 to the freeze of commit 1dc812e, and
+commit d6ae4a7 changed the clock and reset of the phase sampler and the
+source of ``cfg_phase`` for the misses of run 040's sign-off run (design
+review cases L2, L9 and L10). From that commit
 on, a change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and the commit that makes it records that reason.
 

@@ -118,6 +118,11 @@ utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates 
 # little metal to matter. A diode beside every cell (204 in all) left two
 # global-route cells beside the cascade port buffers one track over
 # capacity after repair_design, which stopped the global route (run 038).
+# On run 044's clock tree the 125 diodes that the 50 um rule gave raised
+# the global route's overflow in that corner from 62 to about 580 at the
+# kit's 0.05 reserve, so they are placed only with TOP_CASCADE_DIODES=1,
+# and the cascade input gates are left to the antenna repair of the ECO
+# round until the band is given room.
 set ::casc_hold_diodes 0
 proc casc_walk { net depth } {
   if { $depth > 40 } {
@@ -152,6 +157,7 @@ proc casc_walk { net depth } {
   }
 }
 set casc_ports 0
+set casc_diodes [expr { [info exists ::env(TOP_CASCADE_DIODES)] && $::env(TOP_CASCADE_DIODES) == 1 }]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getIoType] != "INPUT" || ![regexp {^casc_(i|q|valid|strobe)} $name] } {
@@ -162,7 +168,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   incr casc_ports
-  casc_walk $net 0
+  if { $casc_diodes } {
+    casc_walk $net 0
+  }
 }
 if { $casc_ports != 34 } {
   utl::error FLW 983 "expected 34 cascade data inputs, found $casc_ports"
