@@ -296,6 +296,7 @@ $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
 	  $(TOP_OUT)/3_place.odb \
 	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/sync_pairs.tcl \
+	  flow/scripts/legalize_reach.tcl \
 	  flow/scripts/post_cts.tcl \
 	  flow/scripts/shift_hold_top.tcl flow/scripts/corner_slack.tcl)
 
@@ -310,7 +311,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
 	touch $@
 
 $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
-	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb flow/scripts/pre_grt_top.tcl \
+	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb flow/scripts/pre_grt_top.tcl flow/scripts/legalize_reach.tcl \
 	  flow/scripts/tile_antennas_top.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum

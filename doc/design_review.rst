@@ -560,4 +560,14 @@ An edge inside the guard band that never crosses           C3           not dete
 the decision point                                                      the board's range (Section 5.5)
 Hierarchical against flat timing on every boundary path    L3           run on run 040: fails, up to 0.48 ns
 The top's ECO round on sign-off's extraction               L1 to L14    stopped twice in run 040; fixes not yet run
+Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
+                                                                        and the tile's next edge, where the product
+                                                                        is zero, so no port shows it (traced by
+                                                                        reading; the command's prover undecided)
+Mutant 23: state SRAM model's read data on a write         mutants      survives; every use of the state word
+                                                                        follows a fresh read (traced by reading;
+                                                                        prover undecided)
+Mutant 30: ``shadow_issued`` of tile 0 never reset         mutants      survives; masked in the stopped state and
+                                                                        cleared by the restart (traced by reading;
+                                                                        prover undecided)
 =========================================================  ===========  =============================================

@@ -26,6 +26,9 @@
 
 set block [ord::get_db_block]
 
+# Legalization at the design's reach
+source [file join [file dirname [info script]] legalize_reach.tcl]
+
 # Trunk stages ahead of each hand-built root, and along each tile trunk
 set ::top_trunk_cell    sg13g2_buf_8
 set ::top_tile_cell     sg13g2_buf_8
@@ -152,18 +155,40 @@ if { $scan_buffer == "NULL" } {
 }
 $scan_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 set scan_net [[$scan_buffer findITerm X] getNet]
+
+# Placement repair may have put wire buffers between the clk_scan port
+# buffer and a test multiplexer (run 036: one sg13g2_buf_8 before the
+# clk_casc one), so each chain goes on the multiplexer's own input net,
+# once that is traced back to clk_scan through buffers
+proc reaches_scan { net scan_net } {
+  for { set level 0 } { $level < 6 && $net != $scan_net } { incr level } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr { $net == $scan_net }]
+}
+
 set cfg_test [[inst_of u_clock.u_cfg_mux.u_mux] findITerm A1]
-if { [$cfg_test getNet] != $scan_net } {
-  utl::error FLW 960 "u_clock.u_cfg_mux.u_mux/A1 is not on the clk_scan buffer"
+set cfg_test_net [$cfg_test getNet]
+if { ![reaches_scan $cfg_test_net $scan_net] } {
+  utl::error FLW 960 "u_clock.u_cfg_mux.u_mux/A1 is not reached from the clk_scan buffer through buffers"
 }
 set scan_keep {}
-foreach iterm [$scan_net getITerms] {
+foreach iterm [$cfg_test_net getITerms] {
   if { [$iterm isInputSignal] && $iterm != $cfg_test } {
     lappend scan_keep [[$iterm getInst] getName]
   }
 }
 set cfg_microns [list [ord::dbu_to_microns [lindex $cfg_loc 0]] [ord::dbu_to_microns [lindex $cfg_loc 1]]]
-trunk $scan_net $scan_keep $::top_scan_cfg_stages clk_scan_cfg $cfg_microns $::top_sync_cell
+trunk $cfg_test_net $scan_keep $::top_scan_cfg_stages clk_scan_cfg $cfg_microns $::top_sync_cell
 utl::info FLW 961 "clk_scan: port buffer upsized, $::top_scan_cfg_stages stages ahead of the clk_cfg test input"
 
 # The clk_casc tree is the shallowest of the top: in shift mode, where its
@@ -173,25 +198,9 @@ utl::info FLW 961 "clk_scan: port buffer upsized, $::top_scan_cfg_stages stages 
 # buffers on the shift paths between them. A chain on the multiplexer's
 # test input moves them back; in func mode it passes clk_casc and the chain
 # is off the path.
-# Placement repair may have put wire buffers between the clk_scan port
-# buffer and the multiplexer (run 036: one sg13g2_buf_8), so the chain goes
-# on the multiplexer's own input net, once that is traced back to clk_scan.
 set casc_test [[inst_of u_clock.u_casc_mux.u_mux] findITerm A1]
 set casc_test_net [$casc_test getNet]
-set traced $casc_test_net
-for { set level 0 } { $level < 6 && $traced != $scan_net } { incr level } {
-  set driver "NULL"
-  foreach iterm [$traced getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    }
-  }
-  if { $driver == "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
-    break
-  }
-  set traced [[$driver findITerm A] getNet]
-}
-if { $traced != $scan_net } {
+if { ![reaches_scan $casc_test_net $scan_net] } {
   utl::error FLW 962 "u_clock.u_casc_mux.u_mux/A1 is not reached from the clk_scan buffer through buffers"
 }
 set scan_keep {}
