@@ -17,5 +17,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # so the routed top is repaired by the ECO round alone
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
+# Its antenna repair then put 65 diodes there and stopped the same way, so
+# antennas too are left to the ECO round, which repairs them ahead of its
+# timing repair
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # Legalization at the design's reach
 source [file join [file dirname [info script]] legalize_reach.tcl]
