@@ -15,17 +15,19 @@ AXI4-Lite slave and the clock and reset controller.
 
 The tile is **signed off**: its `signoff run --release` on the database of
 run 038 (run 039) ends in SIGNOFF PASS, with 0.377 ns of setup and 0.092 ns
-of hold margin; run 040 repeated that database byte for byte, and its whole
-run there (`make -k signoff`, commit ca2948f) ended in SIGNOFF PASS. The top is
-**not signed off**. Run 040 took the top of run 038 on from its global
-route through detailed routing, the GDS with the tiles merged and a whole
-`signoff` run, but without the ECO round on sign-off's extraction, whose
-first attempt stopped in legalization (the fix, commit ee245b6, has not
-run). Its whole run had failed on antenna, slack, electrical and clocks by
-the time of this commit, with the figures below, and had not finished;
-hold is met in func and shift mode at every corner. The
-RTL is frozen at commit 9a69bd2, which added the cascade phase setting of
-design review case C3 to the freeze of 1dc812e.
+of hold margin, and its whole run on the same database in run 040 ended in
+SIGNOFF PASS. Run 045 built the tile again from an empty build folder on a
+new machine at commit 656b5df and ran its whole `signoff` run with
+`--record` (results below). The top is **not signed off**. Its last whole
+run (run 040, commit ca2948f, without the ECO round) failed on antenna,
+slack, electrical and clocks. The RTL and flow changes made for those
+misses (commit d6ae4a7 and after) have not reached a routed top: run 044,
+the top built on them, stopped twice before detailed routing, and its
+diagnosis found the west end of the north band, between tile 0 and the
+cascade SRAM, too full to route after the clock tree stage (design review
+L15). The RTL is frozen at commit d6ae4a7, which changed the phase
+sampler's clock and reset and the source of `cfg_phase` for run 040's
+misses (design review L2, L9, L10) after the freeze of 9a69bd2 (C3).
 
 ## Targets and results
 
@@ -66,62 +68,62 @@ commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
 ## Status
 
 Closed: the specification, the interface, the design review table, the
-full-size RTL of both levels (frozen at 9a69bd2), the reference model and
+full-size RTL of both levels (frozen at d6ae4a7), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
 (design review C3), and the tile through sign-off (run 039, SIGNOFF PASS
 with the release bars, on a database that a clean build repeats exactly at
 eight threads). The project's own checks in `make checks` each fail on a
 bad input; `tests/` holds those cases and CI runs them.
 
-Judged for the first time by a whole top run in run 040 (without the ECO
-round): the tile's views on sign-off's extraction (L3), `rst_n` as a test
-port input in shift mode (L1), the synchronizer rules (L4), the clock chains
-of the reset synchronizers and of the `clk_cfg` and `clk_casc` test inputs
-(L7), the cascade SRAM's read clock on the register tree (L2), the diodes at
-the tile inputs and on the cascade-input paths (L5). Shift-mode hold, the
-class that failed most in run 033, is now met at every corner; routing,
-equivalence, gate-level simulation (24 of 24), coverage, the power grid and
-IR drop passed. The whole run's LVS, mutants and DRC had not reported when
-this commit was made, so the run wrote no record and no `report.json`.
+On the RTL of d6ae4a7 and the testbench of be84b58, `signoff run
+signoff/covey_dbf.toml --only lock,design,bench,coverage,mutants` passes
+every item: lines 99.7 %, branches 98.0 %, mutants 90 % of all and 100 % of
+control. Three mutants of the top survive (9, 23 and 30). Each was traced
+by reading and no port stimulus was found that tells it apart from the
+design, and the command's prover did not decide them. They are listed in
+the design review, Section 5. The tile's whole run of run 045 lists one
+survivor of its own (109, `u_delay.write_pointer` never reset), which has
+not been traced.
 
-Open (figures in `signoff/pending`, run records 040 to 043):
+Open (figures in `signoff/pending`, run records 040 to 045):
 
-- Top sign-off. Run 040's whole run had failed on antenna (60 nets; the ECO
-  round's repair placed 96 diodes for them in its stopped attempt), slack (func setup -0.625 ns on the `clk_cfg`
-  divider's data paths; func recovery -0.455 ns into the cascade parity
-  synchronizer, which the falling-edge sampler clock times at half a
-  period; shift output hold -0.071 ns at `scan_out[3]`), electrical (98
-  slew misses; the ECO round, which repairs on sign-off's extraction, did
-  not run) and clocks (421 ps of
-  clock slew at the cascade parity synchronizer; the `clk_cfg` divider,
-  a scan flop at the root, 2.76 ns ahead of the mean in shift mode) by
-  the time of this commit, with LVS, mutants and DRC still running. The release run (`signoff run --release`) on the same database
-  had reported failures on antenna and on the kit's off-grid rule for
-  Metal1 pins (4,096 items, the first inside tile 0's outline) and had
-  not finished.
-- The ECO round on the routed top stopped twice in run 040 (legalization
-  reach, then a resized fixed synchronizer); both causes are fixed in
-  `flow/scripts/eco.tcl` but not yet run.
-- Flat timing (`make check-flat`): skew 1.114 ns (slow) and 0.613 ns (fast)
-  against 0.6 ns, func setup -0.827 ns and recovery -0.494 ns; insertion
-  3.426 ns passes. The strict antenna deck finds 685 items on 165 gates on
-  the GDS built without the ECO round. The routed-floorplan check refuses
-  four stages of the cascade count synchronizer that do not abut (L4).
+- Top sign-off. No whole top run exists on the present RTL and flow. The
+  last one (run 040, without the ECO round) failed on antenna (60 nets),
+  slack (func setup -0.625 ns on the `clk_cfg` divider's data paths, func
+  recovery -0.455 ns into the cascade parity synchronizer, shift output
+  hold -0.071 ns at `scan_out[3]`), electrical (98 slew misses) and clocks
+  (421 ps of clock slew at the parity synchronizer, 2.76 ns of shift port
+  skew at the divider). The fixes are in the RTL of d6ae4a7 (L2, L9, L10),
+  the sign-off configuration (L11) and the flow (L12 to L14), not yet run
+  to sign-off.
+- The west end of the north band (L15). At the clock tree stage of run 044
+  it gains 158 hold cells on the cascade inputs and 31 `clk_casc` buffers,
+  and global routing overflowed there by 4,591 at the 0.2 layer reserve.
+  The flow now routes it globally with no reserve, without the
+  cascade-input diodes of L5 and without the global-route stage's timing
+  and antenna repairs, all of which are left to the ECO round. A floorplan
+  trial with the cascade SRAM 240 um further east made the cascade paths
+  too long (clk_casc setup -2.94 ns at the clock tree stage). The corner's
+  room is not fixed.
+- The ECO round on the routed top has not run since its fixes (L14).
+- Flat timing (`make check-flat`) on run 040: skew 1.114 ns (slow) and
+  0.613 ns (fast) against 0.6 ns, func setup -0.827 ns and recovery
+  -0.494 ns; insertion 3.426 ns passes. The strict antenna deck found 685
+  items on 165 gates on the GDS built without the ECO round. The
+  routed-floorplan check refused four stages of the cascade count
+  synchronizer that did not abut (L4, fixed in the flow since).
 - Hierarchical against flat timing at the tile pins (L3): up to 0.48 ns on
   run 040. The element inputs are explained by the single 0.8 ns input
   transition at which the tile's scalar views are written (run 041); the
   access inputs, `scan_in` in func mode and the outputs are not.
-- The top's detailed routing takes 3 h (L8). Its global routing ran with
-  the kit's 0.05 layer reserve, not the configured 0.2 (run 043), and the
-  configuration's comment on that is wrong until the top is rebuilt.
+- The top's detailed routing takes about 3 h at eight threads (L8).
 - A shift-mode ECO round is left out of the flow for its routing time
   (`TOP_ECO_MODES`).
 - The C3 sampler resolves the phase to half a period, so an edge that stays
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
 - Release 1.0: the `make -k signoff` from a clean checkout that the release
-  needs has not been run on the present flow, and the top is not signed
-  off, so no release tag is set.
+  needs has not passed at the top, so no release tag is set.
 
 Each open item that a check judges stands in `signoff/pending` with its
 figure and the run that gave it.
