@@ -526,7 +526,10 @@ suggested.
        corner's room, which the floorplan has to give.
      - run 044's global-route trials
      - open: the trials on run 044's database overflowed by 62 at 0.05 and
-       routed with none at 0.0; the band's room is not changed
+       routed with none at 0.0, and run 044's route went on so. Run 046
+       moved the cascade SRAM 240 um east: the corner then routed with
+       every diode at 0.05, but the cascade inputs missed setup and hold
+       at once (-2.94 ns and -0.85 ns), so the trial was not kept
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
