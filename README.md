@@ -17,8 +17,8 @@ The tile is **signed off**: its `signoff run --release` on the database of
 run 038 (run 039) ends in SIGNOFF PASS, with 0.377 ns of setup and 0.092 ns
 of hold margin, and its whole run on the same database in run 040 ended in
 SIGNOFF PASS. Run 045 built the tile again from an empty build folder on a
-new machine at commit 656b5df and ran its whole `signoff` run with
-`--record` (results below). The top is **not signed off**. Its last whole
+new machine at commit 656b5df, and its whole `signoff` run ended in SIGNOFF
+PASS with every recorded figure unchanged. The top is **not signed off**. Its last whole
 run (run 040, commit ca2948f, without the ECO round) failed on antenna,
 slack, electrical and clocks. The RTL and flow changes made for those
 misses (commit d6ae4a7 and after) have not reached a routed top: run 044,
@@ -52,7 +52,7 @@ commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
 | Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | runs 038, 039 (bench `+test=restart`); `+test=stops` in `doc/restart_results.rst` |
 | Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 039 |
 | Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 038, 039, a6ea178 |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 038, 039 (a6ea178), run 045 (656b5df) |
 | Top setup and hold, every mode and corner | no negative slack | run 040, without the ECO round: func setup -0.625 ns on 65 endpoints (the `clk_cfg` divider's output read as data), func recovery -0.455 ns (reset into the falling-edge cascade synchronizer, half a period), shift output hold -0.071 ns (`scan_out[3]`); hold met in func and shift at every corner | run 040 (ca2948f) |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 039 |
 | Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 040: 1.114 ns (slow), 0.613 ns (fast), missed (run 033: 2.47 and 0.83 ns) | `make check-flat` on run 040 |
@@ -62,8 +62,8 @@ commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
 | DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 039, 033 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,419.2 um (4,133,929 um2, 1.42:1); tile 1,560 x 536.76 um (837,346 um2) | runs 038, 039 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 95 %; tile 96.7 % and 95 % | `signoff --only bench,coverage,mutants` at 9a69bd2 (top); run 039 (tile) |
-| Coverage | 90 % of lines and branches | top 99.7 % and 98.2 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants` at 9a69bd2 (top); run 039 (tile) |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | `signoff --only bench,coverage,mutants` on the RTL of d6ae4a7 with the testbench of be84b58 (top); run 045 (tile) |
+| Coverage | 90 % of lines and branches | top 99.7 % and 98.0 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants` on the RTL of d6ae4a7 with the testbench of be84b58 (top); run 045 (tile) |
 
 ## Status
 
