@@ -573,4 +573,8 @@ Mutant 23: state SRAM model's read data on a write         mutants      survives
 Mutant 30: ``shadow_issued`` of tile 0 never reset         mutants      survives; masked in the stopped state and
                                                                         cleared by the restart (traced by reading;
                                                                         prover undecided)
+Tile mutant 109: ``u_delay.write_pointer`` never reset     mutants      survives (run 045); the pointer only chooses
+                                                                        which stale words the line returns in the
+                                                                        first cycles after release, before the
+                                                                        tile's term rejoins (read, not proved)
 =========================================================  ===========  =============================================
