@@ -443,7 +443,9 @@ suggested.
        (commit d6ae4a7) and detailed routing runs at twelve threads. Run
        044 overflowed at that reserve in the west end of the band after the
        clock tree stage (L15), so global routing takes no reserve there;
-       the pin spacing is not tested
+       the pin spacing is not tested. Run 044's route at no reserve and
+       twelve threads stood at 772 violations after nine passes and 2 h
+       23 min (run 038: 1,948 after four, 0 after fourteen)
    * - L9
      - The falling-edge cascade sampler took its clear from the
        ``clk_sample`` reset synchronizer, so its recovery was timed to the

@@ -100,3 +100,34 @@ top alone, and the route stage was started from the clock tree database. The cor
 cause and is not changed: the band's height at the SRAM, the tie cells and
 the depth of the ``clk_casc`` tree, which sets the hold cells, are the next
 work.
+
+5 Detailed routing
+==================
+
+Detailed routing started at 15:21 at twelve threads from a global route
+with no overflow and no reserve. Its passes are compared with run 038's
+(eight threads, the kit's 0.05 reserve) and run 043's (six threads, 0.2,
+stopped after one pass) in the following table.
+
+=====  ===========================  ==============  ==============
+Pass   Run 044 (0.0, 12 threads)    Run 038 (0.05)  Run 043 (0.2)
+=====  ===========================  ==============  ==============
+1      23,044 (24 min)              20,893          16,085
+2      15,337 (22 min)              13,435          n/a
+3      14,365 (20 min)              12,182          n/a
+4      3,461 (24 min)               1,948           n/a
+5      1,833 (14 min)               n/a             n/a
+6      1,273 (8 min)                n/a             n/a
+7      1,022 (12 min)               n/a             n/a
+8      894 (7 min)                  n/a             n/a
+9      772 (9 min)                  n/a             n/a
+last   not reached                  0 (pass 14)     n/a
+=====  ===========================  ==============  ==============
+
+With no reserve the router starts from more violations and converges more
+slowly than run 038 did, so the reserve that the corner cannot afford is
+what the rest of the top needs. The route was still in its tenth pass when
+the work was committed, 2 h 23 min after it started, and was stopped with
+the session; the ECO round, the GDS and the whole sign-off run were not
+reached.
+

@@ -66,7 +66,7 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 041    12-21   tile   views               n/a      n/a      n/a      n/a       n/a    n/a                  views at delivered input slews, boundary check
 042    12-21   top    detailed route      n/a      n/a      n/a      0         n/a    n/a                  spread tile pins, invalid (LEF not read), stopped
 043    12-21   top    global route        n/a      n/a      n/a      0         n/a    n/a                  layer reserve trials, one pass of routing
-044    12-21   top    global route        -0.71    n/a      n/a      4,591     n/a    n/a                  d6ae4a7 RTL, stopped, west band corner full
+044    12-21   top    detailed route      -0.71    n/a      n/a      4,591     772    n/a                  west band full; no reserve: 0, route stopped
 045    12-21   tile   sign-off            see 045  n/a      n/a      0         n/a    57.5 %               clean rebuild on a new machine, commit 656b5df
 046    12-21   top    global route        -2.94    n/a      -0.85    0         n/a    n/a                  trial, cascade SRAM 240 um east, not kept
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

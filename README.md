@@ -101,7 +101,10 @@ Open (figures in `signoff/pending`, run records 040 to 045):
   and global routing overflowed there by 4,591 at the 0.2 layer reserve.
   The flow now routes it globally with no reserve, without the
   cascade-input diodes of L5 and without the global-route stage's timing
-  and antenna repairs, all of which are left to the ECO round. A floorplan
+  and antenna repairs, all of which are left to the ECO round. Run 044's
+  detailed routing then converged more slowly than run 038's (772
+  violations after nine passes and 2 h 23 min at twelve threads) and was
+  stopped with the session. A floorplan
   trial with the cascade SRAM 240 um further east made the cascade paths
   too long (clk_casc setup -2.94 ns at the clock tree stage). The corner's
   room is not fixed.
@@ -116,7 +119,8 @@ Open (figures in `signoff/pending`, run records 040 to 045):
   run 040. The element inputs are explained by the single 0.8 ns input
   transition at which the tile's scalar views are written (run 041); the
   access inputs, `scan_in` in func mode and the outputs are not.
-- The top's detailed routing takes about 3 h at eight threads (L8).
+- The top's detailed routing takes about 3 h at eight threads (L8), and
+  longer without the layer reserve (run 044).
 - A shift-mode ECO round is left out of the flow for its routing time
   (`TOP_ECO_MODES`).
 - The C3 sampler resolves the phase to half a period, so an edge that stays
