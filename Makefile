@@ -44,6 +44,7 @@ stamps  = $(FLOW_BUILD)/$(1)/stamps
 # counts it
 include flow/dbf_tile/views.mk
 include flow/covey_dbf/route.mk
+include flow/covey_dbf/grt.mk
 corner_spef_slow := slow_1p08V_125C
 corner_spef_typ  := typ_1p20V_25C
 corner_spef_fast := fast_1p32V_m40C
@@ -312,10 +313,10 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
 
 $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/4_cts.odb flow/scripts/pre_grt_top.tcl flow/scripts/legalize_reach.tcl \
-	  flow/scripts/tile_antennas_top.tcl)
+	  flow/scripts/tile_antennas_top.tcl flow/covey_dbf/grt.mk)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
-	$(call orfs,$(TOP)) do-5_1_grt
+	$(call orfs,$(TOP)) $(TOP_GRT_SETTINGS) do-5_1_grt
 	touch $@
 
 $(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/grt.done FORCE

@@ -521,17 +521,28 @@ suggested.
        inputs and 31 ``clk_casc`` buffers to that corner (1,259 overflows at
        0.2), and the 125 cascade-input diodes of L5 add about 500 more.
      - high
-     - No reserve in global routing, the cascade-input diodes left out
-       (``TOP_CASCADE_DIODES``) and the global-route stage's timing repair
-       skipped, whose buffers stopped its incremental route on
-       ``GRT-0232``, so that the corner routes with none. The cause is the
-       corner's room, which the floorplan has to give.
-     - run 044's global-route trials
-     - open: the trials on run 044's database overflowed by 62 at 0.05 and
-       routed with none at 0.0, and run 044's route went on so. Run 046
-       moved the cascade SRAM 240 um east: the corner then routed with
-       every diode at 0.05, but the cascade inputs missed setup and hold
-       at once (-2.94 ns and -0.85 ns), so the trial was not kept
+     - Two causes, each fixed where it arises. The ``clk_casc`` test
+       multiplexer, which the floorplan puts at the pin, had been left to
+       the placer, which put it at x = 812 um: the clock ran 800 um east
+       and its tree back, 1.13 ns of insertion at the fast corner, which
+       set the delay cells and the tree buffers. It is now placed beside
+       the pin and fixed before global placement. And the band is 63 rows
+       tall instead of 53 (die 1,708.8 x 2,457.0 um, under the
+       specification's 4,200,000 um2), which gives the gap under the SRAM
+       101 um instead of 63; the cascade pins face that gap. Global
+       routing keeps a 0.2 reserve and repairs antennas, and the
+       cascade-input diodes are placed again (``flow/covey_dbf/grt.mk``).
+       The global-route stage's timing repair stays skipped, for the ECO
+       round.
+     - run 044's global-route trials; run 047's trials and global route
+     - fixed at global route: run 047 routed globally with no overflow at
+       0.2 and at 0.1, with the 24 cascade-input diodes and the stage's
+       41 antenna diodes (no antenna violation left); the capture registers
+       are clocked 0.76 ns after the pin (fast). Run 046, the SRAM 240 um
+       east, was not kept (cascade setup -2.94 ns, hold -0.85 ns). Shift
+       mode still sets four delay cells on each cascade input (the
+       ``clk_scan`` chain of the multiplexer now overshoots by 0.9 ns at
+       the fast corner, run 047), which is not changed
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

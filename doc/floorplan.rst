@@ -5,7 +5,7 @@ Covey-DBF Floorplan, Clocks and Power
 1 Floorplan
 ===========
 
-The block is a rectangle 1,708.8 um wide and 2,419.2 um tall. A band across
+The block is a rectangle 1,708.8 um wide and 2,457.0 um tall. A band across
 the north edge holds the cascade buffer, the AXI4-Lite slave, the registers,
 the sequencer and the final sum. A spine along the east edge, below the band,
 holds the clock root, the tile clock gates, the reset synchronizers, the tile
@@ -24,7 +24,7 @@ The regions are listed in the following table.
 ===============  ===================================  ===================  ===================================================
 Region           Place                                Size (um)            Contents
 ===============  ===================================  ===================  ===================================================
-North band       full width, north edge               1,689.6 x 200.34     cascade SRAM at the west end, capture and read
+North band       full width, north edge               1,689.6 x 238.14     cascade SRAM at the west end, capture and read
                                                                            logic below it, AXI slave, registers and
                                                                            sequencer in the middle, final sum, beam
                                                                            registers and the ``clk_beam`` leaf at the east end
@@ -121,16 +121,25 @@ Up, south to north                         Height (um)
 Margin                                     7.56
 Four tiles, 4 x 536.76                     2,147.04
 Three channels, 3 x 18.9                   56.7
-North band, 53 rows                        200.34
+North band, 63 rows                        238.14
 Margin                                     7.56
-Total                                      2,419.2
+Total                                      2,457.0
 =========================================  ===========
 
-The aspect ratio is 2,419.2 / 1,708.8 = 1.42, taller than wide. The tiles
+The aspect ratio is 2,457.0 / 1,708.8 = 1.44, taller than wide, and the
+area 4,198,522 um2, under the specification's ceiling of 4,200,000 um2. The tiles
 abut the spine and the band, so no channel lies beside the spine or under the
 band. The band holds the 136.97 um tall cascade SRAM at the north edge of the
-core, two free rows below it, and 55.81 um of rows below those for the
+core, two free rows below it, and 93.61 um of rows below those for the
 capture logic, the 256x2 strobe and lap array and the read side.
+
+The band had 53 rows (200.34 um) up to run 044, which left 55.81 um of
+rows under the SRAM. There, after the clock tree stage, the cascade ports,
+the capture registers, the delay cells on the cascade inputs, the
+``clk_casc`` tree and the SRAM's tie cells overflowed global routing at
+every layer reserve above none (design review L15). Moving the SRAM east
+instead broke the cascade paths (run 046). Ten more rows give that corner
+37.8 um more, and the outline stays under the ceiling.
 
 The tiles are held at 53 %, and the band and the spine give way. The spine's
 width is set by its routing (Section 4) and the band's height by its SRAM.
@@ -208,8 +217,8 @@ The 248 nets take 83 % of the 300 usable tracks, which leaves 52 spare. The
 same derating gives 216 usable tracks at 80 um and 270 at 100 um, so 110 um is
 the narrowest width, in steps of 10 um, that leaves more than a tenth of the
 usable tracks spare. The east-west nets of the band (the cascade term and the
-access and register buses) have Metal3 and Metal5 over its full 200.34 um,
-about 950 tracks.
+access and register buses) have Metal3 and Metal5 over its full 238.14 um,
+about 1,130 tracks.
 
 The flow does not reserve tracks layer by layer at the top. Its global route
 takes one adjustment of 0.2 on every layer, because the tile's pin-access
@@ -251,7 +260,8 @@ Edge    Pins   Ports                                   Place
 ======  =====  ======================================  ==============================================
 West    256    ``elem_i``, ``elem_q``                  64 beside each tile, within 20 um of the span of
                                                        the tile's own element pins
-West    35     ``clk_casc``, ``casc_*``                band, beside the cascade capture registers
+West    35     ``clk_casc``, ``casc_*``                band, below the cascade SRAM, beside the capture
+                                                       registers
 North   115    ``axi_*``, ``clk_cfg``                  30 % to 80 % of the width, above the AXI slave
 East    2      ``clk_sample``, ``rst_n``               mid-height, at the clock root (y = 1,208.8 um)
 East    35     ``clk_beam``, ``beam_*``                band, beside the beam registers
@@ -346,10 +356,17 @@ port buffer count against those budgets.
 
 ``clk_casc`` passes its own test multiplexer at the west end of the band and
 clocks the capture registers beside the pins and the strobe and lap array
-beside the SRAM. The cascade inputs are timed at the pin, so their hold is
-closed by delay on the inputs. Each delay cell, buffer or register on those
-paths whose input net spans 50 um or more gets an antenna diode beside its
-input before global routing.
+beside the SRAM. The multiplexer is placed by script beside the
+``clk_casc`` pin before global placement and stays fixed. Left to the
+placer it went to x = 812 um, pulled by the ``clk_scan`` chain on its test
+input, so the clock ran 800 um east and its tree 800 um back, 1.1 ns of
+insertion at the fast corner (run 044). Placed at the pin, the capture
+registers are clocked 0.76 ns after the pin at the fast corner (the clock
+tree stage of run 047, one corner loaded). The cascade inputs are timed at
+the pin, so their hold is closed by delay on the inputs. Each delay cell,
+buffer or register on those paths whose input net spans 50 um or more gets
+an antenna diode beside its input before global routing, where
+``TOP_CASCADE_DIODES`` is 1.
 
 7.2 Budgets
 -----------

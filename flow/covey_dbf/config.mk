@@ -68,12 +68,20 @@ export REMOVE_ABC_BUFFERS     = 1
 # ============================================================================
 
 # Four tiles of 1560 x 536.76 um (142 rows) are stacked west of the spine
-# with channels of 5 rows (18.9 um), under a north band of 53 rows
-# (200.34 um). A column of 19.2 um west of the tiles takes the element port
+# with channels of 5 rows (18.9 um), under a north band of 63 rows
+# (238.14 um). A column of 19.2 um west of the tiles takes the element port
 # buffers, the spine is 110.4 um wide, and the margins are 9.6 um across
-# and 7.56 um up, so the core is 1689.6 um wide and 636 rows tall.
-export DIE_AREA  = 0 0 1708.8 2419.2
-export CORE_AREA = 9.6 7.56 1699.2 2411.64
+# and 7.56 um up, so the core is 1689.6 um wide and 646 rows tall.
+#
+# The band had 53 rows (200.34 um) up to run 044. Under the cascade SRAM
+# that left 63 um, in which the cascade ports, capture registers, their
+# hold cells and the clk_casc tree overflowed global routing at any layer
+# reserve (design review L15). Ten more rows give that gap 101 um; the
+# outline, 1,708.8 x 2,457.0 um (4,198,522 um2), stays under the
+# specification's ceiling of 4,200,000 um2.
+export TOP_BAND_ROWS = 63
+export DIE_AREA  = 0 0 1708.8 2457.0
+export CORE_AREA = 9.6 7.56 1699.2 2449.44
 
 export MAKE_TRACKS          = $(PROJECT_DIR)/flow/scripts/make_tracks.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl

@@ -156,3 +156,73 @@ foreach inst $members {
   utl::info FLW 964 "[$inst getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [[$row getBBox] yMin]])"
 }
 utl::info FLW 965 "clock root cluster: [llength $members] cells in [expr { $row_index + 1 }] rows beside y = [ord::dbu_to_microns $pin_y] um"
+
+# ============================================================================
+# clk_casc test multiplexer beside its pin
+# ============================================================================
+
+# clk_casc passes its own test multiplexer at the west end of the band
+# (Floorplan, Clocks and Power, Section 7.1). Left to the placer, the
+# multiplexer went to x = 812 um, between the clk_casc pin on the west edge
+# and the clk_scan chain on its test input, so the clock ran 800 um east and
+# its tree 800 um back: 1.1 ns of insertion at the fast corner, five delay
+# cells on each cascade input for hold, and 31 tree buffers in the west end
+# of the band, which overflowed global routing there (run 044, design
+# review L15). It is placed in the row nearest the pin, at the first free
+# sites from the west edge of the core, and made FIRM.
+
+set casc_mux [$block findInst u_clock.u_casc_mux.u_mux]
+if { $casc_mux == "NULL" } {
+  utl::error FLW 944 "no u_clock.u_casc_mux.u_mux"
+}
+set casc_pin [$block findBTerm clk_casc]
+if { $casc_pin == "NULL" } {
+  utl::error FLW 945 "no clk_casc port"
+}
+set casc_box [[lindex [$casc_pin getBPins] 0] getBBox]
+set casc_y   [expr { ([$casc_box yMin] + [$casc_box yMax]) / 2 }]
+
+# Rows that start at the west edge of the core, nearest the pin first, and
+# are not under a placement blockage (the rows kept free under the SRAM)
+set casc_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] > [$core xMin] } {
+    continue
+  }
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set bb [$blockage getBBox]
+    if { [$bb xMin] <= [$box xMin] && [$bb xMax] > [$box xMin] &&
+         [$bb yMin] < [$box yMax] && [$bb yMax] > [$box yMin] } {
+      set blocked 1
+    }
+  }
+  if { $blocked } {
+    continue
+  }
+  set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lappend casc_rows [list [expr { abs($centre - $casc_y) }] $row]
+}
+if { [llength $casc_rows] == 0 } {
+  utl::error FLW 946 "no free row at the west edge for the clk_casc multiplexer"
+}
+set row    [lindex [lsort -integer -index 0 $casc_rows] 0 1]
+set site   [[$row getSite] getWidth]
+set origin [lindex [$row getOrigin] 0]
+set width  [[$casc_mux getMaster] getWidth]
+set x      $origin
+set moved  1
+while { $moved } {
+  set moved 0
+  foreach span [row_obstacles $block $row] {
+    if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
+      set x [expr { $origin + (([lindex $span 1] - $origin + $site - 1) / $site) * $site }]
+      set moved 1
+    }
+  }
+}
+$casc_mux setOrient [$row getOrient]
+$casc_mux setLocation $x [[$row getBBox] yMin]
+$casc_mux setPlacementStatus FIRM
+utl::info FLW 947 "u_clock.u_casc_mux.u_mux at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [[$row getBBox] yMin]]) beside the clk_casc pin"

@@ -31,7 +31,7 @@ set block    [ord::get_db_block]
 set core     [$block getCoreArea]
 set row      [[[lindex [$block getRows] 0] getSite] getHeight]
 set site     [[[lindex [$block getRows] 0] getSite] getWidth]
-set band     [expr { 53 * $row }]
+set band     [expr { $::env(TOP_BAND_ROWS) * $row }]
 set channel  [expr { 5 * $row }]
 
 # A column of 40 sites (19.2 um) west of the tiles holds the element port

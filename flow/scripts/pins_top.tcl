@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 set row   [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_bottom [expr { [$core yMax] - 53 * $row }]
+set band_bottom [expr { [$core yMax] - $::env(TOP_BAND_ROWS) * $row }]
 
 # ============================================================================
 # West: elements beside each tile, cascade in the band
@@ -64,7 +64,19 @@ foreach tile $tiles {
   incr index
 }
 
-set_io_pin_constraint -region left:[microns $band_bottom]-[microns [$core yMax]] \
+# The cascade pins face the gap under the cascade SRAM, where their capture
+# registers are, and not the SRAM's west side, past which every wire would
+# have to run in the 9.6 um margin (design review L15)
+set sram_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" && [[$inst getMaster] getName] != "dbf_tile" } {
+    set sram_bottom [expr { min($sram_bottom, [[$inst getBBox] yMin]) }]
+  }
+}
+if { $sram_bottom >= [$core yMax] } {
+  utl::error FLW 911 "no cascade SRAM found in the band"
+}
+set_io_pin_constraint -region left:[microns $band_bottom]-[microns $sram_bottom] \
   -group -order -pin_names [concat [port_names casc_q*] [port_names casc_i*] \
     [port_names casc_valid] [port_names casc_strobe] [port_names clk_casc]]
 

@@ -1,0 +1,100 @@
+Run 047: The Top with a Taller Band and the ``clk_casc`` Multiplexer at Its Pin
+==============================================================================
+
+1 Run
+=====
+
+The top was built again from synthesis on the build folder of run 044 (RTL
+of d6ae4a7), at eight flow threads, with three changes to the floorplan
+for design review L15:
+
+- The north band has 63 rows (238.14 um) instead of 53 (200.34 um), a
+  configuration value (``TOP_BAND_ROWS``) that the macro placement and pin
+  scripts read. The die is 1,708.8 x 2,457.0 um (4,198,522 um2, under the
+  specification's ceiling of 4,200,000 um2), and the gap between tile 0
+  and the cascade SRAM grows from 63.4 to 101.2 um.
+- The ``clk_casc`` test multiplexer is placed beside the ``clk_casc`` pin
+  before global placement and fixed (``clock_root_top.tcl``), as the
+  floorplan document places it. In run 044 the placer had put it at
+  x = 812 um, so the clock ran 800 um east and its tree 800 um back: the
+  capture registers were clocked 1.13 ns after the pin at the fast corner,
+  which set the delay cells on every cascade input.
+- The cascade pins face the gap under the SRAM instead of the whole band's
+  west edge, so that no cascade wire runs past the SRAM's west side in the
+  9.6 um margin.
+
+The tile's GDS stage ran again first, because a script that its stage hash
+counts (``sync_pairs.tcl``) had changed since run 045. Its ECO round
+abutted no pairs (the tile has none), and its final database has the same
+SHA-256 as the one that run 045 signed off (``1fea5574...``).
+
+2 Clock tree stage
+==================
+
+The clock tree stage's own report (both corners loaded, placement
+parasitics) is compared with run 044 in the following table.
+
+========================================  ===========  ===========
+Figure                                    Run 044      Run 047
+========================================  ===========  ===========
+``clk_sample`` setup, slow (ns)           -0.71        -0.23
+``clk_casc`` setup, slow (ns)             -0.41        +0.35
+Func hold, both corners (ns)              +0.050       +0.05
+Hold buffers, func repair                 370          287
+Hold buffers, shift repair                127          170
+Capture clock after the pin, fast (ns)    1.13         0.76
+========================================  ===========  ===========
+
+The capture clock figures come from sessions with the fast corner alone
+loaded and placement parasitics (``clk_casc`` at the pin to
+``u_casc.capture_i`` clock pins). The west end of the band (x below 430 um,
+between tile 0 and the SRAM) then holds 161 delay cells, 125 tie cells of
+the SRAM's inputs, 105 scan flops and 23 ``clk_casc`` tree buffers.
+
+The cascade inputs still carry four delay cells each, which shift mode
+sets: there the ``clk_casc`` multiplexer passes ``clk_scan`` through the ten
+stages of ``TOP_SCAN_CASC_STAGES`` and, since the multiplexer moved west,
+about 2,000 um more wire, so the capture registers are clocked 0.90 ns
+(fast) and 0.72 ns (slow) after the mean ``clk_scan`` arrival that the
+shift-mode input budget counts from. That lies inside sign-off's 1.2 ns
+port skew (3 % of the 40 ns shift period, with macros), but the chain now
+overshoots; fewer stages would save delay cells on the cascade inputs.
+This was found after the route had started and is not changed in this run.
+
+3 Global routing
+================
+
+Global routing was tried on the clock tree stage's database at three
+threads each, through the flow's own stage (with the project's pre-route
+hook), before the reserve was chosen. The results are given in the
+following table.
+
+=================================================  ==========  ==============  =================
+Settings                                           Overflow    Wire (um)       Extra iterations
+=================================================  ==========  ==============  =================
+0.2, tile diodes only                              0           1,626,343       4
+0.1, tile diodes only                              0           1,613,217       4
+0.2, with 24 cascade-input diodes                  0           1,626,688       4
+0.2, with the stage's antenna repair               0           1,626,343       4
+0.3                                                n/a         n/a             30, stopped
+Metal2 0.45, Metal3 0.35, 0.2 above                n/a         n/a             30, stopped
+=================================================  ==========  ==============  =================
+
+The last two trials were still removing overflow after all 30 extra
+iterations and were stopped before their final report. The stage of the
+build then ran with a reserve of 0.2, the cascade-input diodes and the
+stage's antenna repair (``flow/covey_dbf/grt.mk``): 24 cascade-input
+diodes, 41 repair diodes and 51 jumpers, no antenna violation and no
+overflow, in 3 min 14 s.
+
+.. code-block:: text
+
+   [INFO FLW-0947] u_clock.u_casc_mux.u_mux at (9.6, 2249.1) beside the clk_casc pin
+   [INFO FLW-0984] cascade inputs: 24 diodes beside delay cells, buffers and registers on nets of 50.0 um or more
+   Total           807261        173209           21.46%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+
+4 Detailed routing
+==================
+
+Detailed routing started at 19:18 at twelve threads.
