@@ -11,7 +11,7 @@ each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
 its constraints were then read against the requirements (L1 to L8), and the
-runs that followed added L9 to L15. No
+runs that followed added L9 to L16. No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -543,6 +543,31 @@ suggested.
        mode still sets four delay cells on each cascade input (the
        ``clk_scan`` chain of the multiplexer now overshoots by 0.9 ns at
        the fast corner, run 047), which is not changed
+   * - L16
+     - ``scan_mode`` runs unbuffered from its port at the south-east scan
+       pins to the clock root, along the band and to the ``clk_casc``
+       multiplexer at the band's west end (18 loads, 4.82 ns slew against
+       2.51 ns at the global route of run 047), and the reset-bypass gate
+       that it drives at the root reaches the band the same way (3.11 ns).
+       Both are constant under the flow's constraints, so the flow's repair
+       never buffers them, and the routed database has no global routes, so
+       the ECO round's repair cannot buffer any net (``RSZ-0074``). The
+       ``clk_beam`` port buffer makes its register leaf drive 9 loads
+       against 8 (run 040 and run 047's clock tree).
+     - medium
+     - The top's ECO round gives each net that is still over its slew limit
+       a chain of ``sg13g2_buf_8`` repeaters, one at the centre of each
+       group of at most seven loads within 150 um, visited nearest first,
+       and moves registers from a clock leaf over the fanout limit to the
+       nearest leaf of the same tree with room, never a synchronizer stage
+       (``flow/scripts/chain_buffers.tcl``, ``ECO_CHAIN``).
+     - sign-off electrical item; a trial on run 047's global route
+       (placement parasitics)
+     - open: on run 047's global-route database the procedure added six
+       buffers on ``scan_mode`` and three on the bypass gate's net and
+       moved one register, after which no pin was over its slew,
+       capacitance or fanout limit; the ECO round has not yet run on a
+       routed top
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
@@ -575,7 +600,7 @@ Slow drift of the edge across a decision point             C3           not run;
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
 Hierarchical against flat timing on every boundary path    L3           run on run 040: fails, up to 0.48 ns
-The top's ECO round on sign-off's extraction               L1 to L14    stopped twice in run 040; fixes not yet run
+The top's ECO round on sign-off's extraction               L1 to L16    stopped twice in run 040; fixes not yet run
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by

@@ -92,6 +92,20 @@ if { $mode == "func" } {
 }
 repair_timing_helper -hold
 
+# Nets over their slew limit that the repair could not buffer get repeater
+# chains, and clock leaves over the fanout limit hand registers to a
+# neighbouring leaf (chain_buffers.tcl), where ECO_CHAIN is 1 (the top)
+set relieved {}
+if { [info exists ::env(ECO_CHAIN)] && $::env(ECO_CHAIN) == 1 } {
+  source [file join [file dirname [info script]] chain_buffers.tcl]
+  set chained 0
+  foreach name [chain_slew_violators] {
+    incr chained [chain_buffer_net [chain_find_net $name] $::env(ECO_CHAIN_CELL)]
+  }
+  utl::info FLW 938 "$chained chain buffers on nets over their slew limit"
+  set relieved [relieve_clock_fanout 8]
+}
+
 release_resized_fixed $before
 set moved [abut_sync_pairs]
 
@@ -132,6 +146,13 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach name $relieved {
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 utl::info FLW 992 "$rerouted nets to route again"

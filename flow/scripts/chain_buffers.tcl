@@ -1,0 +1,289 @@
+# ----------------------------------------------------------------------------
+# chain_buffers.tcl : repeater chains on long nets that repair cannot buffer
+# ----------------------------------------------------------------------------
+#
+# The routed database has no global routes, so the ECO round's repair
+# cannot buffer a net (RSZ-0074); and nets that the flow's constraints hold
+# constant (scan_mode, and the reset-bypass gates that it drives) are never
+# buffered by the flow's repair at all. At the top, scan_mode runs from the
+# south-east scan pins to the clock root, along the band and to the clk_casc
+# multiplexer at the band's west end, unbuffered (4.8 ns slew against the
+# 2.51 ns limit at the global route of run 047).
+#
+# chain_slew_violators gathers the nets of the pins that break their slew
+# limit, and chain_buffer_net gives each such net a chain of buffers: its
+# loads are grouped into clusters of at most seven within 150 um, the clusters are
+# visited nearest first from the driver, and each cluster gets one buffer
+# at its centre that drives its loads and the next cluster's buffer. Every
+# new buffer is named chain_<n> and its output net chain_<n>_net, and the
+# caller legalizes and routes them.
+
+set ::chain_count 0
+set ::chain_radius_um 150.0
+
+proc chain_pin_xy { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc chain_driver_xy { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [chain_pin_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+  }
+  return {}
+}
+
+# Returns the number of buffers added to the net
+proc chain_buffer_net { net cell } {
+  set radius [ord::microns_to_dbu $::chain_radius_um]
+  set here [chain_driver_xy $net]
+  if { $here == {} } {
+    return 0
+  }
+  set loads {}
+  if { [$net getSigType] == "CLOCK" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[chain_pin_xy $iterm]]
+    }
+  }
+  # Clusters in visiting order, nearest first from the driver
+  set clusters {}
+  while { [llength $loads] > 0 } {
+    set best -1
+    set best_d 1e30
+    set index 0
+    foreach load $loads {
+      set d [expr { abs([lindex $load 1] - [lindex $here 0]) + abs([lindex $load 2] - [lindex $here 1]) }]
+      if { $d < $best_d } {
+        set best $index
+        set best_d $d
+      }
+      incr index
+    }
+    # At most seven loads a cluster, so that with the next buffer each
+    # driver keeps to the kit's fanout limit of eight
+    set seed [lindex $loads $best]
+    set near {}
+    set rest {}
+    foreach load $loads {
+      set d [expr { abs([lindex $load 1] - [lindex $seed 1]) + abs([lindex $load 2] - [lindex $seed 2]) }]
+      if { $d <= $radius } {
+        lappend near [list $d $load]
+      } else {
+        lappend rest $load
+      }
+    }
+    set members {}
+    foreach entry [lsort -real -index 0 $near] {
+      if { [llength $members] < 7 } {
+        lappend members [lindex $entry 1]
+      } else {
+        lappend rest [lindex $entry 1]
+      }
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $members {
+      set sx [expr { $sx + [lindex $load 1] }]
+      set sy [expr { $sy + [lindex $load 2] }]
+    }
+    set centre [list [expr { $sx / [llength $members] }] [expr { $sy / [llength $members] }]]
+    lappend clusters [list $centre $members]
+    set here $centre
+    set loads $rest
+  }
+  # The cluster nearest the driver stays on the driver's net when it lies
+  # within the radius of the driver; every later one gets a buffer
+  set first_xy [chain_driver_xy $net]
+  set start 0
+  set c0 [lindex $clusters 0 0]
+  if { abs([lindex $c0 0] - [lindex $first_xy 0]) + abs([lindex $c0 1] - [lindex $first_xy 1]) <= $radius } {
+    set start 1
+  }
+  # Buffers from the far end back, each driving its cluster and the buffer
+  # after it
+  set block [ord::get_db_block]
+  set next_input ""
+  set added 0
+  for { set k [expr { [llength $clusters] - 1 }] } { $k >= $start } { incr k -1 } {
+    lassign [lindex $clusters $k] centre members
+    set pins {}
+    foreach load $members {
+      set iterm [lindex $load 0]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if { $next_input != "" } {
+      lappend pins $next_input
+    }
+    set name chain_$::chain_count
+    incr ::chain_count
+    set load_pins [get_pins $pins]
+    if { [llength $load_pins] != [llength $pins] } {
+      utl::error FLW 948 "chain on [$net getName]: [llength $pins] load pins named, [llength $load_pins] found"
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns [expr { round([lindex $centre 0]) }]] \
+                      [ord::dbu_to_microns [expr { round([lindex $centre 1]) }]]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to the names given, so the new buffer
+    # is found as the driver of its first load
+    set first [lindex $members 0 0]
+    set buffer ""
+    foreach iterm [[$first getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [[$iterm getInst] getName]
+      }
+    }
+    if { ![string match chain_* $buffer] } {
+      utl::error FLW 949 "chain on [$net getName]: no buffer found ahead of [[$first getInst] getName]"
+    }
+    set next_input $buffer/A
+    incr added
+  }
+  return $added
+}
+
+# The database's net of a name as the timer writes it
+proc chain_find_net { name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {"\\" ""} $name]]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 939 "no net $name in the database"
+  }
+  return $net
+}
+
+# Nets of the pins over their slew limit, as report_check_types lists them
+proc chain_slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      continue
+    }
+    set pin_obj [get_pins -quiet $pin]
+    if { [llength $pin_obj] == 0 } {
+      set pin_obj [get_ports -quiet $pin]
+      if { [llength $pin_obj] == 0 } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin_obj]
+    } else {
+      set net [get_nets -quiet -of_objects $pin_obj]
+    }
+    if { [llength $net] == 0 } {
+      continue
+    }
+    set name [get_full_name $net]
+    if { [lsearch -exact $nets $name] < 0 } {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves over the kit's fanout limit
+# ----------------------------------------------------------------------------
+#
+# The clk_beam port buffer is hung on the register leaf that clocks the beam
+# registers after the tree is built, which left that leaf driving 9 loads
+# against the limit of 8 (run 040; the clock tree stage of run 047 again).
+# relieve_clock_fanout moves registers from such a leaf to the nearest leaf
+# of the same tree with room, never a synchronizer stage (each pair keeps
+# one leaf) and never a port buffer. It returns the names of the nets whose
+# pins changed, for the caller to route again.
+
+proc relieve_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if { [regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
+      dict lappend leaves $tree $net
+    }
+  }
+  set touched {}
+  foreach net [$block getNets] {
+    if { ![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set excess [expr { [llength $loads] + [llength [$net getBTerms]] - $limit }]
+    if { $excess <= 0 } {
+      continue
+    }
+    # Movable loads, farthest from the leaf buffer first
+    set driver_xy [chain_driver_xy $net]
+    set movable {}
+    foreach iterm $loads {
+      set name [[$iterm getInst] getName]
+      if { [string match *u_sync* $name] || [string match output* $name] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      set xy [chain_pin_xy $iterm]
+      lappend movable [list [expr { abs([lindex $xy 0] - [lindex $driver_xy 0]) + abs([lindex $xy 1] - [lindex $driver_xy 1]) }] $iterm]
+    }
+    set movable [lsort -real -decreasing -index 0 $movable]
+    if { [llength $movable] < $excess } {
+      utl::error FLW 935 "[$net getName]: $excess loads over the fanout limit, [llength $movable] movable"
+    }
+    foreach entry [lrange $movable 0 [expr { $excess - 1 }]] {
+      set iterm [lindex $entry 1]
+      set xy [chain_pin_xy $iterm]
+      set best ""
+      set best_d 1e30
+      foreach other [dict get $leaves $tree] {
+        if { $other == $net } {
+          continue
+        }
+        set count [llength [$other getBTerms]]
+        foreach t [$other getITerms] {
+          if { [$t isInputSignal] } {
+            incr count
+          }
+        }
+        if { $count >= $limit } {
+          continue
+        }
+        set oxy [chain_driver_xy $other]
+        set d [expr { abs([lindex $oxy 0] - [lindex $xy 0]) + abs([lindex $oxy 1] - [lindex $xy 1]) }]
+        if { $d < $best_d } {
+          set best $other
+          set best_d $d
+        }
+      }
+      if { $best == "" } {
+        utl::error FLW 936 "no leaf of $tree with room for [[$iterm getInst] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $best
+      utl::info FLW 937 "[[$iterm getInst] getName] moved from [$net getName] to [$best getName], [format %.1f [ord::dbu_to_microns [expr { round($best_d) }]]] um from its buffer"
+      foreach name [list [$net getName] [$best getName]] {
+        if { [lsearch -exact $touched $name] < 0 } {
+          lappend touched $name
+        }
+      }
+    }
+  }
+  return $touched
+}
