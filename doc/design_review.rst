@@ -553,21 +553,33 @@ suggested.
        never buffers them, and the routed database has no global routes, so
        the ECO round's repair cannot buffer any net (``RSZ-0074``). The
        ``clk_beam`` port buffer makes its register leaf drive 9 loads
-       against 8 (run 040 and run 047's clock tree).
+       against 8 (run 040 and run 047's clock tree). That leaf is also the
+       latest of the seven that clock the beam registers, 0.32 ns after the
+       earliest at the fast corner, so beam outputs missed hold against the
+       forwarded clock by up to 0.14 ns (fast corner alone, placement
+       parasitics), which the ECO's own repair cannot see (with both
+       corners loaded the forwarded clock's latency mixes them).
      - medium
      - The top's ECO round gives each net that is still over its slew limit
        a chain of ``sg13g2_buf_8`` repeaters, one at the centre of each
        group of at most seven loads within 150 um, visited nearest first,
        and moves registers from a clock leaf over the fanout limit to the
        nearest leaf of the same tree with room, never a synchronizer stage
-       (``flow/scripts/chain_buffers.tcl``, ``ECO_CHAIN``).
+       (``flow/scripts/chain_buffers.tcl``, ``ECO_CHAIN``). Ahead of its
+       timing repair it hangs the port buffers of ``clk_beam`` and
+       ``clk_cfg`` on the earliest leaf of the registers behind their data
+       ports, so that no data register is clocked before the forwarded
+       clock, and keeps those registers on their leaves.
      - sign-off electrical item; a trial on run 047's global route
        (placement parasitics)
-     - open: on run 047's global-route database the procedure added six
-       buffers on ``scan_mode`` and three on the bypass gate's net and
-       moved one register, after which no pin was over its slew,
-       capacitance or fanout limit; the ECO round has not yet run on a
-       routed top
+     - open: on run 047's global-route database (placement parasitics) the
+       chains added six buffers on ``scan_mode`` and three on the bypass
+       gate's net, after which no pin was over its slew or capacitance
+       limit; the forwarded clocks moved to their earliest leaves and one
+       register left each over-full leaf, after which beam and AXI output
+       hold read +0.053 ns and +0.055 ns at the fast corner alone (from
+       -0.144 ns) and no pin was over the fanout limit. The ECO round has
+       not yet run on a routed top
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

@@ -19,6 +19,8 @@
 # caller legalizes and routes them.
 
 set ::chain_count 0
+# Registers behind the data ports of forwarded clocks (forward_from_earliest)
+set ::forward_registers {}
 set ::chain_radius_um 150.0
 
 proc chain_pin_xy { iterm } {
@@ -206,10 +208,10 @@ proc chain_slew_violators { } {
 # against the limit of 8 (run 040; the clock tree stage of run 047 again).
 # relieve_clock_fanout moves registers from such a leaf to the nearest leaf
 # of the same tree with room, never a synchronizer stage (each pair keeps
-# one leaf) and never a port buffer. It returns the names of the nets whose
+# one leaf), a port buffer or a register named in KEEP. It returns the names of the nets whose
 # pins changed, for the caller to route again.
 
-proc relieve_clock_fanout { limit } {
+proc relieve_clock_fanout { limit { keep {} } } {
   set block [ord::get_db_block]
   set leaves [dict create]
   foreach net [$block getNets] {
@@ -238,6 +240,9 @@ proc relieve_clock_fanout { limit } {
     foreach iterm $loads {
       set name [[$iterm getInst] getName]
       if { [string match *u_sync* $name] || [string match output* $name] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      if { [lsearch -exact $keep $name] >= 0 } {
         continue
       }
       set xy [chain_pin_xy $iterm]
@@ -286,4 +291,130 @@ proc relieve_clock_fanout { limit } {
     }
   }
   return $touched
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded clocks from the earliest leaf of their data registers
+# ----------------------------------------------------------------------------
+#
+# clk_beam is forwarded from the register leaf that the clock tree stage
+# picked (the one that clocks beam_i[0]), and the other beam registers sit
+# on leaves of the same tree up to 0.32 ns earlier at the fast corner, so
+# their outputs missed hold against the forwarded clock by up to 0.14 ns
+# (run 047's global route, fast corner alone, placement parasitics). With
+# both corners in one session the forwarded clock's latency mixes them
+# (2.0 ns of false hold miss), so the ECO's repair leaves these ports alone.
+# forward_from_earliest hangs the port buffer of the forwarded clock on the
+# earliest leaf, by the master clock's arrival at the leaf buffers, among the
+# leaves that clock the registers behind the data ports. Every data register
+# is then clocked no earlier than the forwarded clock, and the setup budget
+# of those ports takes the difference. A leaf that this takes over the
+# fanout limit is relieved by relieve_clock_fanout, which keeps the data
+# registers where they are. Returns the names of the nets whose pins
+# changed.
+
+proc forward_register { iterm } {
+  # Walks from an output port's driver back through buffers to a register
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] } {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set driver ""
+    foreach t [[$input getNet] getITerms] {
+      if { [$t isOutputSignal] } {
+        set driver $t
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set iterm $driver
+  }
+  return ""
+}
+
+proc forward_from_earliest { clock_port data_pattern } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock_port]
+  if { $bterm == "NULL" } {
+    utl::error FLW 912 "no port $clock_port"
+  }
+  set port_buffer ""
+  foreach t [[$bterm getNet] getITerms] {
+    if { [$t isOutputSignal] } {
+      set port_buffer [$t getInst]
+    }
+  }
+  if { $port_buffer == "" } {
+    utl::error FLW 913 "$clock_port has no port buffer"
+  }
+  set input [$port_buffer findITerm A]
+  set old_net [$input getNet]
+  # Leaves of the registers behind the data ports
+  set leaves {}
+  foreach data [$block getBTerms] {
+    if { ![string match $data_pattern [$data getName]] || [$data getIoType] != "OUTPUT" } {
+      continue
+    }
+    foreach t [[$data getNet] getITerms] {
+      if { ![$t isOutputSignal] } {
+        continue
+      }
+      set register [forward_register $t]
+      if { $register == "" } {
+        continue
+      }
+      lappend ::forward_registers [$register getName]
+      foreach clock_pin [$register getITerms] {
+        if { [[$clock_pin getMTerm] getSigType] == "CLOCK" } {
+          set leaf [$clock_pin getNet]
+          if { [lsearch -exact $leaves $leaf] < 0 } {
+            lappend leaves $leaf
+          }
+        }
+      }
+    }
+  }
+  if { [llength $leaves] == 0 } {
+    utl::error FLW 914 "no registers found behind $data_pattern"
+  }
+  set best ""
+  set best_arrival 1e30
+  foreach leaf $leaves {
+    set count [llength [$leaf getBTerms]]
+    set driver ""
+    foreach t [$leaf getITerms] {
+      if { [$t isInputSignal] } {
+        incr count
+      } else {
+        set driver $t
+      }
+    }
+    if { $driver == "" } {
+      continue
+    }
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [get_property $pin arrival_min_rise]
+    if { $arrival < $best_arrival } {
+      set best $leaf
+      set best_arrival $arrival
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 915 "no leaf found for the $clock_port port buffer"
+  }
+  if { $best == $old_net } {
+    utl::info FLW 916 "$clock_port stays on [$old_net getName], the earliest of [llength $leaves] leaves"
+    return {}
+  }
+  $input disconnect
+  $input connect $best
+  utl::info FLW 916 "$clock_port moved from [$old_net getName] to [$best getName] (earliest of [llength $leaves] leaves, [format %.3f $best_arrival] ns)"
+  return [list [$old_net getName] [$best getName]]
 }

@@ -73,6 +73,18 @@ if { [check_antennas] } {
 # the repair (design review L4)
 source [file join [file dirname [info script]] sync_pairs.tcl]
 
+# At the top (ECO_CHAIN is 1), each forwarded clock leaves from the earliest
+# leaf of the registers behind its data ports, and clock leaves over the
+# fanout limit hand other registers to a neighbouring leaf, ahead of the
+# timing repair so that it sees them (chain_buffers.tcl)
+set relieved {}
+if { [info exists ::env(ECO_CHAIN)] && $::env(ECO_CHAIN) == 1 } {
+  source [file join [file dirname [info script]] chain_buffers.tcl]
+  lappend relieved {*}[forward_from_earliest clk_beam beam_*]
+  lappend relieved {*}[forward_from_earliest clk_cfg axi_*]
+  lappend relieved {*}[relieve_clock_fanout 8 $::forward_registers]
+}
+
 # Cells that the repair leaves alone stay where they are, so that only new
 # and resized cells move in legalization
 set before [dict create]
@@ -93,17 +105,13 @@ if { $mode == "func" } {
 repair_timing_helper -hold
 
 # Nets over their slew limit that the repair could not buffer get repeater
-# chains, and clock leaves over the fanout limit hand registers to a
-# neighbouring leaf (chain_buffers.tcl), where ECO_CHAIN is 1 (the top)
-set relieved {}
+# chains (chain_buffers.tcl), where ECO_CHAIN is 1 (the top)
 if { [info exists ::env(ECO_CHAIN)] && $::env(ECO_CHAIN) == 1 } {
-  source [file join [file dirname [info script]] chain_buffers.tcl]
   set chained 0
   foreach name [chain_slew_violators] {
     incr chained [chain_buffer_net [chain_find_net $name] $::env(ECO_CHAIN_CELL)]
   }
   utl::info FLW 938 "$chained chain buffers on nets over their slew limit"
-  set relieved [relieve_clock_fanout 8]
 }
 
 release_resized_fixed $before
@@ -148,7 +156,7 @@ foreach inst $changed {
     }
   }
 }
-foreach name $relieved {
+foreach name [lsort -unique $relieved] {
   set wire [[$block findNet $name] getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
