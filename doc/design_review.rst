@@ -439,13 +439,11 @@ suggested.
        tile's east pins was not tested: run 042's edited LEF did not reach the
        database.
      - the route stage's log; runs 042 and 043
-     - open: the top's own ``FASTROUTE_TCL`` sets 0.2 at the floorplan
-       (commit d6ae4a7) and detailed routing runs at twelve threads. Run
-       044 overflowed at that reserve in the west end of the band after the
-       clock tree stage (L15), so global routing takes no reserve there;
-       the pin spacing is not tested. Run 044's route at no reserve and
-       twelve threads stood at 772 violations after nine passes and 2 h
-       23 min (run 038: 1,948 after four, 0 after fourteen)
+     - fixed: with the band's room of L15, global routing keeps the 0.2
+       reserve (``flow/covey_dbf/grt.mk``), and run 047's detailed routing
+       ended with no violation after six passes in 39 min at twelve threads
+       (13,752 violations after the first pass, against 20,893 in run 038
+       and 23,044 in run 044 at no reserve). The pin spacing is not tested
    * - L9
      - The falling-edge cascade sampler took its clear from the
        ``clk_sample`` reset synchronizer, so its recovery was timed to the

@@ -97,4 +97,29 @@ overflow, in 3 min 14 s.
 4 Detailed routing
 ==================
 
-Detailed routing started at 19:18 at twelve threads.
+Detailed routing ran at twelve threads from 19:18 and ended with no
+violation after its sixth pass, in 39 min 12 s (41 min 29 s for the
+stage), against 3 h 07 min at eight threads for run 040 and 772 violations
+still open after 2 h 23 min at twelve threads for run 044. Its passes are
+given in the following table.
+
+=====  ===========================  ===========================  ==============
+Pass   Run 047 (0.2, 12 threads)    Run 044 (0.0, 12 threads)    Run 038 (0.05)
+=====  ===========================  ===========================  ==============
+1      13,752 (12 min 52 s)         23,044 (24 min)              20,893
+2      8,213 (8 min 52 s)           15,337 (22 min)              13,435
+3      7,695 (7 min 53 s)           14,365 (20 min)              12,182
+4      381 (7 min 29 s)             3,461 (24 min)               1,948
+5      23 (2 min 2 s)               1,833 (14 min)               n/a
+6      0                            1,273 (8 min)                n/a
+=====  ===========================  ===========================  ==============
+
+The routed top has 1,270,903 um of wire and 151,804 vias. The router's
+own antenna round is left to the ECO round (``route.mk``), which starts
+from 20 nets (23 pins) over the antenna ratio.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:00:06, elapsed time = 00:39:12, memory = 2034.01 (MB), peak = 2934.25 (MB)
+   [INFO ANT-0002] Found 20 net violations.
