@@ -123,3 +123,39 @@ from 20 nets (23 pins) over the antenna ratio.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 04:00:06, elapsed time = 00:39:12, memory = 2034.01 (MB), peak = 2934.25 (MB)
    [INFO ANT-0002] Found 20 net violations.
+
+5 ECO round and GDS
+===================
+
+``make top-gds`` ran the tile's GDS stage again first (its ECO script had
+changed); its final database again had the same SHA-256 as run 045's. The
+top's ECO round in func mode then read sign-off's extraction of the routed
+top with both corners loaded. Its steps and figures, from its log, are
+given in the following table.
+
+=================================================  ==============================================
+Step                                               Result
+=================================================  ==============================================
+Before the ECO (both corners loaded)               setup -0.67 ns (``clk_sample``, slow)
+Antenna repair ahead of the timing repair          20 nets, 31 diodes
+Forwarded clocks (design review L16)               ``clk_beam`` from leaf 76 to leaf 72 (earliest
+                                                   of 7), ``clk_cfg`` from leaf 38 to leaf 5
+                                                   (earliest of 12); one register moved off each
+Design repair                                      62 buffers on 122 nets, 4 cells resized
+Setup repair (sizing and pin swaps only)           272 cells resized, 111 pin swaps; the repair's
+                                                   worst slack -0.667 to -0.108 ns
+                                                   (``u_casc.word_cr[2]``), ``RSZ-0062``
+Hold repair                                        201 hold buffers, worst +0.050 ns
+Repeater chains (L16)                              3 buffers
+Cells added or resized, nets routed again          504, 722
+Detailed route                                     0 violations after six passes
+Antenna rounds after the route                     43 nets (205 diodes), 8 (11), 2 (3), then 0
+=================================================  ==============================================
+
+The first antenna round's route spent 27 min in one pass on its last four
+violations, on one thread, so the stage took 75 min 43 s in all. The GDS
+was then written with the tile's and the SRAM's merged in. The routed
+floorplan check (``make check-final-top``) passed with 0 failures: 17
+synchronizers with both stages on one leaf, side by side, and every scan
+chain whole. The global-route check (``make check-grt``) passed with no
+overflow.

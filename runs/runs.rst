@@ -8,7 +8,7 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 046 (2026-12-21). Runs 001 to 006 were
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 047 (2026-12-21). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -69,4 +69,5 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 044    12-21   top    detailed route      -0.71    n/a      n/a      4,591     772    n/a                  west band full; no reserve: 0, route stopped
 045    12-21   tile   sign-off            see 045  n/a      n/a      0         n/a    57.5 %               clean rebuild on a new machine, commit 656b5df
 046    12-21   top    global route        -2.94    n/a      -0.85    0         n/a    n/a                  trial, cascade SRAM 240 um east, not kept
+047    12-21   top    GDS                 see 047  n/a      see 047  0         0      n/a                  band of 63 rows, ``clk_casc`` mux at its pin, 0.2
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
