@@ -84,17 +84,26 @@ eco_untimed_hold_covey_dbf := beam_* axi_*
 # Levels whose ECO round adds repeater chains on nets over their slew limit
 # and relieves clock leaves over the fanout limit (chain_buffers.tcl): the
 # top, whose scan_mode net crosses the die unbuffered
-eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8
+eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=scan_mode \
+  ECO_UNTIMED_HOLD_PINS="u_tile*/*"
+# Levels whose scan outputs' shift-mode hold is read with the fast corner
+# alone ahead of the round (eco_port_hold.tcl), and met by delay cells in it
+eco_port_hold_covey_dbf := ECO_PORT_HOLD_FILE=$(call results,covey_dbf)/eco_port_hold.txt \
+  ECO_PORT_HOLD_TARGET=0.05 ECO_PORT_HOLD_STEP=0.08 ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd1_1
 
 define eco_round
 	rm -rf $(FLOW_BUILD)/$(1)/eco_extraction
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only parasitics --out $(FLOW_BUILD)/$(1)/eco_extraction
 	test -s $(FLOW_BUILD)/$(1)/eco_extraction/parasitics/$(corner_spef_fast).spef
-	rm -f $(call results,$(1))/eco_$(2).done
+	rm -f $(call results,$(1))/eco_$(2).done $(call results,$(1))/eco_port_hold.txt
+	$(if $(eco_port_hold_$(1)),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl \
+	  RUN_LOG_NAME_STEM=eco_port_hold_$(2) CORNERS=fast ECO_PORT_MODE=shift ECO_PORT_HOLD="scan_out*" \
+	  ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics ECO_SPEF_FAST=$(corner_spef_fast) && \
+	  test -s $(call results,$(1))/eco_port_hold.txt)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
 	  ECO_MODE=$(2) ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics \
 	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") $(eco_chain_$(1)) \
-	  ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
+	  $(eco_port_hold_$(1)) ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
 	test -f $(call results,$(1))/eco_$(2).done
 	$(call orfs,$(1)) do-6_report
 endef
@@ -334,8 +343,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
 	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES)" > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
-	  flow/scripts/sync_pairs.tcl flow/scripts/chain_buffers.tcl flow/scripts/fastroute_top.tcl \
-	  $(TOP_STAMPS)/gds.settings)
+	  flow/scripts/sync_pairs.tcl flow/scripts/chain_buffers.tcl flow/scripts/eco_port_hold.tcl \
+	  flow/scripts/fastroute_top.tcl $(TOP_STAMPS)/gds.settings)
 
 # The tiles' GDS is merged only here, so it is named at this stage, whose
 # sum counts it, beside the cascade SRAM's that the configuration gives

@@ -18,6 +18,13 @@
 # new buffer is named chain_<n> and its output net chain_<n>_net, and the
 # caller legalizes and routes them.
 
+# eco.tcl, which the tile's ECO round shares, sources this file at the top
+# (ECO_CHAIN=1) ahead of its timing repair, and calls chain_slew_violators
+# after it. The top's other steps of the round therefore hang on those two
+# points: block input pins left out of the hold repair (at source time, below)
+# and the scan outputs' delay cells and the named nets to chain (in
+# chain_slew_violators).
+
 set ::chain_count 0
 # Registers behind the data ports of forwarded clocks (forward_from_earliest)
 set ::forward_registers {}
@@ -167,8 +174,63 @@ proc chain_find_net { name } {
   return $net
 }
 
-# Nets of the pins over their slew limit, as report_check_types lists them
+# Output ports whose hold in another mode the round cannot time (the scan
+# outputs in shift mode) get delay cells ahead of their port buffer, from the
+# slacks that eco_port_hold.tcl wrote with the fast corner alone, one cell
+# for each ECO_PORT_HOLD_STEP ns short of ECO_PORT_HOLD_TARGET
+proc port_hold_cells { } {
+  if { ![info exists ::env(ECO_PORT_HOLD_FILE)] } {
+    return 0
+  }
+  if { ![file exists $::env(ECO_PORT_HOLD_FILE)] } {
+    utl::error FLW 909 "missing $::env(ECO_PORT_HOLD_FILE)"
+  }
+  set block [ord::get_db_block]
+  set handle [open $::env(ECO_PORT_HOLD_FILE)]
+  set delayed 0
+  foreach line [split [read $handle] "\n"] {
+    if { [string trim $line] == "" } {
+      continue
+    }
+    lassign $line port slack
+    if { $slack >= $::env(ECO_PORT_HOLD_TARGET) } {
+      continue
+    }
+    set bterm [$block findBTerm $port]
+    if { $bterm == "NULL" } {
+      utl::error FLW 925 "no port $port"
+    }
+    set port_buffer ""
+    foreach t [[$bterm getNet] getITerms] {
+      if { [$t isOutputSignal] } {
+        set port_buffer [$t getInst]
+      }
+    }
+    if { $port_buffer == "" } {
+      utl::error FLW 925 "$port has no port buffer"
+    }
+    set cells [expr { int(ceil(($::env(ECO_PORT_HOLD_TARGET) - $slack) / $::env(ECO_PORT_HOLD_STEP))) }]
+    set input [$port_buffer findITerm A]
+    set location [lmap v [$port_buffer getLocation] { ord::dbu_to_microns $v }]
+    for { set k 0 } { $k < $cells } { incr k } {
+      insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -net [[$input getNet] getName] \
+        -load_pins [get_pins "[$port_buffer getName]/A"] -location $location \
+        -buffer_name port_hold_$delayed -net_name port_hold_${delayed}_net
+      incr delayed
+    }
+    utl::info FLW 986 "$port: hold slack $slack ns, $cells $::env(ECO_PORT_HOLD_CELL) ahead of [$port_buffer getName]"
+  }
+  close $handle
+  return $delayed
+}
+
+# Nets of the pins over their slew limit, as report_check_types lists them,
+# and the nets named in ECO_CHAIN_NETS whatever their slew: scan_mode crosses
+# the die and was within its limit when run 047's round looked, but that
+# round's antenna repair then hung about 70 diodes on it (3.03 ns). The
+# scan outputs' delay cells go in first (port_hold_cells).
 proc chain_slew_violators { } {
+  port_hold_cells
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -194,6 +256,13 @@ proc chain_slew_violators { } {
     set name [get_full_name $net]
     if { [lsearch -exact $nets $name] < 0 } {
       lappend nets $name
+    }
+  }
+  if { [info exists ::env(ECO_CHAIN_NETS)] } {
+    foreach name $::env(ECO_CHAIN_NETS) {
+      if { [lsearch -exact $nets $name] < 0 } {
+        lappend nets $name
+      }
     }
   }
   return $nets
@@ -417,4 +486,30 @@ proc forward_from_earliest { clock_port data_pattern } {
   $input connect $best
   utl::info FLW 916 "$clock_port moved from [$old_net getName] to [$best getName] (earliest of [llength $leaves] leaves, [format %.3f $best_arrival] ns)"
   return [list [$old_net getName] [$best getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Block input pins out of the hold repair (at source time)
+# ----------------------------------------------------------------------------
+#
+# With both corners loaded a generated clock's latency mixes them, which is
+# why the round leaves the forwarded clocks' ports out of its hold repair
+# (ECO_UNTIMED_HOLD). The same holds for the hardened blocks' input pins,
+# which the tile clocks capture: run 047's round read element inputs of the
+# tiles down to -0.10 ns of hold, where sign-off, one corner at a time, reads
+# +0.48 ns at an element input without a hold cell. It put hold cells on
+# them, and the legalizer took one 1,600 um from its port (setup -2.25 ns).
+# Sign-off's hold check still judges every such pin.
+if { [info exists ::env(ECO_UNTIMED_HOLD_PINS)] } {
+  set block_pins {}
+  foreach pin [get_pins -quiet $::env(ECO_UNTIMED_HOLD_PINS)] {
+    if { [get_property $pin direction] == "input" && ![get_property $pin is_register_clock] } {
+      lappend block_pins $pin
+    }
+  }
+  if { [llength $block_pins] == 0 } {
+    utl::error FLW 907 "no input pins match $::env(ECO_UNTIMED_HOLD_PINS)"
+  }
+  set_false_path -hold -to $block_pins
+  utl::info FLW 908 "[llength $block_pins] block input pins left out of the hold repair"
 }
