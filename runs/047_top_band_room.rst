@@ -1,5 +1,5 @@
 Run 047: The Top with a Taller Band and the ``clk_casc`` Multiplexer at Its Pin
-==============================================================================
+===============================================================================
 
 1 Run
 =====
@@ -159,3 +159,48 @@ floorplan check (``make check-final-top``) passed with 0 failures: 17
 synchronizers with both stages on one leaf, side by side, and every scan
 chain whole. The global-route check (``make check-grt``) passed with no
 overflow.
+
+6 Sign-off run on the first ECO round
+=====================================
+
+``make signoff-top SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` (commit
+5c4dc1b) was started on this database and stopped after its timing checks,
+once they had shown the faults below; its decks, gate-level simulation and
+bench had not finished, so it wrote no verdict and no record row. The
+checks lock, design, size, placement, structure, grid, crossings, equiv,
+parasitics, corners, constrained, exceptions and sdc passed. The others
+that had ended are given in the following table.
+
+===========  =======  ==========================================================================
+Check        Result   Items that failed
+===========  =======  ==========================================================================
+antenna      fail     only the pending row, under which nothing failed any more (removed)
+clocks       fail     only the pending row, under which nothing failed any more
+slack        open     func setup -2.246 ns (slow) on 18 endpoints, element inputs of tile 3;
+                      shift output hold -0.0008 ns (fast) at ``scan_out[4]``
+electrical   open     88 pins over the slew limit (worst 3.53 ns against 2.51 ns), 5 over the
+                      capacitance limit (548 fF against 300 fF)
+lvs          error    the tile's GDS, written again by this build, has no whole run of its own
+===========  =======  ==========================================================================
+
+Func hold, recovery, removal and gating were met at every corner, and so
+was shift-mode setup and hold but for ``scan_out[4]``. The causes, read
+from the reports and the database:
+
+- The setup misses and five of the capacitance misses come from the ECO
+  round's hold cells on element inputs of the tiles: with both corners
+  loaded the round read those inputs down to -0.10 ns of hold, where
+  sign-off reads +0.48 ns at an element input that has no hold cell, and
+  the legalizer took one of them (``hold4251``) from the west edge to the
+  spine, 1,600 um away, where it drove 548 fF at 3.46 ns of slew.
+- 74 of the slew misses are antenna diodes on ``scan_mode``: the net was
+  within its limit when the round looked, so it was not chained, and the
+  round's antenna repair after its route then put diodes on it (3.03 ns at
+  the ``clk_casc`` multiplexer).
+- ``scan_out[4]`` is the end of tile 3's chain, from its reset
+  synchronizer; shift mode is not repaired after routing.
+
+The fixes went into the ECO round (commit 7d9a798, run 048): the tiles'
+input pins are left out of its hold repair, ``scan_mode`` is chained
+whatever its slew, and the scan outputs' shift-mode hold is read with the
+fast corner alone before the round and met by delay cells.
