@@ -88,8 +88,11 @@ eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=sc
   ECO_UNTIMED_HOLD_PINS="u_tile*/*"
 # Levels whose scan outputs' shift-mode hold is read with the fast corner
 # alone ahead of the round (eco_port_hold.tcl), and met by delay cells in it
+# The slacks are read on the routed database, before the round's own repair,
+# which moved scan_out[4] by -0.127 ns in run 047 (+0.126 ns before it,
+# -0.0008 ns at sign-off after it), so the target covers that movement.
 eco_port_hold_covey_dbf := ECO_PORT_HOLD_FILE=$(call results,covey_dbf)/eco_port_hold.txt \
-  ECO_PORT_HOLD_TARGET=0.05 ECO_PORT_HOLD_STEP=0.08 ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd1_1
+  ECO_PORT_HOLD_TARGET=0.2 ECO_PORT_HOLD_STEP=0.08 ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd1_1
 
 define eco_round
 	rm -rf $(FLOW_BUILD)/$(1)/eco_extraction
@@ -341,7 +344,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # The tiles' GDS is merged into the top's, so it counts too
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
-	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES)" > $(TOP_STAMPS)/gds.settings
+	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_port_hold_$(TOP))" \
+	  > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
 	  flow/scripts/sync_pairs.tcl flow/scripts/chain_buffers.tcl flow/scripts/eco_port_hold.tcl \
 	  flow/scripts/fastroute_top.tcl $(TOP_STAMPS)/gds.settings)
