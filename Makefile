@@ -165,7 +165,7 @@ $(TILE_STAMPS)/gpl.done: $(TILE_STAMPS)/gpl.sum
 
 $(TILE_STAMPS)/place.sum: $(TILE_STAMPS)/gpl.done FORCE
 	$(call content_sum,$(TILE_CONFIG) $(TILE_OUT)/3_3_place_gp.odb \
-	  flow/scripts/repair_place.tcl flow/scripts/corner_slack.tcl)
+	  flow/scripts/repair_place.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/corner_slack.tcl)
 
 $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.sum
 	$(call orfs,$(TILE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -302,7 +302,7 @@ $(TOP_STAMPS)/gpl.done: $(TOP_STAMPS)/gpl.sum
 # Repair after placement times the tiles by their views, so those count too
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/gpl.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/3_3_place_gp.odb flow/scripts/repair_place_top.tcl \
-	  flow/scripts/repair_place.tcl flow/scripts/corner_slack.tcl \
+	  flow/scripts/repair_place.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/corner_slack.tcl \
 	  $(TILE_OUT)/$(TILE)_slow.lib $(TILE_OUT)/$(TILE)_fast.lib)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
@@ -313,6 +313,7 @@ $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
 	  $(TOP_OUT)/3_place.odb \
 	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/sync_pairs.tcl \
+	  flow/scripts/rebuffer_chains.tcl \
 	  flow/scripts/legalize_reach.tcl \
 	  flow/scripts/post_cts.tcl \
 	  flow/scripts/shift_hold_top.tcl flow/scripts/corner_slack.tcl)

@@ -11,7 +11,7 @@ each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
 its constraints were then read against the requirements (L1 to L8), and the
-runs that followed added L9 to L16. No
+runs that followed added L9 to L17. No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -383,7 +383,7 @@ suggested.
        keeps each pair in one row. The check reads connections only and now
        also refuses split leaves, split rows and any load between the stages.
      - ``make check-final-top``; run 033's DEF as the bad input
-     - open: on run 040's routed top, 13 of 17 pairs pass; four stages of the cascade count synchronizer (bits 0, 2, 3, 5) do not abut their first stages. The flow now abuts and fixes every pair after the tree and again after each repair, without keeping the stages from the repair (L14). Run 044's clock tree stage moved 7 second stages and found all 17 pairs in place after its repair; no routed top has been checked since
+     - fixed: ``make check-final-top`` passes on the routed tops of runs 047 and 048 (after their ECO rounds): 17 synchronizers with both stages on one leaf, side by side, joined directly (run 040: 13 of 17)
    * - L5
      - The strict antenna deck found 38 items on 8 gates of run 033. The
        gates were hold cells on the cascade inputs at the top and one hold
@@ -454,8 +454,9 @@ suggested.
        releases the sampler's clear one cycle later. In test the sampler
        takes the synchronizer's output directly.
      - sign-off recovery items; the testbench (``+test=phase``, reset runs)
-     - open: the testbench, coverage and mutants pass on commit d6ae4a7; no
-       routed top has been built on it
+     - fixed: recovery and removal are met in func and shift at every
+       corner in run 048's sign-off checks (run 040: -0.455 ns); the
+       testbench, coverage and mutants pass on commit d6ae4a7
    * - L10
      - The sampler's inverted clock came from a single ``sg13g2_xnor2_1``,
        whose output slew was 421.5 ps against the 150 ps clock slew limit
@@ -465,7 +466,8 @@ suggested.
        after the gate was tried first and removed by synthesis, which
        drops buffers that the constraints do not name.
      - sign-off clocks item
-     - open: in the RTL of commit d6ae4a7; not yet built
+     - fixed: the clocks check passes every item in run 048's sign-off
+       checks (run 040: 421.5 ps)
    * - L11
      - In shift mode the ``clk_cfg`` divider, a scan flop clocked at the
        root on purpose (L2), sat 2.76 ns ahead of the mean clock arrival at
@@ -474,8 +476,8 @@ suggested.
      - The sign-off configuration lists the divider as clocked apart from
        the port registers, with the reason written beside it.
      - sign-off clocks item in shift mode
-     - open: configuration validated by the sign-off command; not yet run
-       on a routed top
+     - fixed: the clocks check passes every item in both modes in run
+       048's sign-off checks (run 040: 2.759 ns)
    * - L12
      - ``scan_out[3]`` missed output hold by 0.071 ns in shift mode (run
        040), from tile 2's reset synchronizer.
@@ -483,7 +485,12 @@ suggested.
      - The shift-mode hold repair after the tree keeps 0.15 ns more at the
        scan outputs.
      - sign-off slack item, shift output hold
-     - open: in the flow since commit d6ae4a7; not yet run to sign-off
+     - fixed: shift output hold is met at every scan output in run 048's
+       sign-off checks. The 0.15 ns of the clock tree stage was not enough
+       by itself: the ECO round moved ``scan_out[4]`` to -0.0008 ns in run
+       047, so the round now reads the scan outputs' shift hold with the
+       fast corner alone and adds delay cells below 0.2 ns (run 048: one
+       each at ``scan_out[1]`` and ``scan_out[4]``)
    * - L13
      - The flow passes ``DETAIL_PLACEMENT_ARGS`` to its placement stage
        only, so the legalizations after the clock tree and at global route
@@ -508,9 +515,9 @@ suggested.
        root cluster, 1.92 um apart for an upsize in place, count as side by
        side, as the routed-floorplan check allows.
      - the clock tree stage and ECO round logs (``FLW-0966``, ``FLW-0985``)
-     - fixed at the clock tree stage: run 044 abutted 17 pairs, moved 7
-       second stages and finished its shift-mode hold repair; the ECO round
-       has not run on it
+     - fixed: run 044 abutted 17 pairs, moved 7 second stages and finished
+       its shift-mode hold repair; the ECO rounds of runs 047 and 048 ran
+       through, abutting all 17 pairs after their repair
    * - L15
      - Global routing of run 044 stopped with 4,591 overflows, nearly all
        in the west end of the band, between tile 0 and the cascade SRAM
@@ -576,8 +583,27 @@ suggested.
        limit; the forwarded clocks moved to their earliest leaves and one
        register left each over-full leaf, after which beam and AXI output
        hold read +0.053 ns and +0.055 ns at the fast corner alone (from
-       -0.144 ns) and no pin was over the fanout limit. The ECO round has
-       not yet run on a routed top
+       -0.144 ns) and no pin was over the fanout limit. Fixed in run 048:
+       electrical and clocks pass every item of their own in its sign-off
+       checks, and hold is met at every port. In run 047 ``scan_mode`` had
+       been within its limit when the round looked and its antenna repair
+       then put diodes on it (74 slew misses), so ``scan_mode`` is now
+       chained whatever its slew
+   * - L17
+     - The clock tree stage's setup repair strung 26 ``rebuffer`` cells one
+       after another on the paths into ``u_sum.g_tile[3].sc_q`` (3.14 ns at
+       the slow corner), which missed setup by 0.359 ns on 16 endpoints in
+       run 048's sign-off checks. The placement stage strips such runs, and
+       found none; the clock tree stage did not. The ECO round, with both
+       corners loaded, read the path at -0.108 ns against its 0.3 ns margin
+       and sized around it.
+     - high
+     - The clock tree stage strips runs of four or more rebuffer cells that
+       each drive only the next, after its setup repair, and repairs setup
+       again (``rebuffer_chains.tcl``, shared with the placement stage).
+     - sign-off slack item; the clock tree stage's log (``FLW-0987``)
+     - open: on run 047's clock tree database the procedure finds 32 such
+       cells; not yet run in a build
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
@@ -610,7 +636,8 @@ Slow drift of the edge across a decision point             C3           not run;
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
 Hierarchical against flat timing on every boundary path    L3           run on run 040: fails, up to 0.48 ns
-The top's ECO round on sign-off's extraction               L1 to L16    stopped twice in run 040; fixes not yet run
+A whole top sign-off run with the decks and gatesim        L1 to L17    not run since run 040; run 048 ran the timing,
+                                                                        layout and logic checks only
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by

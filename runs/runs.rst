@@ -8,7 +8,7 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 047 (2026-12-21). Runs 001 to 006 were
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -70,4 +70,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 045    12-21   tile   sign-off            see 045  n/a      n/a      0         n/a    57.5 %               clean rebuild on a new machine, commit 656b5df
 046    12-21   top    global route        -2.94    n/a      -0.85    0         n/a    n/a                  trial, cascade SRAM 240 um east, not kept
 047    12-21   top    GDS                 see 047  n/a      see 047  0         0      n/a                  band of 63 rows, ``clk_casc`` mux at its pin, 0.2
+048    12-21   top    sign-off checks     -0.359   -1.69    0.026    0         0      n/a                  ECO fixes, partial run, commit 5633559
+049    12-21   tile   release run         0.377    0.00     0.092    0         0      57.5 %               SIGNOFF PASS, release bars, this build
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -265,6 +265,21 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# The repair here strung 26 rebuffer cells after one another on the paths
+# into u_sum.g_tile[3].sc_q (run 047's clock tree stage, 3.14 ns at the
+# slow corner), which missed setup by 0.359 ns at sign-off after the ECO
+# round (run 048). They are stripped and the paths repaired once more, as the
+# placement stage does (rebuffer_chains.tcl).
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set chained [rebuffer_chain_members]
+utl::info FLW 987 "[llength $chained] rebuffer cells in chains after the clock tree repair"
+if { [llength $chained] > 0 } {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+}
+
 repair_timing_helper -hold
 
 release_resized_fixed $masters

@@ -4,44 +4,7 @@
 
 source [file join [file dirname [info script]] corner_slack.tcl]
 
-proc is_rebuffer { inst } {
-  return [string match rebuffer* [$inst getName]]
-}
-
-# Rebuffer cells in runs of at least four, each driving only the next
-proc rebuffer_chain_members { } {
-  set members {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![is_rebuffer $inst] } {
-      continue
-    }
-    set run [list $inst]
-    set current $inst
-    while { 1 } {
-      set loads {}
-      foreach iterm [$current getITerms] {
-        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-          foreach load [[$iterm getNet] getITerms] {
-            if { [$load isInputSignal] } {
-              lappend loads [$load getInst]
-            }
-          }
-        }
-      }
-      if { [llength $loads] != 1 || ![is_rebuffer [lindex $loads 0]] } {
-        break
-      }
-      set current [lindex $loads 0]
-      lappend run $current
-    }
-    if { [llength $run] >= 4 } {
-      foreach member $run {
-        lappend members [$member getName]
-      }
-    }
-  }
-  return [lsort -unique $members]
-}
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 estimate_parasitics -placement
 report_corner_slack "slack before repair"
