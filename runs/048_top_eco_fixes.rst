@@ -88,3 +88,12 @@ The routed floorplan check passed (Section 2), and the strict antenna deck
 round's GDS it found 6 items on 2 gates (cumulative ratio 202.7 against
 200 on Metal5 and above, at x = 1,011 um, y = 2,431 um), against 685 on
 run 040's.
+
+4 Comments changed after the runs
+=================================
+
+After runs 047 and 048, the comments of ``pre_grt_top.tcl`` and
+``tile_antennas_top.tcl``, which still described run 044's settings, were
+brought in line with ``grt.mk``. Their code is unchanged, but both scripts
+count in the global-route stage's hash, so a build on the present commit
+runs global routing and everything after it again.

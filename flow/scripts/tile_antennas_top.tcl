@@ -120,9 +120,10 @@ utl::info FLW 982 "tile antenna diodes: $inputs at tile inputs, $loads at gates 
 # capacity after repair_design, which stopped the global route (run 038).
 # On run 044's clock tree the 125 diodes that the 50 um rule gave raised
 # the global route's overflow in that corner from 62 to about 580 at the
-# kit's 0.05 reserve, so they are placed only with TOP_CASCADE_DIODES=1,
-# and the cascade input gates are left to the antenna repair of the ECO
-# round until the band is given room.
+# kit's 0.05 reserve, so they are placed only with TOP_CASCADE_DIODES=1.
+# With the band's room of run 047 the rule gives 24 diodes and global
+# routing has no overflow at 0.2, and the global-route settings
+# (flow/covey_dbf/grt.mk) set it.
 set ::casc_hold_diodes 0
 proc casc_walk { net depth } {
   if { $depth > 40 } {

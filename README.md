@@ -9,24 +9,26 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 040, built without the ECO round): north band, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 048, after its ECO round): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
 ![Routed tile (run 038): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
-The tile is **signed off**: its `signoff run --release` on the database of
-run 038 (run 039) ends in SIGNOFF PASS, with 0.377 ns of setup and 0.092 ns
-of hold margin, and its whole run on the same database in run 040 ended in
-SIGNOFF PASS. Run 045 built the tile again from an empty build folder on a
-new machine at commit 656b5df, and its whole `signoff` run ended in SIGNOFF
-PASS with every recorded figure unchanged. The top is **not signed off**. Its last whole
-run (run 040, commit ca2948f, without the ECO round) failed on antenna,
-slack, electrical and clocks. The RTL and flow changes made for those
-misses (commit d6ae4a7 and after) have not reached a routed top: run 044,
-the top built on them, stopped twice before detailed routing, and its
-diagnosis found the west end of the north band, between tile 0 and the
-cascade SRAM, too full to route after the clock tree stage (design review
-L15). The RTL is frozen at commit d6ae4a7, which changed the phase
-sampler's clock and reset and the source of `cfg_phase` for run 040's
+The tile is **signed off**: its `signoff run --release` ends in SIGNOFF
+PASS on the database of run 038 (run 039) and again on this session's
+build (run 049, whose final database has the same SHA-256 as run 045's),
+with 0.377 ns of setup and 0.092 ns of hold margin; run 045's whole run
+(with the kit's extra DRC rules) on the same database ended in SIGNOFF PASS.
+The top is **not signed off**. Run 047 gave the west end of the north band
+room (design review L15): the band has 63 rows and the `clk_casc` test
+multiplexer sits at its pin, so global routing keeps its 0.2 reserve and
+detailed routing ends with no violation in 39 minutes at twelve threads
+(L8). After the ECO round of run 048, sign-off's timing, layout and logic
+checks (`--only`, without the decks, gate-level simulation and bench) pass
+every item but one: func setup misses by 0.359 ns at the slow corner on 16
+endpoints, through a run of 26 buffers that the clock tree stage's repair
+strung (L17, fixed in the flow and not yet run). No whole top run has been
+made since run 040. The RTL is frozen at commit d6ae4a7, which changed the
+phase sampler's clock and reset and the source of `cfg_phase` for run 040's
 misses (design review L2, L9, L10) after the freeze of 9a69bd2 (C3).
 
 ## Targets and results
@@ -42,7 +44,10 @@ Run 040 took the top on from run 038's global route (commit 8546b37 for
 detailed routing, ca2948f for the rest, without the ECO round) and judged
 it with a whole run beside the tile's. The RTL and testbench are those of
 commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
-(commit cf2836e).
+(commit cf2836e). Run 047 built the top again on the RTL of d6ae4a7 from
+synthesis, on a build folder whose tile has the same final database as run
+045's; run 048 is its GDS stage again with the ECO round's fixes (commit
+5633559), judged by sign-off's timing, layout and logic checks only.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -53,14 +58,14 @@ commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
 | Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 039 |
 | Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 038, 039 (a6ea178), run 045 (656b5df) |
-| Top setup and hold, every mode and corner | no negative slack | run 040, without the ECO round: func setup -0.625 ns on 65 endpoints (the `clk_cfg` divider's output read as data), func recovery -0.455 ns (reset into the falling-edge cascade synchronizer, half a period), shift output hold -0.071 ns (`scan_out[3]`); hold met in func and shift at every corner | run 040 (ca2948f) |
+| Top setup and hold, every mode and corner | no negative slack | run 048: func setup -0.359 ns on 16 endpoints (slow, through 26 rebuffer cells, design review L17); hold +0.026 ns, recovery, removal and gating met in func and shift at every corner (run 040: setup -0.625 ns, recovery -0.455 ns, shift output hold -0.071 ns) | run 048 (5633559, sign-off checks without decks and gatesim) |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 039 |
 | Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 040: 1.114 ns (slow), 0.613 ns (fast), missed (run 033: 2.47 and 0.83 ns) | `make check-flat` on run 040 |
 | Clock insertion from `clk_sample` | at most 4.6 ns | run 040: 3.426 ns (slow) | `make check-flat` on run 040 |
 | Hierarchical against flat slack at the tile pins | within about 0.05 ns | run 040: up to 0.478 ns, 1,289 pin differences over 0.05 ns; at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` on run 040; run 041 |
 | Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 039, 033 |
 | DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 039, 033 |
-| Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,419.2 um (4,133,929 um2, 1.42:1); tile 1,560 x 536.76 um (837,346 um2) | runs 038, 039 |
+| Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1; the band 37.8 um taller than run 040's for L15); tile 1,560 x 536.76 um (837,346 um2) | runs 047, 048; 039, 049 |
 | Channels between tiles | under 40 um | 18.9 um | floorplan check |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | `signoff --only bench,coverage,mutants` on the RTL of d6ae4a7 with the testbench of be84b58 (top); run 045 (tile) |
 | Coverage | 90 % of lines and branches | top 99.7 % and 98.0 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants` on the RTL of d6ae4a7 with the testbench of be84b58 (top); run 045 (tile) |
@@ -70,9 +75,12 @@ commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
 Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (frozen at d6ae4a7), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
-(design review C3), and the tile through sign-off (run 039, SIGNOFF PASS
-with the release bars, on a database that a clean build repeats exactly at
-eight threads). The project's own checks in `make checks` each fail on a
+(design review C3), the tile through sign-off (runs 039 and 049, SIGNOFF
+PASS with the release bars, on a database that a clean build repeats
+exactly at eight threads), and at the top the room of the band's west end
+(L15), the detailed routing time (L8, 39 minutes in run 047), the
+synchronizer pairs of the routed floorplan (L4) and the misses of run 040
+in antenna, electrical, clocks, recovery and shift output hold (run 048). The project's own checks in `make checks` each fail on a
 bad input; `tests/` holds those cases and CI runs them.
 
 On the RTL of d6ae4a7 and the testbench of be84b58, `signoff run
@@ -85,44 +93,34 @@ the design review, Section 5. The tile's whole run of run 045 lists one
 survivor of its own (109, `u_delay.write_pointer` never reset), which has
 not been traced.
 
-Open (figures in `signoff/pending`, run records 040 to 045):
+Open (figures in `signoff/pending`, run records 040 to 049):
 
-- Top sign-off. No whole top run exists on the present RTL and flow. The
-  last one (run 040, without the ECO round) failed on antenna (60 nets),
-  slack (func setup -0.625 ns on the `clk_cfg` divider's data paths, func
-  recovery -0.455 ns into the cascade parity synchronizer, shift output
-  hold -0.071 ns at `scan_out[3]`), electrical (98 slew misses) and clocks
-  (421 ps of clock slew at the parity synchronizer, 2.76 ns of shift port
-  skew at the divider). The fixes are in the RTL of d6ae4a7 (L2, L9, L10),
-  the sign-off configuration (L11) and the flow (L12 to L14), not yet run
-  to sign-off.
-- The west end of the north band (L15). At the clock tree stage of run 044
-  it gains 158 hold cells on the cascade inputs and 31 `clk_casc` buffers,
-  and global routing overflowed there by 4,591 at the 0.2 layer reserve.
-  The flow now routes it globally with no reserve, without the
-  cascade-input diodes of L5 and without the global-route stage's timing
-  and antenna repairs, all of which are left to the ECO round. Run 044's
-  detailed routing then converged more slowly than run 038's (772
-  violations after nine passes and 2 h 23 min at twelve threads) and was
-  stopped with the session. A floorplan
-  trial with the cascade SRAM 240 um further east made the cascade paths
-  too long (clk_casc setup -2.94 ns at the clock tree stage). The corner's
-  room is not fixed.
-- The ECO round on the routed top has not run since its fixes (L14).
-- Flat timing (`make check-flat`) on run 040: skew 1.114 ns (slow) and
-  0.613 ns (fast) against 0.6 ns, func setup -0.827 ns and recovery
-  -0.494 ns; insertion 3.426 ns passes. The strict antenna deck found 685
-  items on 165 gates on the GDS built without the ECO round. The
-  routed-floorplan check refused four stages of the cascade count
-  synchronizer that did not abut (L4, fixed in the flow since).
-- Hierarchical against flat timing at the tile pins (L3): up to 0.48 ns on
-  run 040. The element inputs are explained by the single 0.8 ns input
-  transition at which the tile's scalar views are written (run 041); the
-  access inputs, `scan_in` in func mode and the outputs are not.
-- The top's detailed routing takes about 3 h at eight threads (L8), and
-  longer without the layer reserve (run 044).
+- Top sign-off. No whole top run has been made since run 040. Run 048's
+  sign-off checks (timing, layout and logic; the decks, gate-level
+  simulation, RTL comparison, power, IR drop and bench left out for time)
+  pass every item but func setup at the slow corner: -0.359 ns on 16
+  endpoints into `u_sum.g_tile[3].sc_q`, through 26 rebuffer cells that
+  the clock tree stage's setup repair strung one after another. The clock
+  tree stage now strips such runs and repairs again (design review L17);
+  that has not been built. Antenna, electrical and clocks, which failed in
+  run 040, pass.
+- The top's checks of the tile (`lvs` inside the tile, `levels`) need the
+  tile's whole run on the same GDS under `build/signoff/dbf_tile`. Run
+  047's sign-off run stopped with that item in error, since the flow wrote
+  the tile's GDS again after run 045; the tile's release run of this build
+  (run 049) went to a folder of its own.
+- Flat timing, the gating, recovery and removal report and the
+  hierarchical-against-flat comparison at the tile pins (L3) have not been
+  run on run 048's top; their figures in `signoff/pending` are run 040's.
+  The strict antenna deck found 6 items on 2 gates (cumulative ratio 202.7
+  against 200) on run 047's first ECO round's GDS, against 685 on run 040's.
+- The cascade inputs carry four delay cells each, set by shift mode: the
+  `clk_scan` chain ahead of the `clk_casc` multiplexer now overshoots by
+  0.9 ns at the fast corner since the multiplexer moved to its pin (run
+  047); fewer stages would save delay cells. Not changed.
 - A shift-mode ECO round is left out of the flow for its routing time
-  (`TOP_ECO_MODES`).
+  (`TOP_ECO_MODES`); the scan outputs' shift hold is met by the func
+  round's delay cells (run 048).
 - The C3 sampler resolves the phase to half a period, so an edge that stays
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
