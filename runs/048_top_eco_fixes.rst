@@ -97,3 +97,20 @@ After runs 047 and 048, the comments of ``pre_grt_top.tcl`` and
 brought in line with ``grt.mk``. Their code is unchanged, but both scripts
 count in the global-route stage's hash, so a build on the present commit
 runs global routing and everything after it again.
+
+5 The project's own checks
+==========================
+
+On run 048's top, with the tiles by run 045's netlist and parasitics:
+
+- ``make check-flat`` fails: func setup -0.580 ns at the slow corner (the
+  paths of design review L17), and clock skew 1.043 ns at the slow corner
+  against 0.6 ns (0.520 ns at the fast corner; run 040: 1.114 and
+  0.613 ns). Insertion is 3.226 ns against 4.6 ns. Hold is met in func and
+  shift at both corners (worst +0.003 ns, func, fast), and so are recovery
+  (worst +0.514 ns, tile 3's reset, func, slow), removal (+0.605 ns, shift,
+  slow) and gating on all 12 gates.
+- ``make check-boundary`` fails: up to 0.441 ns (shift hold, slow, element
+  inputs) and 1,324 pin differences above 0.050 ns (run 040: 0.478 ns and
+  1,289), design review L3.
+- ``make check-final-top`` and ``make check-grt`` pass (Section 2).

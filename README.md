@@ -60,9 +60,9 @@ synthesis, on a build folder whose tile has the same final database as run
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 038, 039 (a6ea178), run 045 (656b5df) |
 | Top setup and hold, every mode and corner | no negative slack | run 048: func setup -0.359 ns on 16 endpoints (slow, through 26 rebuffer cells, design review L17); hold +0.026 ns, recovery, removal and gating met in func and shift at every corner (run 040: setup -0.625 ns, recovery -0.455 ns, shift output hold -0.071 ns) | run 048 (5633559, sign-off checks without decks and gatesim) |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 039 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 040: 1.114 ns (slow), 0.613 ns (fast), missed (run 033: 2.47 and 0.83 ns) | `make check-flat` on run 040 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | run 040: 3.426 ns (slow) | `make check-flat` on run 040 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | run 040: up to 0.478 ns, 1,289 pin differences over 0.05 ns; at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` on run 040; run 041 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 048: 1.043 ns (slow), missed; 0.520 ns (fast) (run 040: 1.114 and 0.613 ns) | `make check-flat` on run 048 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | run 048: 3.226 ns (slow) | `make check-flat` on run 048 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | run 048: up to 0.441 ns, 1,324 pin differences over 0.05 ns (run 040: 0.478 ns, 1,289); at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` on run 048; run 041 |
 | Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 039, 033 |
 | DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 039, 033 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1; the band 37.8 um taller than run 040's for L15); tile 1,560 x 536.76 um (837,346 um2) | runs 047, 048; 039, 049 |
@@ -109,11 +109,15 @@ Open (figures in `signoff/pending`, run records 040 to 049):
   047's sign-off run stopped with that item in error, since the flow wrote
   the tile's GDS again after run 045; the tile's release run of this build
   (run 049) went to a folder of its own.
-- Flat timing, the gating, recovery and removal report and the
-  hierarchical-against-flat comparison at the tile pins (L3) have not been
-  run on run 048's top; their figures in `signoff/pending` are run 040's.
-  The strict antenna deck found 6 items on 2 gates (cumulative ratio 202.7
-  against 200) on run 047's first ECO round's GDS, against 685 on run 040's.
+- Flat timing on run 048 (`make check-flat`): func setup -0.580 ns (slow,
+  the same paths as L17), skew 1.043 ns (slow) and 0.520 ns (fast) against
+  0.6 ns (run 040: 1.114 and 0.613 ns); insertion 3.226 ns passes, and hold,
+  recovery, removal and gating are met in both modes at both corners. The
+  gating, recovery and removal report reads whole runs and was not written
+  again. The hierarchical-against-flat comparison at the tile pins (L3)
+  differs by up to 0.441 ns on 1,324 pins. The strict antenna deck found 6
+  items on 2 gates (cumulative ratio 202.7 against 200) on run 047's first
+  ECO round's GDS, against 685 on run 040's.
 - The cascade inputs carry four delay cells each, set by shift mode: the
   `clk_scan` chain ahead of the `clk_casc` multiplexer now overshoots by
   0.9 ns at the fast corner since the multiplexer moved to its pin (run
