@@ -348,7 +348,7 @@ suggested.
        are shown apart. The cascade SRAM's read clock moved onto the register
        tree, and the synchronizer clock chains were shortened (L4).
      - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
-     - open: measure built, fails on its bad input; 1.114 ns (slow) and 0.613 ns (fast) on run 040, against 2.47 ns on run 033; the divider's data paths are timed and miss setup by 0.827 ns flat (0.625 ns in sign-off). The RTL of commit d6ae4a7 takes ``cfg_phase`` from a register of its own on the balanced tree, so the divider drives ``clk_cfg`` alone; the testbench passes on it, and no routed top has been built on it (run 044 stopped at global route)
+     - open: measure built, fails on its bad input; 1.043 ns (slow) and 0.520 ns (fast) on run 048 (run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -635,7 +635,7 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run on run 040: fails, up to 0.48 ns
+Hierarchical against flat timing on every boundary path    L3           run on run 048: fails, up to 0.44 ns
 A whole top sign-off run with the decks and gatesim        L1 to L17    not run since run 040; run 048 ran the timing,
                                                                         layout and logic checks only
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
