@@ -118,6 +118,10 @@ Open (figures in `signoff/pending`, run records 040 to 049):
   differs by up to 0.441 ns on 1,324 pins. The strict antenna deck found 6
   items on 2 gates (cumulative ratio 202.7 against 200) on run 047's first
   ECO round's GDS, against 685 on run 040's.
+- The top's timing excerpts in `doc/reports/covey_dbf_timing.txt` are run
+  048's: its sign-off run of the timing, layout and logic checks, not a
+  whole run as the generated header says, and its flat timing. The tile's
+  are run 038's.
 - The cascade inputs carry four delay cells each, set by shift mode: the
   `clk_scan` chain ahead of the `clk_casc` multiplexer now overshoots by
   0.9 ns at the fast corner since the multiplexer moved to its pin (run
