@@ -114,3 +114,9 @@ On run 048's top, with the tiles by run 045's netlist and parasitics:
   inputs) and 1,324 pin differences above 0.050 ns (run 040: 0.478 ns and
   1,289), design review L3.
 - ``make check-final-top`` and ``make check-grt`` pass (Section 2).
+- ``make check-antenna`` (the kit's deck without credit for late diodes)
+  fails with 6 items on 2 gates (run 040: 685 on 165): both are the input
+  of ``hold3966`` (``sg13g2_dlygate4sd3_1``), the hold cell on the
+  ``axi_wdata[1]`` port net at x = 1,011 um on the north edge, at a
+  cumulative ratio of 202.7 against 200 from Metal5 up. Run 047's first
+  ECO round gave the same items.

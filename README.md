@@ -115,9 +115,10 @@ Open (figures in `signoff/pending`, run records 040 to 049):
   recovery, removal and gating are met in both modes at both corners. The
   gating, recovery and removal report reads whole runs and was not written
   again. The hierarchical-against-flat comparison at the tile pins (L3)
-  differs by up to 0.441 ns on 1,324 pins. The strict antenna deck found 6
-  items on 2 gates (cumulative ratio 202.7 against 200) on run 047's first
-  ECO round's GDS, against 685 on run 040's.
+  differs by up to 0.441 ns on 1,324 pins. The strict antenna deck finds 6
+  items on 2 gates on run 048's GDS (run 040: 685 on 165), the input of
+  one hold cell on the `axi_wdata[1]` port net at a cumulative ratio of
+  202.7 against 200.
 - The top's timing excerpts in `doc/reports/covey_dbf_timing.txt` are run
   048's: its sign-off run of the timing, layout and logic checks, not a
   whole run as the generated header says, and its flat timing. The tile's
