@@ -397,7 +397,7 @@ suggested.
        global routing on a one-track overflow beside the cascade port
        buffers in run 038's first start.
      - ``make check-antenna``
-     - open: run 040 was built without the ECO round that repairs antennas after routing, so its 685 items on 165 gates do not judge the diodes; sign-off's own check finds 60 nets, which that round's repair covered with 96 diodes in its stopped attempt. From run 044 on, the cascade-input diodes are left out for the band's room (L15), so the strict deck is expected to find those gates again
+     - open: on run 048's GDS (cascade-input diodes placed again, antenna repair at global route and in the ECO round) the strict deck finds no item at the tile boundary or on the cascade inputs; it finds 6 items on 2 gates, the input of one hold cell on the ``axi_wdata[1]`` port net (ratio 202.7 against 200), against 685 on 165 gates on run 040's. Sign-off's own antenna check passes
    * - L6
      - The tile passed setup by 0.005 ns, which a rebuild or a change of its
        views could turn negative.
