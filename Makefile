@@ -522,10 +522,20 @@ SIGNOFF_FLAGS ?=
 CHECK_JOBS ?= 3
 
 .PHONY: signoff-levels
-signoff-tile: tile-gds tile-abstract
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml
+# The top's run judges each tile by the tile's whole run on the same GDS
+# (build/signoff/dbf_tile), so it starts once that run has ended, whatever
+# its verdict; signoff-tile then gives that verdict's exit status
+.PHONY: signoff-tile-run
+signoff-tile-run: tile-gds tile-abstract
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml; \
+	  echo $$? > $(BUILD)/signoff/$(TILE).status
 
-signoff-top: top-gds
+signoff-tile: signoff-tile-run
+	@status=$$(cat $(BUILD)/signoff/$(TILE).status); echo "signoff $(TILE): exit status $$status"; \
+	  test "$$status" = 0
+
+signoff-top: top-gds signoff-tile-run
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml
 
 signoff-levels: signoff-tile signoff-top

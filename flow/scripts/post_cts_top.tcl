@@ -270,14 +270,26 @@ repair_timing_helper -setup
 # into u_sum.g_tile[3].sc_q (run 047's clock tree stage, 3.14 ns at the
 # slow corner), which missed setup by 0.359 ns at sign-off after the ECO
 # round (run 048). They are stripped and the paths repaired once more, as the
-# placement stage does (rebuffer_chains.tcl).
+# placement stage does (rebuffer_chains.tcl). With buffering allowed, that
+# second repair strung a new run of 34 on the same paths (run 050's first
+# build, -0.786 ns after the tree at the slow corner), so it sizes, swaps
+# pins and removes buffers only, as the ECO round's setup repair does.
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 set chained [rebuffer_chain_members]
 utl::info FLW 987 "[llength $chained] rebuffer cells in chains after the clock tree repair"
 if { [llength $chained] > 0 } {
   remove_buffers {*}$chained
   estimate_parasitics -placement
+  set sequence [env_var_or_empty SETUP_MOVE_SEQUENCE]
+  set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap
   repair_timing_helper -setup
+  if { $sequence eq "" } {
+    unset ::env(SETUP_MOVE_SEQUENCE)
+  } else {
+    set ::env(SETUP_MOVE_SEQUENCE) $sequence
+  }
+  set left [rebuffer_chain_members]
+  utl::info FLW 988 "[llength $left] rebuffer cells in chains after the second repair"
 }
 
 repair_timing_helper -hold
