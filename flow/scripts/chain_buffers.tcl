@@ -377,9 +377,12 @@ proc relieve_clock_fanout { limit { keep {} } } {
 # earliest leaf, by the master clock's arrival at the leaf buffers, among the
 # leaves that clock the registers behind the data ports. Every data register
 # is then clocked no earlier than the forwarded clock, and the setup budget
-# of those ports takes the difference. A leaf that this takes over the
-# fanout limit is relieved by relieve_clock_fanout, which keeps the data
-# registers where they are. Returns the names of the nets whose pins
+# of those ports takes the difference. Only a leaf with room for the port
+# buffer under the kit's fanout limit of eight is taken: in run 050's first
+# ECO round the earliest leaf clocked eight beam registers and nothing else,
+# and relieve_clock_fanout, which keeps the data registers where they are,
+# stopped on it (FLW-0935). Where no leaf has room, the earliest is taken and
+# relieve_clock_fanout judges it. Returns the names of the nets whose pins
 # changed.
 
 proc forward_register { iterm } {
@@ -455,6 +458,8 @@ proc forward_from_earliest { clock_port data_pattern } {
   }
   set best ""
   set best_arrival 1e30
+  set earliest ""
+  set earliest_arrival 1e30
   foreach leaf $leaves {
     set count [llength [$leaf getBTerms]]
     set driver ""
@@ -470,21 +475,36 @@ proc forward_from_earliest { clock_port data_pattern } {
     }
     set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     set arrival [get_property $pin arrival_min_rise]
+    if { $arrival < $earliest_arrival } {
+      set earliest $leaf
+      set earliest_arrival $arrival
+    }
+    # The port buffer already counts among the loads of its present leaf
+    if { $leaf != $old_net && $count >= 8 } {
+      continue
+    }
     if { $arrival < $best_arrival } {
       set best $leaf
       set best_arrival $arrival
     }
   }
   if { $best == "" } {
+    set best $earliest
+    set best_arrival $earliest_arrival
+  }
+  if { $best == "" } {
     utl::error FLW 915 "no leaf found for the $clock_port port buffer"
   }
+  if { $best != $earliest } {
+    utl::info FLW 989 "$clock_port: the earliest leaf [$earliest getName] ([format %.3f $earliest_arrival] ns) is full, [$best getName] taken"
+  }
   if { $best == $old_net } {
-    utl::info FLW 916 "$clock_port stays on [$old_net getName], the earliest of [llength $leaves] leaves"
+    utl::info FLW 916 "$clock_port stays on [$old_net getName], the earliest with room of [llength $leaves] leaves"
     return {}
   }
   $input disconnect
   $input connect $best
-  utl::info FLW 916 "$clock_port moved from [$old_net getName] to [$best getName] (earliest of [llength $leaves] leaves, [format %.3f $best_arrival] ns)"
+  utl::info FLW 916 "$clock_port moved from [$old_net getName] to [$best getName] (earliest with room of [llength $leaves] leaves, [format %.3f $best_arrival] ns)"
   return [list [$old_net getName] [$best getName]]
 }
 
