@@ -11,7 +11,7 @@ each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
 its constraints were then read against the requirements (L1 to L8), and the
-runs that followed added L9 to L17. No
+runs that followed added L9 to L19. No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -348,7 +348,7 @@ suggested.
        are shown apart. The cascade SRAM's read clock moved onto the register
        tree, and the synchronizer clock chains were shortened (L4).
      - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
-     - open: measure built, fails on its bad input; 1.043 ns (slow) and 0.520 ns (fast) on run 048 (run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
+     - open: measure built, fails on its bad input; 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -369,7 +369,8 @@ suggested.
        delivers 0.02 to 0.12 ns there): written at the delivered slews, the
        difference fell to 0.06 ns. Access inputs (up to 0.22 ns), ``scan_in``
        in func mode (1.8 ns) and the outputs (0.07 to 0.10 ns) remain; the
-       flow's views are unchanged
+       flow's views are unchanged. Run 050: up to 0.445 ns (shift hold, slow,
+       element inputs), 1,329 pin differences above 0.05 ns
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -455,7 +456,8 @@ suggested.
        takes the synchronizer's output directly.
      - sign-off recovery items; the testbench (``+test=phase``, reset runs)
      - fixed: recovery and removal are met in func and shift at every
-       corner in run 048's sign-off checks (run 040: -0.455 ns); the
+       corner in run 048's sign-off checks and run 050's whole run (run
+       040: -0.455 ns); the
        testbench, coverage and mutants pass on commit d6ae4a7
    * - L10
      - The sampler's inverted clock came from a single ``sg13g2_xnor2_1``,
@@ -467,7 +469,7 @@ suggested.
        drops buffers that the constraints do not name.
      - sign-off clocks item
      - fixed: the clocks check passes every item in run 048's sign-off
-       checks (run 040: 421.5 ps)
+       checks and run 050's whole run (run 040: 421.5 ps)
    * - L11
      - In shift mode the ``clk_cfg`` divider, a scan flop clocked at the
        root on purpose (L2), sat 2.76 ns ahead of the mean clock arrival at
@@ -477,7 +479,7 @@ suggested.
        the port registers, with the reason written beside it.
      - sign-off clocks item in shift mode
      - fixed: the clocks check passes every item in both modes in run
-       048's sign-off checks (run 040: 2.759 ns)
+       048's sign-off checks and run 050's whole run (run 040: 2.759 ns)
    * - L12
      - ``scan_out[3]`` missed output hold by 0.071 ns in shift mode (run
        040), from tile 2's reset synchronizer.
@@ -486,7 +488,7 @@ suggested.
        scan outputs.
      - sign-off slack item, shift output hold
      - fixed: shift output hold is met at every scan output in run 048's
-       sign-off checks. The 0.15 ns of the clock tree stage was not enough
+       sign-off checks and run 050's whole run. The 0.15 ns of the clock tree stage was not enough
        by itself: the ECO round moved ``scan_out[4]`` to -0.0008 ns in run
        047, so the round now reads the scan outputs' shift hold with the
        fast corner alone and adds delay cells below 0.2 ns (run 048: one
@@ -601,9 +603,67 @@ suggested.
      - The clock tree stage strips runs of four or more rebuffer cells that
        each drive only the next, after its setup repair, and repairs setup
        again (``rebuffer_chains.tcl``, shared with the placement stage).
-     - sign-off slack item; the clock tree stage's log (``FLW-0987``)
-     - open: on run 047's clock tree database the procedure finds 32 such
-       cells; not yet run in a build
+       With buffering allowed, that second repair strung a new run of 34 on
+       the same paths (run 050's first build: -0.786 ns after the tree at
+       the slow corner, placement parasitics), so it now sizes, swaps pins
+       and removes buffers only, as the ECO round's setup repair does
+       (commit c91bc90).
+     - sign-off slack item; the clock tree stage's log (``FLW-0987``,
+       ``FLW-0988``)
+     - run 050: 32 cells stripped, none in runs after the second repair,
+       clk_sample -0.23 ns after the tree (slow, placement parasitics; run
+       047: -0.23 ns with the 26-cell run in place); sign-off's figure in
+       the run record
+   * - L18
+     - The ECO round hangs each forwarded clock's port buffer on the earliest
+       leaf of its data registers (L16). In run 050 the earliest
+       ``clk_sample`` leaf of the beam registers already clocked eight of
+       them, so the port buffer took it over the kit's fanout limit, and
+       the fanout relief, which keeps the data registers where they are,
+       stopped the round (``FLW-0935``).
+     - medium
+     - The port buffer takes the earliest leaf with room under the limit,
+       or stays where it is when that is its own (commit 636f94d). In run
+       050 both forwarded clocks stayed on the leaves that the tree gave
+       them, 0.018 ns (``clk_beam``) later than the earliest at the fast
+       corner.
+     - sign-off output hold at ``beam_*`` and ``axi_*`` (func, fast); the
+       round's log (``FLW-0989``)
+     - open: run 050 before the round (sign-off's extraction, fast corner
+       alone): output hold +0.017 ns at ``beam_*`` and +0.07 ns at
+       ``axi_rdata``. After it, sign-off's whole run meets hold everywhere
+       (worst +0.021 ns), and flat timing (``make check-flat``, the tiles
+       by their netlists) reads -0.003 ns at the beam outputs (func, fast).
+       A leaf of room beside the earliest one, or an earlier leaf for the
+       port buffer alone, is for the next build
+   * - L19
+     - The cascade SRAM's read data misses setup into its capture registers
+       ``u_casc.word_cr`` by 0.137 ns on 11 endpoints (run 050's whole run,
+       func, slow; run 048 had the same class at -0.136 ns behind the L17
+       paths). The SRAM sits at the west end of the band with its pins at
+       x = 12 to 710 um, and the placer put the 32 capture registers at
+       x = 880 to 1,520 um, beside the logic that they feed, so the read
+       data crosses the band through nine repeaters (1.23 ns of the path).
+       The specification (Section 8.2) has that data registered with no
+       logic in between, for the 1.4 ns that the SRAM leaves. The SRAM's clock pin is also the latest sink of the tree
+       (3.18 ns late arrival, from a leaf buffer 545 um away that no other
+       leaf near the SRAM can replace), which is the late end of the skew
+       of L2.
+     - high
+     - Not fixed. Read on run 050 (scratch timing sessions on sign-off's
+       database and extraction): the registers' outputs reach
+       ``cascade_term`` with 5.2 ns to spare, so the capture registers can
+       sit at the SRAM's pins and the long wire move behind them; the ECO
+       round's sizing cannot recover the wire's 1.23 ns. A clock delay on
+       the capture registers (useful skew) was not taken: their scan
+       inputs have 0.15 to 0.26 ns of shift-mode hold at the fast corner and
+       no shift-mode ECO round runs. The next build is to place the capture
+       registers beside the SRAM's read data pins at placement, as the
+       synchronizer pairs are, and to give the SRAM's clock pin a leaf
+       beside it.
+     - sign-off slack item; ``make check-flat`` (skew)
+     - open: run 050, func setup -0.137 ns (slow) on 11 endpoints, the only
+       item that its whole top run fails
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear
@@ -635,9 +695,9 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run on run 048: fails, up to 0.44 ns
-A whole top sign-off run with the decks and gatesim        L1 to L17    not run since run 040; run 048 ran the timing,
-                                                                        layout and logic checks only
+Hierarchical against flat timing on every boundary path    L3           run in run 050: fails, up to 0.45 ns
+A whole top sign-off run with the decks and gatesim        L1 to L19    run 050: fails on slack alone (L19); every
+                                                                        other item passes, decks and gatesim included
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by

@@ -8,7 +8,8 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21). Runs 001 to 006 were
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21) and run 050
+(2026-12-22). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -72,4 +73,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 047    12-21   top    GDS                 see 047  n/a      see 047  0         0      n/a                  band of 63 rows, ``clk_casc`` mux at its pin, 0.2
 048    12-21   top    sign-off checks     -0.359   -1.69    0.026    0         0      n/a                  ECO fixes, partial run, commit 5633559
 049    12-21   tile   release run         0.377    0.00     0.092    0         0      57.5 %               SIGNOFF PASS, release bars, this build
+050    12-22   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               empty build folder, SIGNOFF PASS, 636f94d
+050    12-22   top    sign-off            -0.137   -0.67    0.021    0         0      n/a                  empty build folder, fails slack only (L19)
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

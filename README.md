@@ -9,132 +9,131 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 048, after its ECO round): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 050, after its ECO round): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-![Routed tile (run 038): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
+![Routed tile (run 050, the picture unchanged since run 038): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
-The tile is **signed off**: its `signoff run --release` ends in SIGNOFF
-PASS on the database of run 038 (run 039) and again on this session's
-build (run 049, whose final database has the same SHA-256 as run 045's),
-with 0.377 ns of setup and 0.092 ns of hold margin; run 045's whole run
-(with the kit's extra DRC rules) on the same database ended in SIGNOFF PASS.
-The top is **not signed off**. Run 047 gave the west end of the north band
-room (design review L15): the band has 63 rows and the `clk_casc` test
-multiplexer sits at its pin, so global routing keeps its 0.2 reserve and
-detailed routing ends with no violation in 39 minutes at twelve threads
-(L8). After the ECO round of run 048, sign-off's timing, layout and logic
-checks (`--only`, without the decks, gate-level simulation and bench) pass
-every item but one: func setup misses by 0.359 ns at the slow corner on 16
-endpoints, through a run of 26 buffers that the clock tree stage's repair
-strung (L17, fixed in the flow and not yet run). No whole top run has been
-made since run 040. The RTL is frozen at commit d6ae4a7, which changed the
-phase sampler's clock and reset and the source of `cfg_phase` for run 040's
-misses (design review L2, L9, L10) after the freeze of 9a69bd2 (C3).
+Run 050 built both levels from a clean checkout into an empty build folder
+with `make -k signoff` (started three times on that folder at commits
+d8b253a, c91bc90 and 636f94d, each time from the stage that a commit
+changed; run record 050) and judged them with whole `signoff` runs. The
+tile is **signed off**: its whole run ends in SIGNOFF PASS, its final
+database has the same SHA-256 as runs 045 and 049, and its `signoff run
+--release` passed on that database in run 049. The top is **not signed
+off**: its whole run, decks, gate-level simulation, bench and mutants
+included, ends in SIGNOFF FAIL on one item, func setup at the slow corner,
+-0.137 ns on 11 endpoints from the cascade SRAM's read data to its capture
+registers `u_casc.word_cr`, which the placer put up to 1,400 um east of
+the SRAM's read data pins (design review L19). Every other item passes, hold (+0.021 ns),
+recovery, removal and gating in both modes included. The rebuffer runs of
+the clock tree stage (L17) are gone. The RTL is frozen at commit d6ae4a7,
+which changed the phase sampler's clock and reset and the source of
+`cfg_phase` for run 040's misses (design review L2, L9, L10) after the
+freeze of 9a69bd2 (C3).
 
 ## Targets and results
 
 The specification's targets are compared with the measured results in the
 following table. Sign-off figures come from whole `signoff` runs on
-extracted parasitics. Run 038 built both levels from a clean checkout of
-commit a6ea178 into an empty build folder at eight flow threads, with the
-tile's whole run beside the top's flow; the top stopped once in global
-routing and was run again from that stage at commit b803a33 (run record
-038). Run 039 is the tile's `signoff run --release` on run 038's database.
-Run 040 took the top on from run 038's global route (commit 8546b37 for
-detailed routing, ca2948f for the rest, without the ECO round) and judged
-it with a whole run beside the tile's. The RTL and testbench are those of
-commit 9a69bd2 but for the testbench's `clk_casc` edges in the first reset
-(commit cf2836e). Run 047 built the top again on the RTL of d6ae4a7 from
-synthesis, on a build folder whose tile has the same final database as run
-045's; run 048 is its GDS stage again with the ECO round's fixes (commit
-5633559), judged by sign-off's timing, layout and logic checks only.
+extracted parasitics. Run 050 built both levels from a clean checkout into
+an empty build folder with `make -k signoff SIGNOFF_FLAGS=--record` at the
+pinned thread counts (eight flow threads, twelve for the top's detailed
+routing, six for each sign-off run), the tile's whole run ahead of the
+top's; its stages come from commits d8b253a (synthesis to placement of the
+top, the whole tile build), c91bc90 (the top's clock tree stage to detailed
+routing) and 636f94d (the top's GDS stage, both whole runs, the project's
+own checks and the hand-off), run record 050. The RTL is that of d6ae4a7
+and the testbench that of be84b58. Run 049 is the tile's `signoff run
+--release` on the same tile database (SHA-256 `1fea5574...`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput | 1 sample per cycle | 1.0 | runs 038, 039 (bench) |
-| Element to beam latency at zero delay | at most 20 cycles, fixed | 17 in every run that measures it | runs 038, 039 (bench) |
-| Cascade to beam latency at minimum alignment | at most 10 cycles, fixed | 9, or 10 with the falling-edge sampler and the edge in the second half of the period; the same at every link-up | runs 038, 039 (bench `+test=phase`, `+test=cascade`) |
-| Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | runs 038, 039 (bench `+test=restart`); `+test=stops` in `doc/restart_results.rst` |
-| Tile size | about 17,000 cells | 17,206 logic cells and 1,278 registers | run 039 |
-| Top size | about 12,000 cells | 17,020 cells (15,845 logic cells and 1,982 registers) besides the four tiles | run 033 |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | runs 038, 039 (a6ea178), run 045 (656b5df) |
-| Top setup and hold, every mode and corner | no negative slack | run 048: func setup -0.359 ns on 16 endpoints (slow, through 26 rebuffer cells, design review L17); hold +0.026 ns, recovery, removal and gating met in func and shift at every corner (run 040: setup -0.625 ns, recovery -0.455 ns, shift output hold -0.071 ns) | run 048 (5633559, sign-off checks without decks and gatesim) |
-| Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | skew 0.173 ns, latency 1.54 ns | run 039 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | run 048: 1.043 ns (slow), missed; 0.520 ns (fast) (run 040: 1.114 and 0.613 ns) | `make check-flat` on run 048 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | run 048: 3.226 ns (slow) | `make check-flat` on run 048 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | run 048: up to 0.441 ns, 1,324 pin differences over 0.05 ns (run 040: 0.478 ns, 1,289); at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` on run 048; run 041 |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.75 % | runs 039, 033 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC and LVS clean (tiles merged) | runs 039, 033 |
-| Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1; the band 37.8 um taller than run 040's for L15); tile 1,560 x 536.76 um (837,346 um2) | runs 047, 048; 039, 049 |
-| Channels between tiles | under 40 um | 18.9 um | floorplan check |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | `signoff --only bench,coverage,mutants` on the RTL of d6ae4a7 with the testbench of be84b58 (top); run 045 (tile) |
-| Coverage | 90 % of lines and branches | top 99.7 % and 98.0 %; tile 100 % and 100 % | `signoff --only bench,coverage,mutants` on the RTL of d6ae4a7 with the testbench of be84b58 (top); run 045 (tile) |
+| Beam throughput | 1 sample per cycle | 1.0 | run 050 (bench, both levels) |
+| Element to beam latency at zero delay | at most 20 cycles, fixed | 17 in every run that measures it; spread 0 | run 050 (bench) |
+| Cascade to beam latency at minimum alignment | at most 10 cycles, fixed | 9, or 10 with the falling-edge sampler and the edge in the second half of the period; the same at every link-up | run 050 (bench `+test=phase`, `+test=cascade`) |
+| Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | run 050 (bench `+test=restart`, `+test=stops` at seeds 1 to 3); `doc/restart_results.rst` |
+| Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 050 |
+| Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 050 |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | run 050 (the same database as runs 045 and 049) |
+| Top setup and hold, every mode and corner | no negative slack | func setup -0.137 ns on 11 endpoints (slow), cascade SRAM read data into `u_casc.word_cr` (design review L19); hold +0.021 ns; recovery, removal and gating met in func and shift at every corner (run 048: setup -0.359 ns through the rebuffer runs of L17) | run 050 |
+| Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 050 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 1.019 ns (slow), missed: from a reset synchronizer at 2.195 ns to the cascade SRAM's clock pin at 3.214 ns (L2, L19); 0.538 ns (fast) | `make check-flat` in run 050 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.214 ns (slow) | `make check-flat` in run 050 |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | func setup -0.342 ns (slow), func hold -0.003 ns at the beam outputs (fast); shift met; recovery, removal and gating met | `make check-flat` in run 050 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | up to 0.445 ns (shift hold, slow, element inputs), 1,329 pin differences over 0.05 ns; at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` in run 050; run 041 |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 %, top 0.416 % | run 050 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | run 050 |
+| Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 050 |
+| Channels between tiles | under 40 um | 18.9 um | floorplan check, run 050 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | run 050 |
+| Coverage | 90 % of lines and branches | top 99.7 % and 98.0 %; tile 100 % and 100 % | run 050 |
 
 ## Status
 
 Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (frozen at d6ae4a7), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
-(design review C3), the tile through sign-off (runs 039 and 049, SIGNOFF
-PASS with the release bars, on a database that a clean build repeats
-exactly at eight threads), and at the top the room of the band's west end
-(L15), the detailed routing time (L8, 39 minutes in run 047), the
-synchronizer pairs of the routed floorplan (L4) and the misses of run 040
-in antenna, electrical, clocks, recovery and shift output hold (run 048). The project's own checks in `make checks` each fail on a
-bad input; `tests/` holds those cases and CI runs them.
+(design review C3), and the tile through sign-off (run 050's whole run and
+run 049's release run, SIGNOFF PASS, on a database that a build from an
+empty folder repeats exactly at the pinned thread counts). At the top, run
+050's whole run passes every item but slack: DRC with the kit's extra
+rules, LVS with the tiles judged by the tile's whole run on the same GDS,
+equivalence, gate-level simulation, bench, coverage, mutants, antenna,
+electrical, clocks, IR drop and the goals. Hold, recovery, removal and
+gating are met in func and shift at every corner. The rebuffer runs of the
+clock tree stage (L17) are gone, the room of the band's west end (L15),
+the detailed routing time (L8, 38 minutes in run 050) and the synchronizer
+pairs of the routed floorplan (L4) are fixed. The project's own checks in
+`make checks` each fail on a bad input; `tests/` holds those cases and CI
+runs them. In run 050 these pass: the reset four-state simulation on the
+RTL and on both final netlists, the scan flush through all 7 chains, the
+tile abstract's pin sides, the top's global-route overflow, the routed
+floorplans (17 synchronizer pairs) and the bad-input tests.
 
-On the RTL of d6ae4a7 and the testbench of be84b58, `signoff run
-signoff/covey_dbf.toml --only lock,design,bench,coverage,mutants` passes
-every item: lines 99.7 %, branches 98.0 %, mutants 90 % of all and 100 % of
-control. Three mutants of the top survive (9, 23 and 30). Each was traced
-by reading and no port stimulus was found that tells it apart from the
-design, and the command's prover did not decide them. They are listed in
-the design review, Section 5. The tile's whole run of run 045 lists one
-survivor of its own (109, `u_delay.write_pointer` never reset), which has
-not been traced.
+Three mutants of the top survive (9, 23 and 30) and one control mutant of
+the tile (109); the rates are above their bars at both levels. The top's
+three were traced by reading and no port stimulus was found that tells
+them apart from the design, and the command's prover did not decide them
+(design review, Section 5). Tile survivor 109 (`u_delay.write_pointer`
+never reset) has not been traced.
 
-Open (figures in `signoff/pending`, run records 040 to 049):
+Open (figures in `signoff/pending`, run records 048 to 050):
 
-- Top sign-off. No whole top run has been made since run 040. Run 048's
-  sign-off checks (timing, layout and logic; the decks, gate-level
-  simulation, RTL comparison, power, IR drop and bench left out for time)
-  pass every item but func setup at the slow corner: -0.359 ns on 16
-  endpoints into `u_sum.g_tile[3].sc_q`, through 26 rebuffer cells that
-  the clock tree stage's setup repair strung one after another. The clock
-  tree stage now strips such runs and repairs again (design review L17);
-  that has not been built. Antenna, electrical and clocks, which failed in
-  run 040, pass.
-- The top's checks of the tile (`lvs` inside the tile, `levels`) need the
-  tile's whole run on the same GDS under `build/signoff/dbf_tile`. Run
-  047's sign-off run stopped with that item in error, since the flow wrote
-  the tile's GDS again after run 045; the tile's release run of this build
-  (run 049) went to a folder of its own.
-- Flat timing on run 048 (`make check-flat`): func setup -0.580 ns (slow,
-  the same paths as L17), skew 1.043 ns (slow) and 0.520 ns (fast) against
-  0.6 ns (run 040: 1.114 and 0.613 ns); insertion 3.226 ns passes, and hold,
-  recovery, removal and gating are met in both modes at both corners. The
-  gating, recovery and removal report reads whole runs and was not written
-  again. The hierarchical-against-flat comparison at the tile pins (L3)
-  differs by up to 0.441 ns on 1,324 pins. The strict antenna deck finds 6
-  items on 2 gates on run 048's GDS (run 040: 685 on 165), the input of
-  one hold cell on the `axi_wdata[1]` port net at a cumulative ratio of
-  202.7 against 200.
-- The top's timing excerpts in `doc/reports/covey_dbf_timing.txt` are run
-  048's: its sign-off run of the timing, layout and logic checks, not a
-  whole run as the generated header says, and its flat timing. The tile's
-  are run 038's.
+- Top slack (design review L19): func setup -0.137 ns on 11 endpoints at
+  the slow corner, the cascade SRAM's read data into `u_casc.word_cr`
+  through nine repeaters (1.23 ns). The placer put the 32 capture
+  registers up to 1,400 um east of the SRAM's read data pins, beside the
+  logic that they feed, which still has 5.2 ns to spare. The ECO round's
+  sizing cannot recover the wire. Placing the capture registers beside the
+  SRAM's pins, and a leaf beside the SRAM's clock pin, is for the next
+  build; it was read on run 050's database and not built.
+- Flat timing (`make check-flat`): func setup -0.342 ns (slow, the class of
+  L19), func hold -0.003 ns at the beam outputs (fast; `clk_beam`'s port
+  buffer stayed on a leaf 0.018 ns later than the earliest, which had no
+  room, L18), skew 1.019 ns (slow) and 0.538 ns (fast) against 0.6 ns,
+  from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's
+  clock pin (3.214 ns). Insertion 3.214 ns passes; shift mode is met, and
+  so are recovery, removal and gating in both modes. The gating, recovery
+  and removal report (`doc/timing_checks.rst`, run 050) fails on that skew
+  alone.
+- Hierarchical against flat slack at the tile pins (L3): up to 0.445 ns on
+  1,329 pins over 0.05 ns.
+- Strict antenna deck: 6 items on 2 gates in run 050's GDS, the input of
+  one hold cell on the `axi_wdata[25]` port net at a cumulative ratio of
+  200.05 against 200 (sign-off's antenna check passes).
 - The cascade inputs carry four delay cells each, set by shift mode: the
-  `clk_scan` chain ahead of the `clk_casc` multiplexer now overshoots by
-  0.9 ns at the fast corner since the multiplexer moved to its pin (run
-  047); fewer stages would save delay cells. Not changed.
+  `clk_scan` chain ahead of the `clk_casc` multiplexer overshoots by 0.9 ns
+  at the fast corner since the multiplexer moved to its pin (run 047).
+  Not changed.
 - A shift-mode ECO round is left out of the flow for its routing time
-  (`TOP_ECO_MODES`); the scan outputs' shift hold is met by the func
-  round's delay cells (run 048).
+  (`TOP_ECO_MODES`); shift hold is met by the func round and the clock tree
+  stage's shift repair (run 050).
 - The C3 sampler resolves the phase to half a period, so an edge that stays
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
-- Release 1.0: the `make -k signoff` from a clean checkout that the release
-  needs has not passed at the top, so no release tag is set.
+- Release 1.0: the top's whole run of the `make -k signoff` from a clean
+  checkout fails on slack, so no release tag is set. The top's `signoff
+  run --release` of run 050 is reported in run record 050.
 
 Each open item that a check judges stands in `signoff/pending` with its
 figure and the run that gave it.
@@ -154,7 +153,7 @@ project's sign-off and which the project does not wrap or copy.
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
 | `make model-test` | the reference model's own test |
 | `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`), the report of those, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
-| `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; `TOP_ECO_MODES=` leaves out the top's ECO round |
+| `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, the top's once the tile's has ended, since it judges the tiles by it; `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; `TOP_ECO_MODES=` leaves out the top's ECO round |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest (`scripts/handoff.sh`) |
 | `python3 scripts/restart_results.py --out DIR` | the stop-and-restart results document from a bench run's logs |
 | `make check-timing-report` | the gating, recovery and removal report from the sign-off runs and flat timing |
