@@ -349,9 +349,27 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 7.3 Open items
 --------------
 
-This list is filled from the final sign-off runs.
+The hand-off of run 050 (``make -k signoff`` from an empty build folder,
+commit 636f94d) carries the following open items, each with its figure; the
+README and ``signoff/pending`` keep them current.
 
-- The open items of the final runs are listed in the README.
+- Sign-off of the top: the whole run fails on one item, func setup at the
+  slow corner, -0.137 ns on 11 endpoints from the cascade SRAM's read data
+  into ``u_casc.word_cr`` (design review L19). The tile's whole and release
+  runs end in SIGNOFF PASS.
+- Flat timing of the top with the tiles' netlists: func setup -0.342 ns
+  (slow, the same class), func hold -0.003 ns at the beam outputs (fast),
+  clock skew 1.019 ns (slow) and 0.538 ns (fast) against 0.6 ns; insertion
+  3.214 ns; shift mode, recovery, removal and gating met. The hold figure
+  is that of the beam outputs against the forwarded ``clk_beam`` under the
+  link constraints of Section 2.2; sign-off's timing on the tile views
+  meets it (+0.021 ns at the fast corner, +0.158 ns at the slow one).
+- Hierarchical against flat slack at the tile pins: up to 0.445 ns, so the
+  tile's Liberty views are not a substitute for flat timing of the top.
+- The strict antenna deck: 6 items on 2 gates at a cumulative ratio of
+  200.05 against 200 (one hold cell on ``axi_wdata[25]``); the kit's own
+  deck, as sign-off runs it, passes.
+- No release tag: the release needs both levels at SIGNOFF PASS.
 
 8 Test mode
 ===========

@@ -19,7 +19,7 @@ d8b253a, c91bc90 and 636f94d, each time from the stage that a commit
 changed; run record 050) and judged them with whole `signoff` runs. The
 tile is **signed off**: its whole run ends in SIGNOFF PASS, its final
 database has the same SHA-256 as runs 045 and 049, and its `signoff run
---release` passed on that database in run 049. The top is **not signed
+--release` on this build ends in SIGNOFF PASS (as in run 049). The top is **not signed
 off**: its whole run, decks, gate-level simulation, bench and mutants
 included, ends in SIGNOFF FAIL on one item, func setup at the slow corner,
 -0.137 ns on 11 endpoints from the cascade SRAM's read data to its capture
@@ -43,8 +43,9 @@ top's; its stages come from commits d8b253a (synthesis to placement of the
 top, the whole tile build), c91bc90 (the top's clock tree stage to detailed
 routing) and 636f94d (the top's GDS stage, both whole runs, the project's
 own checks and the hand-off), run record 050. The RTL is that of d6ae4a7
-and the testbench that of be84b58. Run 049 is the tile's `signoff run
---release` on the same tile database (SHA-256 `1fea5574...`).
+and the testbench that of be84b58. The tile's `signoff run --release` ran
+on run 050's build (SIGNOFF PASS), as in run 049 on the same tile database
+(SHA-256 `1fea5574...`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -73,9 +74,9 @@ and the testbench that of be84b58. Run 049 is the tile's `signoff run
 Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (frozen at d6ae4a7), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
-(design review C3), and the tile through sign-off (run 050's whole run and
-run 049's release run, SIGNOFF PASS, on a database that a build from an
-empty folder repeats exactly at the pinned thread counts). At the top, run
+(design review C3), and the tile through sign-off (run 050's whole and
+release runs, SIGNOFF PASS, on a database that a build from an empty
+folder repeats exactly at the pinned thread counts). At the top, run
 050's whole run passes every item but slack: DRC with the kit's extra
 rules, LVS with the tiles judged by the tile's whole run on the same GDS,
 equivalence, gate-level simulation, bench, coverage, mutants, antenna,
