@@ -663,7 +663,11 @@ suggested.
        beside it.
      - sign-off slack item; ``make check-flat`` (skew)
      - open: run 050, func setup -0.137 ns (slow) on 11 endpoints, the only
-       item that its whole top run fails
+       item that its whole top run fails. A trial with the registers placed
+       beside the pins before global placement (``runs/dev/050``, run record
+       050, Section 9, not in the flow) read +0.02 ns of clk_sample setup
+       after the tree, but a hold miss of -0.88 ns at a scan input of
+       ``u_sum.g_tile[3].scale_held`` that the hold repair left, untraced
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

@@ -200,3 +200,27 @@ minutes after it, the own checks 14 minutes, the hand-off 6.
 build/signoff/covey_dbf_release`` started at 05:06 on the same database. It
 had not ended when this record was first committed; its result is added
 here once it ends.
+
+9 Trial: the capture registers beside the SRAM (not part of the flow)
+=====================================================================
+
+``runs/dev/050`` placed the 32 capture registers ``u_casc.word_cr`` below
+the SRAM's read data pins, FIRM, in the two full rows under the placement
+blockage beneath the SRAM, and ran the top's placement and clock tree
+stages again on a copy of run 050's build folder (commit bb8ab7d, with the
+script sourced from a copy of ``clock_root_top.tcl``). A first attempt put
+them in the blockage and stopped in legalization (``DPL-0033``). With the
+rows below it, the clock tree stage read, on placement parasitics:
+
+.. code-block:: text
+
+   [INFO FLW-0987] 140 rebuffer cells in chains after the clock tree repair   (run 050: 32)
+   [INFO FLW-0988] 0 rebuffer cells in chains after the second repair
+   setup repair: final worst +0.114 ns (run 050: -0.213 ns at u_casc.word_cr[1])
+   hold repair:  final worst -0.900 ns at u_sum.g_tile[3].scale_held[2]/SCD, 23 cells resized
+   slack after clock tree repair, slow: clk_sample setup +0.02 ns (run 050: -0.23 ns), hold -0.88 ns
+
+The read path's setup class is gone there, but the hold repair stopped on a
+scan input of the scale registers at -0.90 ns, which run 050 did not have,
+and the first setup repair strung 140 rebuffer cells. Neither was traced;
+the trial is not in the flow, and its stages were not taken further.
