@@ -181,7 +181,7 @@ files with their manifest to ``build/handoff/``, with the verdicts
 ``signoff run --release -j 4 signoff/dbf_tile.toml --out
 build/signoff/dbf_tile_release`` ran on this build's tile beside the top's
 whole run and ended in SIGNOFF PASS (30 passed; not applicable: frozen,
-rebuilt, levels, faults). The top's release run (``--out build/signoff/covey_dbf_release``, -j 4) was started beside the own checks; its result is in Section 8.
+rebuilt, levels, faults). The top's release run is in Section 8.
 
 7 Times
 =======
@@ -197,9 +197,25 @@ minutes after it, the own checks 14 minutes, the hand-off 6.
 =======================
 
 ``signoff run --release -j 4 signoff/covey_dbf.toml --out
-build/signoff/covey_dbf_release`` started at 05:06 on the same database. It
-had not ended when this record was first committed; its result is added
-here once it ends.
+build/signoff/covey_dbf_release`` started at 05:06 on the same database,
+beside the own checks, the CI run and the trial of Section 9. It had not
+ended at 06:20, when this record was last written, and the session's end
+stops it, so it has no verdict. By then it had printed:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, antenna, grid, placement, lvs,
+         crossings, equiv, parasitics, electrical, corners, drc (release
+         bars, 3,840 s), routing, macros, coverage, bench, power
+   N/A   rebuilt, frozen
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.13746 ns (at least 0), u_casc.u_buffer.u_macro/B_DOUT[6] to u_casc.word_cr[6]$_DFF_PN0_/D; 11 of 4496 endpoints miss, by 0.6672 ns in all
+
+Its DRC passed with the release bars on this GDS; run 040's release run had
+found off-grid Metal1 pin shapes inside tile 0's outline, which this GDS
+does not show. Gate-level simulation, mutants, clocks, IR drop and the goals
+had not been reported, so the release verdict of the top is not known, and
+with slack failing it cannot be SIGNOFF PASS.
 
 9 Trial: the capture registers beside the SRAM (not part of the flow)
 =====================================================================

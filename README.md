@@ -134,7 +134,10 @@ Open (figures in `signoff/pending`, run records 048 to 050):
   (design review, Section 5).
 - Release 1.0: the top's whole run of the `make -k signoff` from a clean
   checkout fails on slack, so no release tag is set. The top's `signoff
-  run --release` of run 050 is reported in run record 050.
+  run --release` on run 050's database had not ended when the session
+  stopped: it had failed slack as the whole run did and passed every
+  other item that it had reached, DRC with the release bars among them
+  (run record 050, Section 8).
 
 Each open item that a check judges stands in `signoff/pending` with its
 figure and the run that gave it.
