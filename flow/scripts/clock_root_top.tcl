@@ -226,3 +226,9 @@ $casc_mux setOrient [$row getOrient]
 $casc_mux setLocation $x [[$row getBBox] yMin]
 $casc_mux setPlacementStatus FIRM
 utl::info FLW 947 "u_clock.u_casc_mux.u_mux at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [[$row getBBox] yMin]]) beside the clk_casc pin"
+
+# ============================================================================
+# Cascade read capture registers beside the SRAM
+# ============================================================================
+
+source [file join [file dirname [info script]] capture_regs_top.tcl]
