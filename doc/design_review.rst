@@ -11,7 +11,7 @@ each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
 its constraints were then read against the requirements (L1 to L8), and the
-runs that followed added L9 to L19. No
+runs that followed added L9 to L20. No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -668,6 +668,22 @@ suggested.
        050, Section 9, not in the flow) read +0.02 ns of clk_sample setup
        after the tree, but a hold miss of -0.88 ns at a scan input of
        ``u_sum.g_tile[3].scale_held`` that the hold repair left, untraced
+   * - L20
+     - The ``clk_cfg`` divider ``u_clock.cfg_divider`` is clocked at the
+       root (0.25 ns at the slow corner) and, on the scan chain that the
+       stitch orders by placement, drives the scan input of a register
+       clocked from a leaf of the tree (3.1 to 3.4 ns). That hop misses
+       func hold by 2.1 to 2.5 ns before the clock tree stage's repair in
+       every build read (run 050, the trials of run 051) and takes a run of
+       delay cells. In run 050's trial of the capture registers the repair
+       stopped on it at -0.88 ns (run record 051, Section 1).
+     - medium
+     - Not changed. The repair met it in run 050 and in the east-end build
+       of run 051. To be fixed at the stitch: the divider ends its chain,
+       or its successor is a register clocked at the root.
+     - the clock tree stage's hold repair; sign-off slack item
+     - open: found by reading the trial's database (run 051, Section 1);
+       no build has failed on it at sign-off
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

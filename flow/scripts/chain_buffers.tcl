@@ -168,6 +168,11 @@ proc chain_find_net { name } {
   if { $net == "NULL" } {
     set net [$block findNet [string map {"\\" ""} $name]]
   }
+  # The database keeps the brackets of a flattened bus bit escaped
+  # (tile_rdata\[11\]) where timing names it tile_rdata[11] (run 051)
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {"[" "\\[" "]" "\\]"} [string map {"\\" ""} $name]]]
+  }
   if { $net == "NULL" } {
     utl::error FLW 939 "no net $name in the database"
   }
