@@ -11,7 +11,7 @@ each fault that they could show is listed below with its failing case (R1 to
 R11). A second review raised five more cases against the cascade link and the
 handling of beam states and tile resets (C1 to C5). The routed design and
 its constraints were then read against the requirements (L1 to L8), and the
-runs that followed added L9 to L20. No
+runs that followed added L9 to L21. No
 requirement was eased.
 
 A case is rated high when it puts wrong samples into the beam with no flag or
@@ -635,7 +635,10 @@ suggested.
        (worst +0.021 ns), and flat timing (``make check-flat``, the tiles
        by their netlists) reads -0.003 ns at the beam outputs (func, fast).
        A leaf of room beside the earliest one, or an earlier leaf for the
-       port buffer alone, is for the next build
+       port buffer alone, is for the next build. Run 051: clk_beam's port buffer took the earliest leaf with room
+       (1.264 ns, the earliest 1.238 ns full); sign-off's whole run misses
+       output hold by 0.041 ns (fast) on 19 of 80 outputs, flat timing by
+       0.066 ns
    * - L19
      - The cascade SRAM's read data misses setup into its capture registers
        ``u_casc.word_cr`` by 0.137 ns on 11 endpoints (run 050's whole run,
@@ -662,12 +665,15 @@ suggested.
        synchronizer pairs are, and to give the SRAM's clock pin a leaf
        beside it.
      - sign-off slack item; ``make check-flat`` (skew)
-     - open: run 050, func setup -0.137 ns (slow) on 11 endpoints, the only
-       item that its whole top run fails. A trial with the registers placed
-       beside the pins before global placement (``runs/dev/050``, run record
-       050, Section 9, not in the flow) read +0.02 ns of clk_sample setup
-       after the tree, but a hold miss of -0.88 ns at a scan input of
-       ``u_sum.g_tile[3].scale_held`` that the hold repair left, untraced
+     - fixed in the flow: ``capture_regs_top.tcl`` places the 32 registers
+       FIRM in a compact block below the SRAM's pin edge, east end at the
+       pins' east end, before global placement (commit eb20218). Run 051:
+       the read path +0.52 ns at global route (run 050 there: -0.03 ns, the
+       same scratch session), and no read path among the whole run's misses
+       at sign-off. A block centred on the pins was built too and gave a
+       later tree (-0.92 ns after it); run record 051, Section 1. The SRAM's
+       clock pin (3.35 ns at global route) is no longer the late end of the
+       flat skew
    * - L20
      - The ``clk_cfg`` divider ``u_clock.cfg_divider`` is clocked at the
        root (0.25 ns at the slow corner) and, on the scan chain that the
@@ -684,6 +690,27 @@ suggested.
      - the clock tree stage's hold repair; sign-off slack item
      - open: found by reading the trial's database (run 051, Section 1);
        no build has failed on it at sign-off
+   * - L21
+     - The ECO round of run 051 leaves three items of the top's whole run
+       failing that run 050 passed: func setup -0.332 ns on 8 endpoints,
+       ``u_sum.g_tile[0].sc_i[3]`` into ``u_sum.p01_i[22]`` through
+       ``wire4222``, a ``sg13g2_buf_1`` wire repeater driving 183 fF at a
+       1.16 ns slew (0.91 ns); one pin over the slew limit, ``chain_214500/A``
+       (2.848 ns against 2.507 ns), the input of a repeater chain cell that
+       the round added on one of 22 nets over their slew limit; one clock
+       pin over the 150 ps clock slew at the typical corner,
+       ``u_casc.cascade_term[27]/CLK`` (235 ps). Before its routing the
+       round's own setup repair read +0.204 ns at its worst.
+     - high
+     - Not fixed; read from the whole run's reports only. The round repairs
+       setup by sizing with footprints matched, which cannot take a
+       ``buf_1`` to a stronger buffer of another footprint, and its chain
+       cells are placed along the net without a check of the slew into the
+       first. Whether the repeater and the clock pin came from the round or
+       from the stages before it was not traced.
+     - sign-off slack, electrical and clocks items
+     - open: run 051's whole top run fails slack, electrical and clocks on
+       these (signoff/pending)
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

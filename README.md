@@ -9,27 +9,23 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 050, after its ECO round): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 051, after its ECO round): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
 ![Routed tile (run 050, the picture unchanged since run 038): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
-Run 050 built both levels from a clean checkout into an empty build folder
-with `make -k signoff` (started three times on that folder at commits
-d8b253a, c91bc90 and 636f94d, each time from the stage that a commit
-changed; run record 050) and judged them with whole `signoff` runs. The
-tile is **signed off**: its whole run ends in SIGNOFF PASS, its final
-database has the same SHA-256 as runs 045 and 049, and its `signoff run
---release` on this build ends in SIGNOFF PASS (as in run 049). The top is **not signed
-off**: its whole run, decks, gate-level simulation, bench and mutants
-included, ends in SIGNOFF FAIL on one item, func setup at the slow corner,
--0.137 ns on 11 endpoints from the cascade SRAM's read data to its capture
-registers `u_casc.word_cr`, which the placer put up to 1,400 um east of
-the SRAM's read data pins (design review L19). Every other item passes, hold (+0.021 ns),
-recovery, removal and gating in both modes included. The rebuffer runs of
-the clock tree stage (L17) are gone. The RTL is frozen at commit d6ae4a7,
-which changed the phase sampler's clock and reset and the source of
-`cfg_phase` for run 040's misses (design review L2, L9, L10) after the
-freeze of 9a69bd2 (C3).
+Run 051 built both levels from a clean checkout into an empty build folder
+with `make -k signoff` (commit ec6992b; the top's GDS stage again at e5149cb
+after its ECO round stopped on a net name, run record 051) and judged them
+with whole `signoff` runs. The tile is **signed off**: whole and release
+runs SIGNOFF PASS, on a database that repeats runs 045 to 050 exactly. The
+top is **not signed off**: its whole and release runs fail slack (func
+setup -0.332 ns through a weak wire repeater, beam output hold -0.041 ns
+fast, shift hold -0.016 ns fast), electrical (one chain cell's input slew)
+and clocks (one clock pin's slew at the typical corner), design review L21.
+The cascade read class of run 050 (L19) is gone: its capture registers now
+sit beside the SRAM. Figures in the table below are from run 050 unless a
+row names run 051; `signoff/pending` and run record 051 hold run 051's.
+The RTL is frozen at commit d6ae4a7.
 
 ## Targets and results
 
