@@ -83,30 +83,47 @@ endef
 eco_untimed_hold_covey_dbf := beam_* axi_*
 # Levels whose ECO round adds repeater chains on nets over their slew limit
 # and relieves clock leaves over the fanout limit (chain_buffers.tcl): the
-# top, whose scan_mode net crosses the die unbuffered
+# top, whose scan_mode net crosses the die unbuffered. The round keeps
+# sg13g2_buf_1 out of its repair, since it times the nets that it makes on
+# placement estimates (review L21: a buf_1 wire repeater at 1.16 ns slew).
 eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=scan_mode \
-  ECO_UNTIMED_HOLD_PINS="u_tile*/*"
-# Levels whose scan outputs' shift-mode hold is read with the fast corner
-# alone ahead of the round (eco_port_hold.tcl), and met by delay cells in it
+  ECO_UNTIMED_HOLD_PINS="u_tile*/*" ECO_DONT_USE_EXTRA=sg13g2_buf_1
+# Hold that the round cannot time with both corners loaded is read with the
+# fast corner alone ahead of the round (eco_port_hold.tcl), one session a
+# mode, and met by delay cells in it: in shift mode the scan outputs and the
+# register inputs below ECO_PIN_HOLD_TRIGGER, in func mode the beam outputs,
+# timed against the forwarded clk_beam (review L18). The register inputs'
+# target of 0.15 ns covers flat timing, which read the shift-mode removal
+# of rst_n 0.11 ns worse than the whole run in run 051; shift mode has over
+# 10 ns of setup slack.
 # The slacks are read on the routed database, before the round's own repair,
 # which moved scan_out[4] by -0.127 ns in run 047 (+0.126 ns before it,
-# -0.0008 ns at sign-off after it), so the target covers that movement.
-eco_port_hold_covey_dbf := ECO_PORT_HOLD_FILE=$(call results,covey_dbf)/eco_port_hold.txt \
-  ECO_PORT_HOLD_TARGET=0.2 ECO_PORT_HOLD_STEP=0.08 ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd1_1
+# -0.0008 ns at sign-off after it), so the scan outputs' target covers that
+# movement. The beam outputs missed by up to 0.041 ns in run 051 and their
+# setup slack was 3.07 ns, so their target of 0.12 ns takes one or two cells.
+eco_hold_modes_covey_dbf := shift func
+eco_hold_shift_covey_dbf := ECO_PORT_HOLD="scan_out*" ECO_PORT_HOLD_TARGET=0.2 \
+  ECO_PIN_HOLD_TRIGGER=0.03 ECO_PIN_HOLD_TARGET=0.15
+eco_hold_func_covey_dbf  := ECO_PORT_HOLD="beam_*" ECO_PORT_HOLD_TARGET=0.12
+eco_port_hold_covey_dbf := ECO_PORT_HOLD_FILE="$(foreach m,$(eco_hold_modes_covey_dbf),$(call results,covey_dbf)/eco_port_hold_$(m).txt)" \
+  ECO_PORT_HOLD_STEP=0.08 ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd1_1
 
+# $(call eco_round,DESIGN,MODE[,ROUND,SETTINGS]): ROUND names a later round
+# in the logs, SETTINGS are added to its repair session
 define eco_round
 	rm -rf $(FLOW_BUILD)/$(1)/eco_extraction
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only parasitics --out $(FLOW_BUILD)/$(1)/eco_extraction
 	test -s $(FLOW_BUILD)/$(1)/eco_extraction/parasitics/$(corner_spef_fast).spef
-	rm -f $(call results,$(1))/eco_$(2).done $(call results,$(1))/eco_port_hold.txt
-	$(if $(eco_port_hold_$(1)),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl \
-	  RUN_LOG_NAME_STEM=eco_port_hold_$(2) CORNERS=fast ECO_PORT_MODE=shift ECO_PORT_HOLD="scan_out*" \
+	rm -f $(call results,$(1))/eco_$(2).done $(call results,$(1))/eco_port_hold*.txt
+	$(foreach m,$(eco_hold_modes_$(1)),($(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl \
+	  RUN_LOG_NAME_STEM=eco_port_hold_$(m)$(3) CORNERS=fast ECO_PORT_MODE=$(m) $(eco_hold_$(m)_$(1)) \
+	  $(eco_port_hold_$(1)) ECO_PORT_HOLD_OUT=$(call results,$(1))/eco_port_hold_$(m).txt \
 	  ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics ECO_SPEF_FAST=$(corner_spef_fast) && \
-	  test -s $(call results,$(1))/eco_port_hold.txt)
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2) \
+	  test -s $(call results,$(1))/eco_port_hold_$(m).txt) || exit 1;)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2)$(3) \
 	  ECO_MODE=$(2) ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics \
 	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") $(eco_chain_$(1)) \
-	  $(eco_port_hold_$(1)) ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
+	  $(eco_port_hold_$(1)) $(4) ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
 	test -f $(call results,$(1))/eco_$(2).done
 	$(call orfs,$(1)) do-6_report
 endef
@@ -346,7 +363,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # The tiles' GDS is merged into the top's, so it counts too
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
-	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_port_hold_$(TOP))" \
+	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_port_hold_$(TOP)) $(foreach m,$(eco_hold_modes_$(TOP)),$(m): $(eco_hold_$(m)_$(TOP)))" \
 	  > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
 	  flow/scripts/sync_pairs.tcl flow/scripts/chain_buffers.tcl flow/scripts/eco_port_hold.tcl \
@@ -357,15 +374,23 @@ $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
 TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
                  $(TILE_OUT)/6_final.gds
 
-# ECO rounds of the routed top, one a mode. Each round routes again for 30
-# to 40 minutes on a loaded machine, and shift-mode hold is repaired after
-# the tree (shift_hold_top.tcl) on trees that the test-input chains balance,
-# so the round in shift mode is left to TOP_ECO_MODES="func shift".
-TOP_ECO_MODES ?= func
+# ECO rounds of the routed top. Each round routes again for 30 to 40
+# minutes on a loaded machine, and shift-mode hold is repaired after the
+# tree (shift_hold_top.tcl) on trees that the test-input chains balance, and
+# in the func rounds by delay cells from a fast-corner reading of shift
+# mode, so a round in shift mode is left to TOP_ECO_MODES="func shift".
+# A second func round (func_2) repairs on sign-off's extraction of the
+# first round's routing: in run 051 the single round read +0.204 ns of setup
+# before its routing, and sign-off read -0.332 ns through a repeater on a
+# net that the round had routed (review L21). The second round keeps the
+# forwarded clocks' leaves, since the beam outputs' delay cells follow hold
+# slacks read on them.
+TOP_ECO_MODES ?= func func_2
 
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(if $(filter func,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),func))
+	$(if $(filter func_2,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),func,_2,ECO_FORWARD_KEEP=1))
 	$(if $(filter shift,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),shift))
 	$(call orfs,$(TOP)) ADDITIONAL_GDS="$(TOP_GDS_FILES)" do-gds
 	touch $@

@@ -118,6 +118,17 @@ proc chain_buffer_net { net cell } {
   if { abs([lindex $c0 0] - [lindex $first_xy 0]) + abs([lindex $c0 1] - [lindex $first_xy 1]) <= $radius } {
     set start 1
   }
+  # Where the first buffered cluster lies beyond the radius from the driver,
+  # a head buffer beside the driver takes the wire to it, so that the
+  # driver sees a short net: in run 051 a weak driver fed the first chain
+  # cell over a long wire, and that cell's input (chain_214500/A) broke the
+  # slew limit at 2.848 ns against 2.507 ns
+  if { $start < [llength $clusters] } {
+    set cs [lindex $clusters $start 0]
+    if { abs([lindex $cs 0] - [lindex $first_xy 0]) + abs([lindex $cs 1] - [lindex $first_xy 1]) > $radius } {
+      set clusters [linsert $clusters $start [list $first_xy {}]]
+    }
+  }
   # Buffers from the far end back, each driving its cluster and the buffer
   # after it
   set block [ord::get_db_block]
@@ -144,8 +155,13 @@ proc chain_buffer_net { net cell } {
                       [ord::dbu_to_microns [expr { round([lindex $centre 1]) }]]] \
       -buffer_name $name -net_name ${name}_net
     # insert_buffer appends a number to the names given, so the new buffer
-    # is found as the driver of its first load
-    set first [lindex $members 0 0]
+    # is found as the driver of its first load (the head buffer's only load
+    # is the next buffer's input)
+    if { [llength $members] > 0 } {
+      set first [lindex $members 0 0]
+    } else {
+      set first [[$block findInst [lindex [split $next_input /] 0]] findITerm A]
+    }
     set buffer ""
     foreach iterm [[$first getNet] getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -179,53 +195,94 @@ proc chain_find_net { name } {
   return $net
 }
 
-# Output ports whose hold in another mode the round cannot time (the scan
-# outputs in shift mode) get delay cells ahead of their port buffer, from the
-# slacks that eco_port_hold.tcl wrote with the fast corner alone, one cell
-# for each ECO_PORT_HOLD_STEP ns short of ECO_PORT_HOLD_TARGET
+# Output ports and register inputs whose hold the round cannot time with
+# both corners loaded (the scan outputs and shift-mode register inputs, in a
+# mode that the round does not repair; the beam outputs, against a forwarded
+# clock whose latency mixes the corners) get delay cells, from the slacks
+# that eco_port_hold.tcl wrote with the fast corner alone, one line each:
+# "port|pin NAME SLACK TARGET STEP". A port's cells go ahead of its port
+# buffer, a pin's on the net into it beside its cell; one cell for each
+# STEP ns short of TARGET. ECO_PORT_HOLD_FILE names the files, one a mode.
+proc hold_cell_location { iterm } {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+               [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
 proc port_hold_cells { } {
   if { ![info exists ::env(ECO_PORT_HOLD_FILE)] } {
     return 0
   }
-  if { ![file exists $::env(ECO_PORT_HOLD_FILE)] } {
-    utl::error FLW 909 "missing $::env(ECO_PORT_HOLD_FILE)"
-  }
   set block [ord::get_db_block]
-  set handle [open $::env(ECO_PORT_HOLD_FILE)]
   set delayed 0
-  foreach line [split [read $handle] "\n"] {
-    if { [string trim $line] == "" } {
-      continue
+  foreach file $::env(ECO_PORT_HOLD_FILE) {
+    if { ![file exists $file] } {
+      utl::error FLW 909 "missing $file"
     }
-    lassign $line port slack
-    if { $slack >= $::env(ECO_PORT_HOLD_TARGET) } {
-      continue
-    }
-    set bterm [$block findBTerm $port]
-    if { $bterm == "NULL" } {
-      utl::error FLW 925 "no port $port"
-    }
-    set port_buffer ""
-    foreach t [[$bterm getNet] getITerms] {
-      if { [$t isOutputSignal] } {
-        set port_buffer [$t getInst]
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+      if { [string trim $line] == "" } {
+        continue
       }
+      # Split on white space, not as a Tcl list, so that the escaped
+      # brackets of a database name (g_tap\[0\]) stay as they are
+      set fields [regexp -all -inline {\S+} $line]
+      if { [llength $fields] != 5 } {
+        utl::error FLW 887 "$file: unparsed line '$line'"
+      }
+      lassign $fields kind name slack target step
+      foreach value [list $slack $target $step] {
+        if { ![string is double -strict $value] } {
+          utl::error FLW 887 "$file: unparsed line '$line'"
+        }
+      }
+      if { $slack >= $target } {
+        continue
+      }
+      if { $kind == "port" } {
+        set bterm [$block findBTerm $name]
+        if { $bterm == "NULL" } {
+          utl::error FLW 925 "no port $name"
+        }
+        set port_buffer ""
+        foreach t [[$bterm getNet] getITerms] {
+          if { [$t isOutputSignal] } {
+            set port_buffer [$t getInst]
+          }
+        }
+        if { $port_buffer == "" } {
+          utl::error FLW 925 "$name has no port buffer"
+        }
+        set input [$port_buffer findITerm A]
+        set ahead "[$port_buffer getName]"
+      } elseif { $kind == "pin" } {
+        set cut [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr { $cut - 1 }]]]
+        if { $cut < 1 || $inst == "NULL" } {
+          utl::error FLW 888 "no pin $name"
+        }
+        set input [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+        if { $input == "NULL" } {
+          utl::error FLW 888 "no pin $name"
+        }
+        set ahead [[$input getInst] getName]
+      } else {
+        utl::error FLW 887 "$file: unparsed line '$line'"
+      }
+      set pin_name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+      set location [hold_cell_location $input]
+      set cells [expr { int(ceil(($target - $slack) / $step)) }]
+      for { set k 0 } { $k < $cells } { incr k } {
+        insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -net [[$input getNet] getName] \
+          -load_pins [get_pins $pin_name] -location $location \
+          -buffer_name port_hold_$delayed -net_name port_hold_${delayed}_net
+        incr delayed
+      }
+      utl::info FLW 986 "$name: hold slack $slack ns, $cells $::env(ECO_PORT_HOLD_CELL) ahead of $ahead"
     }
-    if { $port_buffer == "" } {
-      utl::error FLW 925 "$port has no port buffer"
-    }
-    set cells [expr { int(ceil(($::env(ECO_PORT_HOLD_TARGET) - $slack) / $::env(ECO_PORT_HOLD_STEP))) }]
-    set input [$port_buffer findITerm A]
-    set location [lmap v [$port_buffer getLocation] { ord::dbu_to_microns $v }]
-    for { set k 0 } { $k < $cells } { incr k } {
-      insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -net [[$input getNet] getName] \
-        -load_pins [get_pins "[$port_buffer getName]/A"] -location $location \
-        -buffer_name port_hold_$delayed -net_name port_hold_${delayed}_net
-      incr delayed
-    }
-    utl::info FLW 986 "$port: hold slack $slack ns, $cells $::env(ECO_PORT_HOLD_CELL) ahead of [$port_buffer getName]"
   }
-  close $handle
   return $delayed
 }
 
@@ -461,6 +518,12 @@ proc forward_from_earliest { clock_port data_pattern } {
   if { [llength $leaves] == 0 } {
     utl::error FLW 914 "no registers found behind $data_pattern"
   }
+  # A later round keeps the leaf that the first one chose, since the hold
+  # slacks that its delay cells follow (eco_port_hold.tcl) were read there
+  if { [info exists ::env(ECO_FORWARD_KEEP)] && $::env(ECO_FORWARD_KEEP) == 1 } {
+    utl::info FLW 876 "$clock_port stays on [$old_net getName] in this round"
+    return {}
+  }
   set best ""
   set best_arrival 1e30
   set earliest ""
@@ -511,6 +574,20 @@ proc forward_from_earliest { clock_port data_pattern } {
   $input connect $best
   utl::info FLW 916 "$clock_port moved from [$old_net getName] to [$best getName] (earliest with room of [llength $leaves] leaves, [format %.3f $best_arrival] ns)"
   return [list [$old_net getName] [$best getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Cells kept from the round's repair (at source time)
+# ----------------------------------------------------------------------------
+#
+# The round times the nets that it makes on placement estimates, which read
+# 1.3 to 1.5 times less capacitance than sign-off's extraction. Run 051's
+# worst setup path ran through wire4222, a sg13g2_buf_1 wire repeater
+# driving 183 fF at a 1.16 ns slew (design review L21): ECO_DONT_USE_EXTRA
+# keeps such weak buffers out of the round's repair.
+if { [info exists ::env(ECO_DONT_USE_EXTRA)] && $::env(ECO_DONT_USE_EXTRA) != "" } {
+  set_dont_use $::env(ECO_DONT_USE_EXTRA)
+  utl::info FLW 875 "kept from the repair: $::env(ECO_DONT_USE_EXTRA)"
 }
 
 # ----------------------------------------------------------------------------
