@@ -85,9 +85,11 @@ eco_untimed_hold_covey_dbf := beam_* axi_*
 # and relieves clock leaves over the fanout limit (chain_buffers.tcl): the
 # top, whose scan_mode net crosses the die unbuffered. The round keeps
 # sg13g2_buf_1 out of its repair, since it times the nets that it makes on
-# placement estimates (review L21: a buf_1 wire repeater at 1.16 ns slew).
+# placement estimates (review L21: a buf_1 wire repeater at 1.16 ns slew),
+# and gives a register on a branch of the clock tree whose clock slew
+# exceeds the typical corner's 150 ps limit a clock buffer of its own.
 eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=scan_mode \
-  ECO_UNTIMED_HOLD_PINS="u_tile*/*" ECO_DONT_USE_EXTRA=sg13g2_buf_1
+  ECO_UNTIMED_HOLD_PINS="u_tile*/*" ECO_DONT_USE_EXTRA=sg13g2_buf_1 ECO_CLOCK_SLEW_LIMIT=0.15
 # Hold that the round cannot time with both corners loaded is read with the
 # fast corner alone ahead of the round (eco_port_hold.tcl), one session a
 # mode, and met by delay cells in it: in shift mode the scan outputs and the

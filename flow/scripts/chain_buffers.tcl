@@ -342,6 +342,65 @@ proc chain_slew_violators { } {
 # one leaf), a port buffer or a register named in KEEP. It returns the names of the nets whose
 # pins changed, for the caller to route again.
 
+# Registers on a branch of the tree: the tree builder hangs a few
+# registers on nets that drive its own buffers (13 in run 052's routed top),
+# and one of them, u_casc.cascade_term[27] at the far end of such a net,
+# read 232 ps of clock slew at the typical corner before the ECO round
+# (235 ps at sign-off in run 051, against 150 ps). buffer_branch_clock_pins
+# gives each register on a branch net whose clock pin slew, read at the
+# round's slowest corner (never below the typical reading), exceeds
+# LIMIT ns a clock buffer of its own beside it. The clock controller's
+# registers and gates (u_clock), which sit at the root on purpose (design
+# review L2), and synchronizer stages (L4) are left out. Returns the names
+# of the nets whose pins changed.
+proc buffer_branch_clock_pins { limit cell } {
+  set block [ord::get_db_block]
+  set touched {}
+  set count 0
+  foreach net [$block getNets] {
+    if { ![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]] } {
+      continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] } {
+        lappend sinks $iterm
+      } elseif { ![$master isBlock] } {
+        incr buffers
+      }
+    }
+    if { $buffers == 0 } {
+      continue
+    }
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if { [string match u_clock.* [$inst getName]] || [string match *u_sync* [$inst getName]] } {
+        continue
+      }
+      set pin [get_pins $name]
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      if { $slew <= $limit } {
+        continue
+      }
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pin \
+        -location [hold_cell_location $iterm] -buffer_name clkslew_$count -net_name clkslew_${count}_net
+      utl::info FLW 874 "$name on the branch [$net getName]: clock slew [format %.3f $slew] ns, a $cell of its own"
+      if { [lsearch -exact $touched [$net getName]] < 0 } {
+        lappend touched [$net getName]
+      }
+      incr count
+    }
+  }
+  utl::info FLW 873 "$count registers on branches of the tree given a clock buffer"
+  return $touched
+}
+
 proc relieve_clock_fanout { limit { keep {} } } {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -418,6 +477,15 @@ proc relieve_clock_fanout { limit { keep {} } } {
         if { [lsearch -exact $touched $name] < 0 } {
           lappend touched $name
         }
+      }
+    }
+  }
+  # eco.tcl calls this once, ahead of the repair, so the registers on
+  # branches of the tree are handled here too
+  if { [info exists ::env(ECO_CLOCK_SLEW_LIMIT)] } {
+    foreach name [buffer_branch_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) $::env(ECO_CHAIN_CELL)] {
+      if { [lsearch -exact $touched $name] < 0 } {
+        lappend touched $name
       }
     }
   }

@@ -19,8 +19,9 @@
 # - each port named by ECO_PORT_HOLD, with ECO_PORT_HOLD_TARGET;
 # - where ECO_PIN_HOLD_TRIGGER is set, each register data, scan or reset
 #   input (hold or removal), and each hardened block's input pin, whose
-#   slack lies below it, with ECO_PIN_HOLD_TARGET; a synchronizer stage's
-#   data input is left out (design review L4), and so are enable and
+#   slack lies below it, with ECO_PIN_HOLD_TARGET; the data input of a
+#   synchronizer's later stage is left out (design review L4: the net
+#   between the stages stays free of repair), and so are enable and
 #   clock-gate pins; the removal of rst_n into u_reset.u_sync_sample.stage1
 #   read +0.019 ns in run 051's whole run and -0.094 ns in its flat timing;
 # for chain_buffers.tcl's port_hold_cells to read. A port with no timed
@@ -88,8 +89,10 @@ if { [info exists ::env(ECO_PIN_HOLD_TRIGGER)] && $::env(ECO_PIN_HOLD_TRIGGER) !
       utl::info FLW 877 "$name: hold slack $slack ns, not a data or reset input, left to sign-off"
       continue
     }
-    if { !$reset_pin && [string match *u_sync* [$inst getName]] } {
-      utl::info FLW 877 "$name: hold slack $slack ns, a synchronizer stage's data input, left to sign-off"
+    # The net between a synchronizer's stages stays free of repair (design
+    # review L4); the first stage's own data and scan inputs may take cells
+    if { !$reset_pin && [string match *u_sync* [$inst getName]] && ![string match *.stage1* [$inst getName]] } {
+      utl::info FLW 877 "$name: hold slack $slack ns, a later synchronizer stage's data input, left to sign-off"
       continue
     }
     puts $out "pin $name $slack $::env(ECO_PIN_HOLD_TARGET) $step"
