@@ -398,6 +398,27 @@ proc buffer_branch_clock_pins { limit cell } {
     }
   }
   utl::info FLW 873 "$count registers on branches of the tree given a clock buffer"
+  # eco.tcl counts the cells that it may move after this call, so the new
+  # buffers are legalized here, every other placed cell held (run 052's
+  # first build of this step left them off the site grid, DPL-0033)
+  if { $count > 0 } {
+    set held {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "PLACED" && ![string match clkslew_* [$inst getName]] } {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+      if { [string match clkslew_* [$inst getName]] } {
+        utl::info FLW 872 "[$inst getName] at [lmap v [$inst getLocation] { ord::dbu_to_microns $v }]"
+      }
+    }
+  }
   return $touched
 }
 
