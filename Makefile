@@ -381,13 +381,14 @@ TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_2
 # tree (shift_hold_top.tcl) on trees that the test-input chains balance, and
 # in the func rounds by delay cells from a fast-corner reading of shift
 # mode, so a round in shift mode is left to TOP_ECO_MODES="func shift".
-# A second func round (func_2) repairs on sign-off's extraction of the
-# first round's routing: in run 051 the single round read +0.204 ns of setup
-# before its routing, and sign-off read -0.332 ns through a repeater on a
-# net that the round had routed (review L21). The second round keeps the
-# forwarded clocks' leaves, since the beam outputs' delay cells follow hold
-# slacks read on them.
-TOP_ECO_MODES ?= func func_2
+# A second func round (TOP_ECO_MODES="func func_2") repairs on sign-off's
+# extraction of the first round's routing: in run 051 the single round read
+# +0.204 ns of setup before its routing, and sign-off read -0.332 ns through
+# a repeater that the round had made (review L21). The second round keeps
+# the forwarded clocks' leaves, since the beam outputs' delay cells follow
+# hold slacks read on them. Its first round alone took 57 minutes in run
+# 052, and the second is not in the default: run 052 did not run it.
+TOP_ECO_MODES ?= func
 
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

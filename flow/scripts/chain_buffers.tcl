@@ -346,19 +346,30 @@ proc chain_slew_violators { } {
 # registers on nets that drive its own buffers (13 in run 052's routed top),
 # and one of them, u_casc.cascade_term[27] at the far end of such a net,
 # read 232 ps of clock slew at the typical corner before the ECO round
-# (235 ps at sign-off in run 051, against 150 ps). buffer_branch_clock_pins
-# gives each register on a branch net whose clock pin slew, read at the
-# round's slowest corner (never below the typical reading), exceeds
-# LIMIT ns a clock buffer of its own beside it. The clock controller's
-# registers and gates (u_clock), which sit at the root on purpose (design
-# review L2), and synchronizer stages (L4) are left out. Returns the names
-# of the nets whose pins changed.
-proc buffer_branch_clock_pins { limit cell } {
+# (235 ps at sign-off in run 051, against 150 ps). move_branch_clock_pins
+# moves each register on a branch net whose clock pin slew, read at the
+# round's slowest corner (never below the typical reading), exceeds LIMIT
+# ns to the nearest leaf of the same tree with room under the fanout limit,
+# within RADIUS um of the leaf buffer. The clock controller's registers and
+# gates (u_clock), which sit at the root on purpose (design review L2), and
+# synchronizer stages (L4) are left out. It only reconnects pins, so the
+# round's repair sees the move and its routing takes the changed nets; a
+# clock buffer of its own for each register, made here, was left unrouted
+# by the round's incremental routing, which starts after this step (run
+# 052's second build of the stage, FLW-0994). Returns the names of the nets
+# whose pins changed.
+proc move_branch_clock_pins { limit fanout radius_um } {
   set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if { [regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
+      dict lappend leaves $tree $net
+    }
+  }
   set touched {}
   set count 0
   foreach net [$block getNets] {
-    if { ![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]] } {
+    if { ![regexp {^clknet_\d+(?:_\d+)*_(.+)$} [$net getName] -> tree] || [string match clknet_leaf_* [$net getName]] } {
       continue
     }
     set buffers 0
@@ -374,7 +385,7 @@ proc buffer_branch_clock_pins { limit cell } {
         incr buffers
       }
     }
-    if { $buffers == 0 } {
+    if { $buffers == 0 || ![dict exists $leaves $tree] } {
       continue
     }
     foreach iterm $sinks {
@@ -388,37 +399,46 @@ proc buffer_branch_clock_pins { limit cell } {
       if { $slew <= $limit } {
         continue
       }
-      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pin \
-        -location [hold_cell_location $iterm] -buffer_name clkslew_$count -net_name clkslew_${count}_net
-      utl::info FLW 874 "$name on the branch [$net getName]: clock slew [format %.3f $slew] ns, a $cell of its own"
-      if { [lsearch -exact $touched [$net getName]] < 0 } {
-        lappend touched [$net getName]
+      set xy [chain_pin_xy $iterm]
+      set best ""
+      set best_d 1e30
+      foreach other [dict get $leaves $tree] {
+        set loads [llength [$other getBTerms]]
+        foreach t [$other getITerms] {
+          if { [$t isInputSignal] } {
+            incr loads
+          }
+        }
+        if { $loads >= $fanout } {
+          continue
+        }
+        set oxy [chain_driver_xy $other]
+        if { $oxy == {} } {
+          continue
+        }
+        set d [expr { abs([lindex $oxy 0] - [lindex $xy 0]) + abs([lindex $oxy 1] - [lindex $xy 1]) }]
+        if { $d < $best_d } {
+          set best $other
+          set best_d $d
+        }
+      }
+      set best_um [ord::dbu_to_microns [expr { round($best_d) }]]
+      if { $best == "" || $best_um > $radius_um } {
+        utl::warn FLW 871 "$name on the branch [$net getName]: clock slew [format %.3f $slew] ns, no leaf with room within $radius_um um, left as it is"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      utl::info FLW 874 "$name on the branch [$net getName]: clock slew [format %.3f $slew] ns, moved to [$best getName], [format %.1f $best_um] um from its buffer"
+      foreach n [list [$net getName] [$best getName]] {
+        if { [lsearch -exact $touched $n] < 0 } {
+          lappend touched $n
+        }
       }
       incr count
     }
   }
-  utl::info FLW 873 "$count registers on branches of the tree given a clock buffer"
-  # eco.tcl counts the cells that it may move after this call, so the new
-  # buffers are legalized here, every other placed cell held (run 052's
-  # first build of this step left them off the site grid, DPL-0033)
-  if { $count > 0 } {
-    set held {}
-    foreach inst [$block getInsts] {
-      if { [$inst getPlacementStatus] == "PLACED" && ![string match clkslew_* [$inst getName]] } {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst [$block getInsts] {
-      if { [string match clkslew_* [$inst getName]] } {
-        utl::info FLW 872 "[$inst getName] at [lmap v [$inst getLocation] { ord::dbu_to_microns $v }]"
-      }
-    }
-  }
+  utl::info FLW 873 "$count registers moved from branches of the tree to leaves"
   return $touched
 }
 
@@ -504,7 +524,7 @@ proc relieve_clock_fanout { limit { keep {} } } {
   # eco.tcl calls this once, ahead of the repair, so the registers on
   # branches of the tree are handled here too
   if { [info exists ::env(ECO_CLOCK_SLEW_LIMIT)] } {
-    foreach name [buffer_branch_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) $::env(ECO_CHAIN_CELL)] {
+    foreach name [move_branch_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) $limit 200.0] {
       if { [lsearch -exact $touched $name] < 0 } {
         lappend touched $name
       }
