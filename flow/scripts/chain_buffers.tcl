@@ -30,8 +30,16 @@ set ::chain_count 0
 set ::forward_registers {}
 set ::chain_radius_um 150.0
 
+# A pin's place: the centre of its cell, or of the pin itself on a hardened
+# block, whose centre can lie a millimetre from the pin (run 052: the head
+# buffer of tile_rdata[11], driven by u_tile0's acc_rdata[11], was put at
+# the tile's centre, and its input read 2.919 ns of slew)
 proc chain_pin_xy { iterm } {
-  set box [[$iterm getInst] getBBox]
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
 }
 
