@@ -628,8 +628,8 @@ suggested.
        them, 0.018 ns (``clk_beam``) later than the earliest at the fast
        corner.
      - sign-off output hold at ``beam_*`` and ``axi_*`` (func, fast); the
-       round's log (``FLW-0989``)
-     - open: run 050 before the round (sign-off's extraction, fast corner
+       round's log (``FLW-0989``, ``FLW-0986``)
+     - fixed at sign-off in run 052; flat timing in run record 052. Run 050 before the round (sign-off's extraction, fast corner
        alone): output hold +0.017 ns at ``beam_*`` and +0.07 ns at
        ``axi_rdata``. After it, sign-off's whole run meets hold everywhere
        (worst +0.021 ns), and flat timing (``make check-flat``, the tiles
@@ -638,7 +638,12 @@ suggested.
        port buffer alone, is for the next build. Run 051: clk_beam's port buffer took the earliest leaf with room
        (1.264 ns, the earliest 1.238 ns full); sign-off's whole run misses
        output hold by 0.041 ns (fast) on 19 of 80 outputs, flat timing by
-       0.066 ns
+       0.066 ns. Run 052: the round reads each beam output's hold with the
+       fast corner alone before it (``eco_port_hold.tcl``) and puts one or
+       two delay cells ahead of each port buffer under 0.12 ns (33 of 34
+       ports, commit 40658d2); sign-off's whole run meets output hold at
+       every corner (+0.078 ns fast, at ``beam_valid``, which took no cell),
+       and output setup is met (worst +0.894 ns, at ``scan_out[1]``)
    * - L19
      - The cascade SRAM's read data misses setup into its capture registers
        ``u_casc.word_cr`` by 0.137 ns on 11 endpoints (run 050's whole run,
@@ -702,15 +707,36 @@ suggested.
        ``u_casc.cascade_term[27]/CLK`` (235 ps). Before its routing the
        round's own setup repair read +0.204 ns at its worst.
      - high
-     - Not fixed; read from the whole run's reports only. The round repairs
-       setup by sizing with footprints matched, which cannot take a
-       ``buf_1`` to a stronger buffer of another footprint, and its chain
-       cells are placed along the net without a check of the slew into the
-       first. Whether the repeater and the clock pin came from the round or
-       from the stages before it was not traced.
+     - Traced on run 052's routed top, which repeats run 051's up to the
+       round (the same databases after the tree and global routing):
+       ``wire4222`` is not in the routed database, so the round's own
+       ``repair_design`` made it, on a net that it timed on placement
+       estimates (every ``sg13g2_buf_*`` shares the footprint ``buf``, so
+       sizing could have upsized it had the round seen the miss). The clock
+       pin hangs on a branch net of the tree (``clknet_5_26_0``, five leaf
+       buffers and this one register) and read 232 ps at the typical corner
+       before the round, so the tree stage left it; 13 registers hang on
+       branch nets, the others at 45 to 135 ps. Changed in the flow
+       (commits 40658d2 to 7188142, run record 052): ``sg13g2_buf_1`` is
+       kept out of the round's repair; a repeater chain whose first cell
+       lies beyond its radius from the driver gets a head buffer beside the
+       driver; a register on a branch net whose clock slew at the slow
+       corner exceeds 150 ps moves to the nearest leaf of its tree with
+       room, ahead of the repair. A second func round on sign-off's
+       extraction of the first round's routing is in the flow as an option
+       and was not run: the first round alone took 57 minutes.
      - sign-off slack, electrical and clocks items
-     - open: run 051's whole top run fails slack, electrical and clocks on
-       these (signoff/pending)
+     - open: run 052 (GDS stage at 7188142): clocks passes (the two
+       registers moved to leaves 41 um from their buffers); slack fails
+       func setup alone, -0.151 ns on 6 endpoints, a register driving
+       235 fF and a ``sg13g2_xnor2_1`` driving 83 fF over 276 um on one
+       path, which the round read at +0.204 ns: the round's new nets are
+       timed on wire-load models (``EST-0027`` in its log), and the nets that
+       it routes again are read on the routing before it (the register's
+       net went from 157 to 197 fF). Electrical fails on ``tile_rdata[11]``
+       (2.919 ns), whose head buffer went to the driving tile's centre;
+       the flow takes the pin's place since 7196256, not yet built. Run
+       051: slack, electrical and clocks failed on the figures above
    * - G1
      - Gate-level ``+test=axi`` from random start seeds 3 and 6 read
        ``CASC_STATUS.PHASE`` set after reset (run 037). The simulators clear

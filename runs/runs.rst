@@ -8,7 +8,7 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21) and runs 050 and 051
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21) and runs 050 to 052
 (2026-12-22). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
@@ -77,4 +77,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 050    12-22   top    sign-off            -0.137   -0.67    0.021    0         0      n/a                  empty build folder, fails slack only (L19)
 051    12-22   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               empty build folder, SIGNOFF PASS, ec6992b
 051    12-22   top    sign-off            -0.332   -1.17    -0.041   0         0      n/a                  empty build folder, GDS stage at e5149cb; fails slack, electrical, clocks (L21); L19 gone
+052    12-22   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               empty build folder, SIGNOFF PASS, a78b998
+052    12-22   top    sign-off            -0.151   -0.52    0.019    0         0      n/a                  empty build folder, GDS stage at 7188142; slack and electrical open (L21), hold met
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
