@@ -387,8 +387,10 @@ TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_2
 # a repeater that the round had made (review L21). The second round keeps
 # the forwarded clocks' leaves, since the beam outputs' delay cells follow
 # hold slacks read on them. Its first round alone took 57 minutes in run
-# 052, and the second is not in the default: run 052 did not run it.
-TOP_ECO_MODES ?= func
+# 052, whose single round left -0.151 ns of setup through a net that the
+# round had timed on placement estimates (EST-0027), so the second round is
+# in the default from run 053 on.
+TOP_ECO_MODES ?= func func_2
 
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
