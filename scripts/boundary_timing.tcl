@@ -66,7 +66,15 @@ set tag "$form $mode $corner"
 # Libraries
 # ============================================================================
 
-set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The standard cells' Liberty that the flow and sign-off read: the
+# platform's copy (revision 0.1.3). The kit's libs.ref holds revision 0.1.4,
+# whose pin capacitance ranges load each net up to a tenth more at the slow
+# corner; read in run 052's flat timing, they gave func setup -0.423 ns
+# where the platform's give -0.151 ns, sign-off's own figure.
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+    stop "FLOW_HOME is not set"
+}
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set libraries [list \
     $cell_lib/sg13g2_stdcell_$corner.lib \

@@ -8,6 +8,7 @@
 
 set -u
 cd "$(dirname "$0")/.."
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 
 top=build/signoff/covey_dbf
 tile=build/signoff/dbf_tile
