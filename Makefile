@@ -88,8 +88,14 @@ eco_untimed_hold_covey_dbf := beam_* axi_*
 # placement estimates (review L21: a buf_1 wire repeater at 1.16 ns slew),
 # and gives a register on a branch of the clock tree whose clock slew
 # exceeds the typical corner's 150 ps limit a clock buffer of its own.
+# Nets on setup paths under the repair's 0.3 ns margin whose slew at a
+# load on the path exceeds 0.5 ns get a sg13g2_buf_4 beside their driver
+# after the repair (setup_slew_buffers): the kit's xnor2 and xor2 come in
+# size 1 only, and in run 053's first build one drove 90 fF over 276 um
+# into u_sum.g_tile[1].sc_i[15] (-0.133 ns at sign-off after two rounds).
 eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=scan_mode \
-  ECO_UNTIMED_HOLD_PINS="u_tile*/*" ECO_DONT_USE_EXTRA=sg13g2_buf_1 ECO_CLOCK_SLEW_LIMIT=0.15
+  ECO_UNTIMED_HOLD_PINS="u_tile*/*" ECO_DONT_USE_EXTRA=sg13g2_buf_1 ECO_CLOCK_SLEW_LIMIT=0.15 \
+  ECO_CHAIN_SETUP_SLACK=0.3 ECO_CHAIN_SETUP_SLEW=0.5 ECO_CHAIN_SETUP_CELL=sg13g2_buf_4
 # Hold that the round cannot time with both corners loaded is read with the
 # fast corner alone ahead of the round (eco_port_hold.tcl), one session a
 # mode, and met by delay cells in it: in shift mode the scan outputs and the

@@ -294,6 +294,88 @@ proc port_hold_cells { } {
   return $delayed
 }
 
+# Weak drivers of long nets on near-critical setup paths. The round's
+# repair cannot buffer (RSZ-0074) and the kit has no stronger xnor2 or
+# xor2 than size 1, so in run 053's first build the last gate of the
+# tile-1 scale in u_sum, a sg13g2_xnor2_1, still drove 90 fF over 276 um
+# into u_sum.g_tile[1].sc_i[15] at 1.17 ns of slew (0.96 ns of delay and
+# 0.59 ns of setup time), and sign-off read -0.133 ns there after two
+# rounds, which had read +0.218 ns. setup_slew_buffers walks every setup
+# path whose slack is under ECO_CHAIN_SETUP_SLACK ns (the repair's margin)
+# after the repair, and each net on it whose slew at a load on the path
+# exceeds ECO_CHAIN_SETUP_SLEW ns and whose driver is a standard cell gets
+# one ECO_CHAIN_SETUP_CELL beside that driver, which then drives all of
+# the net's loads. Every new buffer is named setup_buffer_<n>; the caller
+# legalizes and routes it. Returns the number of buffers.
+proc setup_slew_buffers { } {
+  if { ![info exists ::env(ECO_CHAIN_SETUP_SLACK)] } {
+    return 0
+  }
+  foreach name {ECO_CHAIN_SETUP_SLEW ECO_CHAIN_SETUP_CELL} {
+    if { ![info exists ::env($name)] } {
+      utl::error FLW 860 "ECO_CHAIN_SETUP_SLACK is set without $name"
+    }
+  }
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_CHAIN_SETUP_SLACK) \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set nets {}
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "input" || [get_property $pin is_port] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew <= $::env(ECO_CHAIN_SETUP_SLEW) } {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if { [lsearch -exact $names $name] < 0 } {
+        lappend names $name
+        lappend nets $net
+        utl::info FLW 861 "$name: [get_full_name $pin] at [format %.3f $slew] ns of slew on a setup path of slack [format %.3f [get_property $path slack]] ns to [get_full_name [get_property $path endpoint]]"
+      }
+    }
+  }
+  # Pins are taken from the timer, not by name, since the database's names
+  # of registers keep escaped brackets (u_sum.g_tile\[1\].scale_held...)
+  set added 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    set port 0
+    foreach pin [get_pins -of_objects $net] {
+      if { [get_property $pin direction] == "output" } {
+        set driver $pin
+      } elseif { [get_property $pin direction] == "input" } {
+        lappend loads $pin
+      }
+    }
+    if { [llength [get_ports -quiet -of_objects $net]] > 0 } {
+      set port 1
+    }
+    if { $driver == "" || $port || [llength $loads] == 0 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set db_net [$iterm getNet]
+    if { [[[$iterm getInst] getMaster] isBlock] || [$db_net getSigType] == "CLOCK" } {
+      continue
+    }
+    set here [chain_pin_xy $iterm]
+    insert_buffer -buffer_cell $::env(ECO_CHAIN_SETUP_CELL) -net [$db_net getName] -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr { round([lindex $here 0]) }]] \
+                      [ord::dbu_to_microns [expr { round([lindex $here 1]) }]]] \
+      -buffer_name setup_buffer_$added -net_name setup_buffer_${added}_net
+    incr added
+  }
+  utl::info FLW 863 "$added $::env(ECO_CHAIN_SETUP_CELL) beside weak drivers of long nets on setup paths"
+  return $added
+}
+
 # Nets of the pins over their slew limit, as report_check_types lists them,
 # and the nets named in ECO_CHAIN_NETS whatever their slew: scan_mode crosses
 # the die and was within its limit when run 047's round looked, but that
@@ -301,6 +383,7 @@ proc port_hold_cells { } {
 # scan outputs' delay cells go in first (port_hold_cells).
 proc chain_slew_violators { } {
   port_hold_cells
+  setup_slew_buffers
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
