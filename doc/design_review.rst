@@ -370,7 +370,16 @@ suggested.
        difference fell to 0.06 ns. Access inputs (up to 0.22 ns), ``scan_in``
        in func mode (1.8 ns) and the outputs (0.07 to 0.10 ns) remain; the
        flow's views are unchanged. Run 050: up to 0.445 ns (shift hold, slow,
-       element inputs), 1,329 pin differences above 0.05 ns
+       element inputs), 1,329 pin differences above 0.05 ns. Run 053 found
+       a second cause: flat timing and the boundary comparison read the
+       standard cells' Liberty from the kit's ``libs.ref`` (revision 0.1.4,
+       with pin capacitance ranges), while the flow and sign-off read the
+       platform's copy (0.1.3). Read again on run 052's sign-off data with
+       the platform's, flat func setup went from -0.423 to -0.151 ns
+       (sign-off's own figure), shift hold and ``rst_n`` removal from
+       -0.055 to +0.023 ns (slow) and from -0.101 to -0.049 ns (fast), and
+       the boundary comparison from 0.474 ns on 1,250 pins to 0.455 ns on
+       1,176 (element inputs in shift hold remain)
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
