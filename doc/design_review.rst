@@ -113,8 +113,15 @@ The findings of the plan review are given in the following table.
      - +test=restart stops and restarts every tile between a prefetch and
        its apply, with applies landing in R + 6 to R + 9, and tile 3
        rejoining five cycles before an apply that switches it from D = 0 to
-       255. The bench reports 301 restart cycles.
-     - passed, testbench at 1ea434f
+       255. The bench reports 301 restart cycles. The seeded runs
+       ``+test=stops`` (seeds 1 to 3) stop and restart every tile and
+       ``clk_casc`` at drawn points while the rest run, compared bit-exact
+       every cycle (``doc/restart_results.rst``).
+     - passed, testbench at 1ea434f; ``+test=stops`` passes at seeds 1 to 3,
+       largest restart 305 cycles from a ``TILE_RESET`` request against 320
+       (run 054's logs at 5af7e10; the gate-level repeat passes on the
+       synthesized and final netlists); in run 054 the bench, with these runs, passes
+       in both whole runs and their release runs
    * - R5
      - The ``clk_cfg`` divider register sat on a scan chain, so in shift mode
        ``clk_cfg`` followed the scan data. Reset synchronizer stages on the
@@ -335,7 +342,12 @@ suggested.
        Func mode keeps the bound to the synchronizers.
      - sign-off slack items recovery/shift and removal/shift; flat timing
        ``rst_n`` checks in ``doc/timing_checks.rst``
-     - shift part met: on run 040, sign-off's recovery and removal in shift mode pass at every corner, and flat timing reads ``rst_n`` removal +0.271 ns (shift, fast) over 7,104 endpoints; func recovery stays open at -0.455 ns into the falling-edge cascade synchronizer (sign-off) and -0.494 ns flat
+     - fixed: run 054 meets recovery and removal in func and shift at every
+       corner, in sign-off's whole runs of both levels and in flat timing
+       (``doc/timing_checks.rst``): flat ``rst_n`` removal in shift mode
+       +0.739 ns (slow) and +0.243 ns (fast) over 7,106 endpoints, func
+       recovery +0.712 ns (slow); sign-off's func recovery into the
+       falling-edge cascade synchronizer +1.541 ns (slow). Run 040: shift part met, sign-off's recovery and removal in shift mode pass at every corner, and flat timing reads ``rst_n`` removal +0.271 ns (shift, fast) over 7,104 endpoints; func recovery stays open at -0.455 ns into the falling-edge cascade synchronizer (sign-off) and -0.494 ns flat
    * - L2
      - The flat skew figure (4.16 ns) came from the ``clk_cfg`` divider's own
        clock pin, which sits at the root on purpose. Without it, the spread
@@ -348,7 +360,12 @@ suggested.
        are shown apart. The cascade SRAM's read clock moved onto the register
        tree, and the synchronizer clock chains were shortened (L4).
      - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
-     - open: measure built, fails on its bad input; 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
+     - open: run 054: 1.048 ns (slow), from ``u_reset.u_sync_tile2.stage1``
+       (2.296 ns) to ``u_control.g_tile[1].u_tile_ctrl.settle[0]``
+       (3.343 ns), and 0.569 ns (fast); insertion 3.343 ns; the divider at
+       0.291 ns, left out; its data paths meet setup (+5.630 ns) and hold
+       (+0.635 ns) flat at the slow corner. The measure fails on its bad
+       input. Earlier: 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -379,7 +396,9 @@ suggested.
        (sign-off's own figure), shift hold and ``rst_n`` removal from
        -0.055 to +0.023 ns (slow) and from -0.101 to -0.049 ns (fast), and
        the boundary comparison from 0.474 ns on 1,250 pins to 0.455 ns on
-       1,176 (element inputs in shift hold remain)
+       1,176 (element inputs in shift hold remain). Run 054 (platform's
+       Liberty): up to 0.455 ns (shift hold, slow, element inputs), 1,161
+       pin differences above 0.05 ns
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -407,7 +426,12 @@ suggested.
        global routing on a one-track overflow beside the cascade port
        buffers in run 038's first start.
      - ``make check-antenna``
-     - open: on run 048's GDS (cascade-input diodes placed again, antenna repair at global route and in the ECO round) the strict deck finds no item at the tile boundary or on the cascade inputs; it finds 6 items on 2 gates, the input of one hold cell on the ``axi_wdata[1]`` port net (ratio 202.7 against 200), against 685 on 165 gates on run 040's. Sign-off's own antenna check passes
+     - open: run 054: 6 items on 2 gates, the ``D`` input of
+       ``u_sum.g_tile[2].scale_held[4]`` on ``net4592`` (from the repeater
+       ``wire4594``), cumulative ratio 200.9 against 200, 150.7 of it on
+       Metal4, no diode; nothing at the tile boundary or on the cascade
+       inputs; sign-off's antenna check passes (run 052: the strict deck
+       passed). Run 048: on its GDS (cascade-input diodes placed again, antenna repair at global route and in the ECO round) the strict deck finds no item at the tile boundary or on the cascade inputs; it finds 6 items on 2 gates, the input of one hold cell on the ``axi_wdata[1]`` port net (ratio 202.7 against 200), against 685 on 165 gates on run 040's. Sign-off's own antenna check passes
    * - L6
      - The tile passed setup by 0.005 ns, which a rebuild or a change of its
        views could turn negative.
@@ -638,7 +662,9 @@ suggested.
        corner.
      - sign-off output hold at ``beam_*`` and ``axi_*`` (func, fast); the
        round's log (``FLW-0989``, ``FLW-0986``)
-     - fixed at sign-off in run 052; flat timing in run record 052. Run 050 before the round (sign-off's extraction, fast corner
+     - fixed at sign-off in runs 052 to 054; run 054: output hold at the
+       beam outputs +0.122 ns (fast) in sign-off's whole run and in flat
+       timing. Run 052: flat timing in run record 052. Run 050 before the round (sign-off's extraction, fast corner
        alone): output hold +0.017 ns at ``beam_*`` and +0.07 ns at
        ``axi_rdata``. After it, sign-off's whole run meets hold everywhere
        (worst +0.021 ns), and flat timing (``make check-flat``, the tiles
@@ -732,10 +758,21 @@ suggested.
        driver; a register on a branch net whose clock slew at the slow
        corner exceeds 150 ps moves to the nearest leaf of its tree with
        room, ahead of the repair. A second func round on sign-off's
-       extraction of the first round's routing is in the flow as an option
-       and was not run: the first round alone took 57 minutes.
+       extraction of the first round's routing is in the default since
+       commit ba4902b (run 052 had left it out for its time). Since commit
+       233f51e each round, after its repair, walks every setup path under
+       its 0.3 ns margin and puts a ``sg13g2_buf_4`` beside the driver of
+       each net whose slew at a load on the path exceeds 0.5 ns, since the
+       kit has no ``xnor2`` or ``xor2`` above size 1 and the round cannot
+       buffer a routed net (run record 053, Section 2).
      - sign-off slack, electrical and clocks items
-     - open: run 052 (GDS stage at 7188142): clocks passes (the two
+     - fixed at sign-off in runs 053 and 054: with the second func round
+       (commit ba4902b) and the setup buffers beside weak drivers (commit
+       233f51e, ``setup_slew_buffers``: 4 buffers in the first round, 1 in
+       the second), the top's whole run passes slack, electrical and clocks;
+       worst setup +0.070 ns (func, slow,
+       ``u_sum.g_tile[1].scale_held[2]`` into ``u_sum.g_tile[1].sc_i[21]``),
+       clock slew 113 ps at most. Run 052 (GDS stage at 7188142): clocks passes (the two
        registers moved to leaves 41 um from their buffers); slack fails
        func setup alone, -0.151 ns on 6 endpoints, a register driving
        235 fF and a ``sg13g2_xnor2_1`` driving 83 fF over 276 um on one
@@ -777,9 +814,9 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run in run 050: fails, up to 0.45 ns
-A whole top sign-off run with the decks and gatesim        L1 to L19    run 050: fails on slack alone (L19); every
-                                                                        other item passes, decks and gatesim included
+Hierarchical against flat timing on every boundary path    L3           run in run 054: fails, up to 0.455 ns
+A whole top sign-off run with the decks and gatesim        L1 to L21    run 054: SIGNOFF PASS, decks and gatesim
+                                                                        included, and the release run too
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by

@@ -349,27 +349,27 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 7.3 Open items
 --------------
 
-The hand-off of run 050 (``make -k signoff`` from an empty build folder,
-commit 636f94d) carries the following open items, each with its figure; the
-README and ``signoff/pending`` keep them current.
+The hand-off of run 054 (``make -k signoff`` from an empty build folder,
+commit 5af7e10) carries both levels at SIGNOFF PASS, in their whole runs
+and in their release runs, and the following open items of the project's
+own checks, each with its figure; the README and ``signoff/pending`` keep
+them current.
 
-- Sign-off of the top: the whole run fails on one item, func setup at the
-  slow corner, -0.137 ns on 11 endpoints from the cascade SRAM's read data
-  into ``u_casc.word_cr`` (design review L19). The tile's whole and release
-  runs end in SIGNOFF PASS.
-- Flat timing of the top with the tiles' netlists: func setup -0.342 ns
-  (slow, the same class), func hold -0.003 ns at the beam outputs (fast),
-  clock skew 1.019 ns (slow) and 0.538 ns (fast) against 0.6 ns; insertion
-  3.214 ns; shift mode, recovery, removal and gating met. The hold figure
-  is that of the beam outputs against the forwarded ``clk_beam`` under the
-  link constraints of Section 2.2; sign-off's timing on the tile views
-  meets it (+0.021 ns at the fast corner, +0.158 ns at the slow one).
-- Hierarchical against flat slack at the tile pins: up to 0.445 ns, so the
-  tile's Liberty views are not a substitute for flat timing of the top.
-- The strict antenna deck: 6 items on 2 gates at a cumulative ratio of
-  200.05 against 200 (one hold cell on ``axi_wdata[25]``); the kit's own
-  deck, as sign-off runs it, passes.
-- No release tag: the release needs both levels at SIGNOFF PASS.
+- Flat clock skew across ``clk_sample``, the tile branches and
+  ``clk_cfg``: 1.048 ns at the slow corner against 0.6 ns, from
+  ``u_reset.u_sync_tile2.stage1`` (2.296 ns) to a tile-control register
+  on a late leaf (3.343 ns); 0.569 ns at the fast corner; insertion
+  3.343 ns. Every path across the tile boundaries meets setup, hold,
+  recovery, removal and gating in flat timing, in func and shift at both
+  corners, so the skew is absorbed by the paths as built; a change of the
+  tree or of the placement is to be timed flat again.
+- Hierarchical against flat slack at the tile pins: up to 0.455 ns (shift
+  hold, slow, element inputs) on 1,161 pins over 0.05 ns, so the tile's
+  Liberty views are not a substitute for flat timing of the top.
+- The strict antenna deck: 6 items on 2 gates, the ``D`` input of
+  ``u_sum.g_tile[2].scale_held[4]``, at a cumulative ratio of 200.9
+  against 200 with no diode; the kit's own deck, as sign-off runs it,
+  passes.
 
 8 Test mode
 ===========

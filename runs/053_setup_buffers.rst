@@ -89,15 +89,53 @@ clock skew (slow)                           1.049 ns            1.037 ns
 boundary comparison                         0.474 ns, 1,250     0.455 ns, 1,176
 ==========================================  ==================  ==================
 
-The remaining shift-mode removal miss is at the two stages of
-``u_reset.u_sync_sample`` (fast corner), where the ECO round's fast-corner
-reading of shift mode (hierarchical) read the same pins above its 0.03 ns
-trigger. ``rst_n`` is timed in shift mode against the mean clock arrival at
-the registers (1.613 ns in flat timing there); that flat timing takes the
-mean over the tiles' registers as well, and sign-off over the tiles as
-blocks, is a likely cause that was not traced.
+On run 052's data the remaining shift-mode removal miss is at the two
+stages of ``u_reset.u_sync_sample`` (fast corner). ``rst_n`` is timed in
+shift mode against the mean clock arrival at the registers (1.613 ns in
+flat timing there); that flat timing takes the mean over the tiles'
+registers as well, and sign-off over the tiles as blocks, is a likely
+cause that was not traced. In run 053's build the second round put three
+delay cells on each of those stages' ``RESET_B`` (its hierarchical reading
+there: -0.024 and -0.020 ns). Run 053's own checks were cut off
+(Section 4), so flat timing of this build is read in run 054, which
+repeats it from an empty build folder.
 
 4 Whole and release sign-off runs
 =================================
 
-RESULTS
+The tile (final database ``1fea5574...``, the same as runs 045 to 052):
+its whole run (``tile.sh``, commit f46ce39, ``--record``) ended in
+SIGNOFF PASS, 29 items passed, setup +0.377 ns, hold +0.092 ns; its
+release run (checkout at 3a757c0, the tile's inputs unchanged) ended in
+SIGNOFF PASS, 30 items passed.
+
+The top (final database ``c9bf6e3e...``): the whole run of the third
+start (commit 943b7f0, 00:19 to 01:27) ended in **SIGNOFF PASS**, 30 items
+passed (frozen, rebuilt, faults and record not applicable). Its figures:
+
+==========================================  ===========================================================
+Figure                                      Run 053, top whole run
+==========================================  ===========================================================
+setup, worst                                +0.0696 ns (func, slow), ``u_sum.g_tile[1].scale_held[2]``
+                                            into ``u_sum.g_tile[1].sc_i[21]``
+hold, worst                                 +0.048 ns (shift, fast), ``u_casc.wcnt_gray[3]`` into
+                                            ``u_casc.u_sync_count.stage1[3]``
+func hold (fast)                            +0.087 ns
+output hold                                 func fast +0.094 ns (``axi_rvalid``), shift fast +0.061 ns
+clock slew, worst                           113 ps
+port skew of ``clk_scan`` (shift)           0.846 ns against 1.2 ns
+static IR drop                              0.387 % of VDD
+mutants caught                              90 % (survivors 9, 23, 30), control 100 %
+coverage                                    99.7 % of lines, 97.95 % of branches
+cells (buffers and ties aside)              16,135
+outline                                     4,198,522 um2
+power                                       159.82 mW
+timed endpoints                             13,139
+==========================================  ===========================================================
+
+The top's release run, started beside the whole run, and the own checks,
+the timing-checks report and the hand-off that followed the whole run were
+cut off at about 01:35, when the machine was shut down; no result of them
+was kept, and the build folder went with the machine. Run 054 builds the
+same commit's inputs again from an empty build folder and runs all of
+them.

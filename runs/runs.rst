@@ -8,8 +8,8 @@ Each run of the physical flow that decided something is listed in the
 following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
-global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21) and runs 050 to 052
-(2026-12-22). Runs 001 to 006 were
+global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21), runs 050 to 052
+(2026-12-22) and runs 053 and 054 (2026-12-22 and 2026-12-23). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -79,4 +79,8 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 051    12-22   top    sign-off            -0.332   -1.17    -0.041   0         0      n/a                  empty build folder, GDS stage at e5149cb; fails slack, electrical, clocks (L21); L19 gone
 052    12-22   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               empty build folder, SIGNOFF PASS, a78b998
 052    12-22   top    sign-off            -0.151   -0.52    0.019    0         0      n/a                  empty build folder, GDS stage at 7188142; slack and electrical open (L21), hold met
+053    12-22   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               run 052's build, whole and release runs SIGNOFF PASS
+053    12-23   top    sign-off            0.070    0.00     0.048    0         0      n/a                  two func rounds, setup buffers, 943b7f0; whole run SIGNOFF PASS
+054    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               ``make -k signoff``, empty build folder, 5af7e10; release PASS
+054    12-23   top    sign-off            0.070    0.00     0.048    0         0      n/a                  the same build; whole and release runs SIGNOFF PASS
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

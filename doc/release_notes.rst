@@ -1,0 +1,56 @@
+==========================
+Covey-DBF Release Notes
+==========================
+
+1 Release 1.0
+=============
+
+Covey-DBF 1.0 is the 16-element receive beamformer of a satcom panel ASIC
+in IHP SG13G2 at 135 MHz: the top level ``covey_dbf`` with four copies of
+the hardened tile partition ``dbf_tile``, nine SRAMs, the cascade
+alignment buffer, the beam-state sequencer, an AXI4-Lite slave and the
+clock and reset controller, with per-tile clock stop and restart and the
+reset distribution.
+
+1.1 Signed off
+--------------
+
+Run 054 (run record 054) built both levels from a clean checkout of
+commit 5af7e10 into an empty build folder with one ``make -k signoff`` at
+the pinned thread counts. The RTL is frozen at commit d6ae4a7; the tag
+``v1.0`` adds documents only to the inputs of that build.
+
+=============  ================================  ================================
+Level          Whole ``signoff`` run             ``signoff run --release``
+=============  ================================  ================================
+``dbf_tile``   SIGNOFF PASS, 29 passed           SIGNOFF PASS, 30 passed
+``covey_dbf``  SIGNOFF PASS, 30 passed           SIGNOFF PASS, 31 passed
+=============  ================================  ================================
+
+Every mode (func, shift) and corner meets setup and hold: the top at
++0.070 ns of setup (func, slow) and +0.048 ns of hold (shift, fast), the
+tile at +0.377 ns and +0.092 ns. DRC with the kit's extra rules, LVS,
+equivalence, gate-level simulation (the stop-and-restart runs included),
+antenna, clocks, electrical, static IR drop (0.387 % at the top) and the
+goals pass at both levels. Flat timing of the top with the tiles'
+netlists meets setup, hold, recovery, removal and gating in func and
+shift at both corners. The hand-off folder (``make handoff``) and its note
+(``doc/integration.rst``, Section 7) come from the same run.
+
+1.2 Open
+--------
+
+The project's own checks that fail in run 054, each in ``signoff/pending``
+and in the README with its figure:
+
+- flat clock skew 1.048 ns at the slow corner against the 0.6 ns target
+  (design review L2), and with it the gating, recovery and removal report,
+  which fails on that check alone;
+- hierarchical against flat slack at the tile pins, up to 0.455 ns against
+  about 0.05 ns (L3);
+- the strict antenna deck, 6 items on 2 gates at a ratio of 200.9 against
+  200 (L5); the kit's deck, as sign-off runs it, passes.
+
+Three top mutants (9, 23, 30) and one tile control mutant (109) survive,
+with both rates above their bars (design review, Section 5). The known
+limitations of the integration document, Section 9, apply.
