@@ -115,10 +115,41 @@ boundary in both modes at both corners. Against run 052's reading (on the
 kit's ``libs.ref`` Liberty, run record 053, Section 3), the shift-mode
 ``rst_n`` removal at ``u_reset.u_sync_sample`` now passes: the second
 round's three delay cells on each stage's ``RESET_B`` (run 053) and the
-platform's Liberty together give +0.243 ns at the fast corner. The two
-stages of the flat skew are a reset synchronizer's first stage, clocked
-early at the root cluster, and a tile-control register on a late leaf of
+platform's Liberty together give +0.243 ns at the fast corner. The ends of
+the flat skew are a tile reset synchronizer's first stage, which sits in
+the clock root cluster, and a tile-control register on a late leaf of
 ``clk_sample`` (design review L2).
+
+A scratch session of flat timing (func, slow), a copy of
+``scripts/flat_timing.tcl`` that also wrote each sink's arrival, read the
+6,550 sinks of the skew group by where they lie (late arrival from the
+``clk_sample`` port):
+
+=============================================  =====  ===============
+Sinks                                          Count  Arrival (ns)
+=============================================  =====  ===============
+tile reset synchronizers (root cluster)        8      2.296 to 2.427
+``clk_cfg`` registers (``u_regs``,             303    2.452 to 2.613
+``u_axi_slave``, ``u_sync_cfg``)
+tiles 1 and 2 (registers and SRAMs)            2,562  2.715 to 2.941
+tiles 0 and 3 (registers and SRAMs)            2,562  2.852 to 3.087
+the top's ``clk_sample`` registers and the     1,115  2.949 to 3.344
+cascade SRAM
+=============================================  =====  ===============
+
+The spread is not one outlier: the ``clk_cfg`` tree as a whole is 0.3 to
+0.9 ns earlier than the top's ``clk_sample`` registers, the root-cluster
+synchronizers 0.9 ns earlier, and tiles 1 and 2 against the top's
+registers alone span 0.63 ns. Meeting 0.6 ns takes a rebalancing of the
+top's tree (later ``clk_cfg`` and synchronizer clocks, which move the hold
+of the ``clk_cfg`` to ``clk_sample`` paths, +0.087 ns at the fast corner
+today), which this session did not build.
+
+The strict antenna deck's net was read in OpenROAD on the final database:
+its checker gives the Metal5 cumulative ratio as 199.95 against 200 (the
+deck 200.9), so the router's antenna round had no violation to repair;
+``repair_antennas -ratio_margin`` at 1, 5 and 10 on that database found no
+violation either.
 
 ``make handoff`` wrote the hand-off folder with the verdicts ``dbf_tile
 SIGNOFF PASS`` and ``covey_dbf SIGNOFF PASS``; ``make signoff`` then exited
