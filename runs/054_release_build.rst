@@ -141,9 +141,20 @@ The spread is not one outlier: the ``clk_cfg`` tree as a whole is 0.3 to
 0.9 ns earlier than the top's ``clk_sample`` registers, the root-cluster
 synchronizers 0.9 ns earlier, and tiles 1 and 2 against the top's
 registers alone span 0.63 ns. Meeting 0.6 ns takes a rebalancing of the
-top's tree (later ``clk_cfg`` and synchronizer clocks, which move the hold
-of the ``clk_cfg`` to ``clk_sample`` paths, +0.087 ns at the fast corner
-today), which this session did not build.
+top's tree: about 0.3 ns more on ``clk_cfg`` (the flow's ``TOP_CFG_STAGES``,
+0 today), about 0.45 ns more on the tile reset synchronizers
+(``TOP_SYNC_STAGES``, 24) and a little on tiles 1 and 2
+(``TOP_TILE_STAGES``). The same scratch sessions read the margins that this
+would spend: from ``clk_cfg`` to ``clk_sample``, setup +0.340 ns (slow,
+``u_control.u_regs.seq_len[1]`` into
+``u_control.u_sequencer.position_after[2]``) and hold +0.087 ns (fast,
+``u_control.u_axi_slave.address[11]`` into
+``u_control.u_access.reload[0]``), and the tile reset release into tile 3,
++0.536 ns of setup in sign-off's run and +0.712 ns of recovery flat (slow).
+A later ``clk_cfg`` of 0.3 ns takes the first two to about +0.04 ns and
+below zero, and a later synchronizer clock of 0.45 ns the third to about
++0.09 ns, so the change needs the repair of those paths with it. It was
+not built.
 
 The strict antenna deck's net was read in OpenROAD on the final database:
 its checker gives the Metal5 cumulative ratio as 199.95 against 200 (the
