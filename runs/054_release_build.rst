@@ -142,9 +142,9 @@ The spread is not one outlier: the ``clk_cfg`` tree as a whole is 0.3 to
 synchronizers 0.9 ns earlier, and tiles 1 and 2 against the top's
 registers alone span 0.63 ns. Meeting 0.6 ns takes a rebalancing of the
 top's tree: about 0.3 ns more on ``clk_cfg`` (the flow's ``TOP_CFG_STAGES``,
-0 today), about 0.45 ns more on the tile reset synchronizers
-(``TOP_SYNC_STAGES``, 24) and a little on tiles 1 and 2
-(``TOP_TILE_STAGES``). The same scratch sessions read the margins that this
+4 today), about 0.45 ns more on the tile reset synchronizers
+(``TOP_SYNC_STAGES``, 13 today at about 0.155 ns a stage, so three more)
+and a little on tiles 1 and 2 (``TOP_TILE_STAGES``, 6 7 6 5 today). The same scratch sessions read the margins that this
 would spend: from ``clk_cfg`` to ``clk_sample``, setup +0.340 ns (slow,
 ``u_control.u_regs.seq_len[1]`` into
 ``u_control.u_sequencer.position_after[2]``) and hold +0.087 ns (fast,
