@@ -139,18 +139,27 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts_top.tcl
 
 # Buffers in the hand-built trunks ahead of the top's clk_sample and clk_cfg
 # trees, which balance them with the tile insertion, and along the trunk of
-# each tile from tile 0 to tile 3 (pre_cts_top.tcl, run 029)
+# each tile from tile 0 to tile 3 (pre_cts_top.tcl, run 029). Run 054's
+# flat skew of 1.048 ns (slow) came from groups, not one sink: the clk_cfg
+# registers at 2.45 to 2.61 ns, tiles 1 and 2 from 2.72 ns, the top's
+# clk_sample registers up to 3.34 ns. Three more clk_cfg stages (4 to 7,
+# about 0.1 ns each at the tree stage) and one more on tiles 1 and 2 (7 and
+# 6 to 8 and 7) took it to 0.543 ns in run 055. The clk_cfg stages spend
+# the setup of the clk_cfg to clk_sample paths (+0.340 ns in run 054).
 export TOP_SAMPLE_STAGES      ?= 8
-export TOP_CFG_STAGES         ?= 4
-export TOP_TILE_STAGES        ?= 6 7 6 5
+export TOP_CFG_STAGES         ?= 7
+export TOP_TILE_STAGES        ?= 6 8 7 5
 
 # Buffers in the clock chain of each tile's reset synchronizer. Run 033's 24
 # stages put the synchronizers 1.5 ns after the tile's registers at the
 # slow corner (0.155 ns a stage after extraction, against the 0.105 ns
 # that had been assumed), which cost tile 1 0.9 ns of recovery in flat
-# timing and tile 0 its scan_out hold. Thirteen stages aim the
-# synchronizers at the tile clock pin plus the tile's own insertion.
-export TOP_SYNC_STAGES        ?= 13
+# timing and tile 0 its scan_out hold. Thirteen stages aimed the
+# synchronizers at the tile clock pin plus the tile's own insertion, but
+# left them at 2.30 to 2.43 ns in run 054's flat timing, 0.3 to 0.8 ns
+# ahead of the tiles' registers and the late end of the skew; seventeen
+# put them at 2.75 to 3.00 ns (run 055).
+export TOP_SYNC_STAGES        ?= 17
 
 # Buffers ahead of the clk_cfg multiplexer's test input, which stand in for
 # the divider and its gate in shift mode (1.85 ns at the slow corner in run
