@@ -342,7 +342,9 @@ suggested.
        Func mode keeps the bound to the synchronizers.
      - sign-off slack items recovery/shift and removal/shift; flat timing
        ``rst_n`` checks in ``doc/timing_checks.rst``
-     - fixed: run 054 meets recovery and removal in func and shift at every
+     - fixed: runs 054 and 055 meet recovery and removal in func and shift
+       (run 055: flat ``rst_n`` removal in shift mode +0.781 ns slow and
+       +0.234 ns fast). Run 054 meets recovery and removal in func and shift at every
        corner, in sign-off's whole runs of both levels and in flat timing
        (``doc/timing_checks.rst``): flat ``rst_n`` removal in shift mode
        +0.739 ns (slow) and +0.243 ns (fast) over 7,106 endpoints, func
@@ -360,7 +362,11 @@ suggested.
        are shown apart. The cascade SRAM's read clock moved onto the register
        tree, and the synchronizer clock chains were shortened (L4).
      - ``make check-flat``; the bad-input case of ``tests/test_checks.sh``
-     - open: run 054: 1.048 ns (slow), from ``u_reset.u_sync_tile2.stage1``
+     - fixed in run 055 (commit c022b1d: ``clk_cfg`` trunk 4 to 7 stages,
+       tile reset synchronizer chains 13 to 17, tiles 1 and 2 one trunk
+       stage more): 0.543 ns (slow) and 0.345 ns (fast), ``make check-flat``
+       passes, and so does sign-off's whole run of that top (run record
+       055). Run 054: 1.048 ns (slow), from ``u_reset.u_sync_tile2.stage1``
        (2.296 ns) to ``u_control.g_tile[1].u_tile_ctrl.settle[0]``
        (3.343 ns), and 0.569 ns (fast); insertion 3.343 ns; the divider at
        0.291 ns, left out; its data paths meet setup (+5.630 ns) and hold
@@ -368,8 +374,8 @@ suggested.
        Section 3): tile reset synchronizers in the root cluster 2.296 to
        2.427 ns, ``clk_cfg`` registers 2.452 to 2.613 ns, tiles 2.715 to
        3.087 ns, the top's ``clk_sample`` registers 2.949 to 3.344 ns, so
-       closing it is a rebalancing of the top's tree, not built. The
-       measure fails on its bad input. Earlier: 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
+       closing it was a rebalancing of the top's trunks. The measure fails
+       on its bad input. Earlier: 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -402,7 +408,7 @@ suggested.
        the boundary comparison from 0.474 ns on 1,250 pins to 0.455 ns on
        1,176 (element inputs in shift hold remain). Run 054 (platform's
        Liberty): up to 0.455 ns (shift hold, slow, element inputs), 1,161
-       pin differences above 0.05 ns
+       pin differences above 0.05 ns; run 055: 0.463 ns, 1,251
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -430,7 +436,9 @@ suggested.
        global routing on a one-track overflow beside the cascade port
        buffers in run 038's first start.
      - ``make check-antenna``
-     - open: run 054: 6 items on 2 gates, the ``D`` input of
+     - open: run 055: 8 items on 2 gates, the ``D`` input of
+       ``u_sum.p23_i[2]``, cumulative ratio 200.86 against 200 up to
+       TopMetal1, no diode. Run 054: 6 items on 2 gates, the ``D`` input of
        ``u_sum.g_tile[2].scale_held[4]`` on ``net4592`` (from the repeater
        ``wire4594``), cumulative ratio 200.9 against 200, 150.7 of it on
        Metal4, no diode; nothing at the tile boundary or on the cascade
@@ -821,9 +829,10 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run in run 054: fails, up to 0.455 ns
+Hierarchical against flat timing on every boundary path    L3           run in run 055: fails, up to 0.463 ns
 A whole top sign-off run with the decks and gatesim        L1 to L21    run 054: SIGNOFF PASS, decks and gatesim
-                                                                        included, and the release run too
+                                                                        included, and the release run too; run 055:
+                                                                        SIGNOFF PASS (no release run)
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by

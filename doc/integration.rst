@@ -371,6 +371,13 @@ them current.
   against 200 with no diode; the kit's own deck, as sign-off runs it,
   passes.
 
+After the release, run 055 built the top again with the clock trunks of
+commit c022b1d (run record 055): its whole run ends in SIGNOFF PASS, and
+flat timing passes with a skew of 0.543 ns (slow), so the first item above
+is closed at that commit; the boundary comparison (0.463 ns) and the strict
+antenna deck (8 items on 2 gates, ratio 200.86) stay open. A hand-off of
+run 055 is made by ``make handoff`` on its build; none was written.
+
 8 Test mode
 ===========
 

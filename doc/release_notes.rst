@@ -54,3 +54,15 @@ and in the README with its figure:
 Three top mutants (9, 23, 30) and one tile control mutant (109) survive,
 with both rates above their bars (design review, Section 5). The known
 limitations of the integration document, Section 9, apply.
+
+2 After 1.0
+===========
+
+Commit c022b1d balances the top's clock trunks (``clk_cfg`` 4 to 7
+stages, tile reset synchronizer chains 13 to 17, tiles 1 and 2 one stage
+more). Run 055 built the top on it, with the tile of run 054: the top's
+whole run ends in SIGNOFF PASS (31 passed; setup +0.031 ns, hold
++0.096 ns), flat timing passes with a skew of 0.543 ns (slow) and the
+gating, recovery and removal report passes. It has no release run and was
+not built from an empty folder; the boundary comparison and the strict
+antenna deck stay open (run record 055).

@@ -9,7 +9,7 @@ following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
 global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21), runs 050 to 052
-(2026-12-22) and runs 053 and 054 (2026-12-22 and 2026-12-23). Runs 001 to 006 were
+(2026-12-22) and runs 053 to 055 (2026-12-22 and 2026-12-23). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -83,4 +83,5 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 053    12-23   top    sign-off            0.070    0.00     0.048    0         0      n/a                  two func rounds, setup buffers, 943b7f0; whole run SIGNOFF PASS
 054    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               ``make -k signoff``, empty build folder, 5af7e10; release PASS
 054    12-23   top    sign-off            0.070    0.00     0.048    0         0      n/a                  the same build; whole and release runs SIGNOFF PASS
+055    12-23   top    sign-off            0.031    0.00     0.096    0         0      n/a                  clock trunks c022b1d, run 054's tile; SIGNOFF PASS, flat skew 0.543
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
