@@ -131,9 +131,11 @@ passes in every mode and corner), and the later synchronizers spent the
 tile reset release margin (+0.298 ns at its worst). The strict antenna
 deck still fails, on another net of the same class as run 054's (a
 register input on a long net without a diode, just over the deck's
-cumulative ratio). CI was run on the commit of this record (Section 5).
+cumulative ratio).
 
 5 CI
 ====
 
-RESULT
+``.ci/run`` from a clean clone with an empty HOME passed 13 of 13 steps at
+commit 971dd42 (05:45 to 06:07), which holds this record; the commit after
+it adds this section's text only.
