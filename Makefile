@@ -54,7 +54,7 @@ define abstract_views
 	  case $$corner in slow) spef=$(corner_spef_slow);; typ) spef=$(corner_spef_typ);; fast) spef=$(corner_spef_fast);; esac; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(2) \
-	    VIEWS_INPUT_SLEW=$(VIEWS_INPUT_SLEW) VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) || exit 1; \
+	    VIEWS_INPUT_SLEW=$(VIEWS_INPUT_SLEW) VIEWS_INPUT_SLEW_MIN=$(VIEWS_INPUT_SLEW_MIN) VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) || exit 1; \
 	  test -f $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
 	  sed -i "1s/^library (\(.*\))/library (\1_$$corner)/" \
 	    $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
@@ -96,6 +96,12 @@ eco_untimed_hold_covey_dbf := beam_* axi_*
 eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=scan_mode \
   ECO_UNTIMED_HOLD_PINS="u_tile*/*" ECO_DONT_USE_EXTRA=sg13g2_buf_1 ECO_CLOCK_SLEW_LIMIT=0.15 \
   ECO_CHAIN_SETUP_SLACK=0.3 ECO_CHAIN_SETUP_SLEW=0.5 ECO_CHAIN_SETUP_CELL=sg13g2_buf_4
+# At the top, each round puts a diode beside every gate pin at 0.9 of the
+# antenna rule or above (antenna_near.tcl): the strict deck read the D input
+# of u_sum.p23_i[2] at 200.86 against 200 in run 055, where OpenROAD's
+# checker read 199.91. The tile's nets gave the strict deck no item in runs
+# 048 to 055, and its signed-off database is left as it is.
+eco_antenna_covey_dbf := ECO_ANTENNA_NEAR=0.9
 # Hold that the round cannot time with both corners loaded is read with the
 # fast corner alone ahead of the round (eco_port_hold.tcl), one session a
 # mode, and met by delay cells in it: in shift mode the scan outputs and the
@@ -130,7 +136,7 @@ define eco_round
 	  test -s $(call results,$(1))/eco_port_hold_$(m).txt) || exit 1;)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2)$(3) \
 	  ECO_MODE=$(2) ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics \
-	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") $(eco_chain_$(1)) \
+	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") $(eco_chain_$(1)) $(eco_antenna_$(1)) \
 	  $(eco_port_hold_$(1)) $(4) ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
 	test -f $(call results,$(1))/eco_$(2).done
 	$(call orfs,$(1)) do-6_report
@@ -371,10 +377,11 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # The tiles' GDS is merged into the top's, so it counts too
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
-	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_port_hold_$(TOP)) $(foreach m,$(eco_hold_modes_$(TOP)),$(m): $(eco_hold_$(m)_$(TOP)))" \
+	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_antenna_$(TOP)) $(eco_port_hold_$(TOP)) $(foreach m,$(eco_hold_modes_$(TOP)),$(m): $(eco_hold_$(m)_$(TOP)))" \
 	  > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
 	  flow/scripts/sync_pairs.tcl flow/scripts/chain_buffers.tcl flow/scripts/eco_port_hold.tcl \
+	  flow/scripts/antenna_near.tcl \
 	  flow/scripts/fastroute_top.tcl $(TOP_STAMPS)/gds.settings)
 
 # The tiles' GDS is merged only here, so it is named at this stage, whose

@@ -175,6 +175,17 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
 
+# Gate pins near the rule get a diode, where ECO_ANTENNA_NEAR is set (the
+# top), since the kit's deck reads some nets above the rule that the
+# checker reads just under it (antenna_near.tcl). The antenna rounds below
+# then repair what that route breaks, and the pins still near the rule at
+# the end are counted in the log.
+if { [env_var_exists_and_non_empty ECO_ANTENNA_NEAR] } {
+  source [file join [file dirname [info script]] antenna_near.tcl]
+  set near_report $::env(REPORTS_DIR)/eco_${mode}_antenna_near.rpt
+  set near_diodes [antenna_near_diodes [antenna_near_pins $::env(ECO_ANTENNA_NEAR) $near_report] $route_args]
+}
+
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas
@@ -186,6 +197,10 @@ while { [check_antennas] && $rounds < 3 } {
 set left [check_antennas]
 if { $left } {
   utl::warn FLW 993 "$left antenna violations remain after the ECO"
+}
+if { [env_var_exists_and_non_empty ECO_ANTENNA_NEAR] } {
+  set near [antenna_near_pins $::env(ECO_ANTENNA_NEAR) $near_report]
+  utl::info FLW 968 "$near_diodes diodes at pins near the antenna rule; [llength $near] pins at or above $::env(ECO_ANTENNA_NEAR) of it at the end of the round"
 }
 if { ![design_is_routed] } {
   utl::error FLW 994 "the ECO left unrouted nets"

@@ -14,16 +14,25 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 
 # Constraints without a driving cell on the clock port, because
 # write_timing_model would count that cell into every arc and the top
-# would see hold about 25 ps better than flat timing does. The other inputs
-# take the slew that the view allows at its pins (max_transition, added
-# with the derates after this step), since each constraint is a single
-# value and the top's weaker drivers gave up to 1.15 ns there (run 033).
-set input_slew $::env(VIEWS_INPUT_SLEW)
+# would see hold about 25 ps better than flat timing does. Each constraint
+# of a view is a single value, timed at one input slew: setup at the
+# largest slew that the view allows at its pins (max_transition, added with
+# the derates after this step), since the top's weaker drivers gave up to
+# 1.15 ns there (run 033); hold at the smallest that a driver can give
+# (write_timing_model takes the -min transition for hold), since a slower
+# edge reaches the registers later. Timed at 0.8 ns for both, the views
+# read hold at the element inputs up to 0.28 ns better than flat timing of
+# run 055's top in func mode, where the top delivers 0.02 to 0.12 ns.
+set input_slew     $::env(VIEWS_INPUT_SLEW)
+set input_slew_min $::env(VIEWS_INPUT_SLEW_MIN)
+if { !($input_slew_min > 0 && $input_slew_min <= $input_slew) } {
+  utl::error FLW 943 "views' input slews $input_slew_min (min) and $input_slew (max) are out of order"
+}
 set source [open $::env(MODE_SDC)]
 set text [read $source]
 close $source
-set changed [regsub -all -line {^(\s*)set_driving_cell\s.*\[all_inputs\]\s*$} $text \
-  "\\1set_input_transition $input_slew \[all_inputs -no_clocks\]" text]
+set changed [regsub -all -line {^([ \t]*)set_driving_cell\s.*\[all_inputs\]\s*$} $text \
+  "\\1set_input_transition -max $input_slew \[all_inputs -no_clocks\]\n\\1set_input_transition -min $input_slew_min \[all_inputs -no_clocks\]" text]
 if { $changed == 0 } {
   utl::error FLW 941 "no set_driving_cell on all_inputs in $::env(MODE_SDC)"
 }
