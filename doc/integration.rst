@@ -292,7 +292,13 @@ when it is unset. The effective constraints are taken from the slow corner,
 because the reference pins of the port delays differ from corner to corner.
 The tile's timing views are timed on the parasitics of the tile's sign-off
 extraction, with the 1.05 and 0.95 derates of its constraints, and the top's
-on the flow's own extraction (``6_final.spef``). The tile's views can also be
+on the flow's own extraction (``6_final.spef``). Each view's setup
+constraints are timed at an input slew of 0.8 ns, the ``max_transition``
+that the tile's views put on its inputs, and its hold constraints at
+0.01 ns (``flow/dbf_tile/views.mk``), below the fastest edge at a tile pin
+of run 055's top, so that a faster edge than the one timed cannot make
+hold worse than the view shows (from commit 758a3b0; the views of run 054
+timed both at 0.8 ns). The tile's views can also be
 written from its clock tree stage (``make tile-abstract
 TILE_VIEW_STAGE=cts``) so that the top can start before the tile is routed.
 

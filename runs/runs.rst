@@ -84,4 +84,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 054    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               ``make -k signoff``, empty build folder, 5af7e10; release PASS
 054    12-23   top    sign-off            0.070    0.00     0.048    0         0      n/a                  the same build; whole and release runs SIGNOFF PASS
 055    12-23   top    sign-off            0.031    0.00     0.096    0         0      n/a                  clock trunks c022b1d, run 054's tile; SIGNOFF PASS, flat skew 0.543
+056    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               ``make -k signoff``, empty build folder, 0c07b93; release PASS
+056    12-23   top    sign-off            0.031    0.00     0.096    0         0      n/a                  the same build (c022b1d trunks); whole and release runs SIGNOFF PASS
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
