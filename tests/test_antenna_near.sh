@@ -27,7 +27,8 @@ failures=0
 
 # Two nets: the D input of a register at 199.91 of 200 on Metal4 (with a
 # diffusion-credited rule above it on Metal5, which must not count), and a
-# buffer input far under the rule
+# delay cell input under the rule on Metal2 and over it on Metal3, where the
+# checker marks the line as violated
 cat > "$work/good.rpt" <<'REPORT'
 Net: net1180
   Pin:   u_sum.p23_i\[2\]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
@@ -61,6 +62,12 @@ Net: _00000_
       Cumulative area ratio:   13.63
       Required ratio:  200.00 (Cumulative area) 
 
+    Layer: Metal3
+      Partial area ratio:  202.52
+      Required ratio:    0.00 (Gate area) 
+      Cumulative area ratio:  216.15
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
 
 REPORT
 sed '0,/Layer: Metal4/s//Layer: Metal4\n      Antenna diode area:    0.00/' "$work/good.rpt" > "$work/unknown_line.rpt"
@@ -91,10 +98,11 @@ TCL
 
 run_reader "$work/good.rpt" > "$work/good.log" 2>&1
 status=$?
-expected="NEAR 0.9 1
-NEAR 0.9995 1
-NEAR 1.0 0
-PIN u_sum.p23_i\\[2\\]\$_DFF_PN0_/D 0.9995 Metal4"
+expected="NEAR 0.9 2
+NEAR 0.9995 2
+NEAR 1.0 1
+PIN u_sum.p23_i\\[2\\]\$_DFF_PN0_/D 0.9995 Metal4
+PIN hold4082/A 1.0808 Metal3"
 if [ $status -eq 0 ] && [ "$(grep -E '^(NEAR|PIN) ' "$work/good.log")" == "$expected" ]; then
     echo "test_antenna_near: good report read as expected"
 else
@@ -113,11 +121,11 @@ expect_fail() {
         failures=$((failures + 1))
     fi
 }
-expect_fail unknown_line "FLW-0961"
-expect_fail no_ratio     "FLW-0960"
-expect_fail no_pin       "FLW-0962"
-expect_fail empty        "FLW-0962"
-expect_fail missing      "FLW-0959"
+expect_fail unknown_line "FLW-0703"
+expect_fail no_ratio     "FLW-0702"
+expect_fail no_pin       "FLW-0704"
+expect_fail empty        "FLW-0704"
+expect_fail missing      "FLW-0701"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL test_antenna_near: $failures cases"

@@ -25,7 +25,7 @@ proc antenna_near_pins { fraction report } {
 # ratio without its rule or a report without any pin stops the session
 proc antenna_near_read { fraction report } {
   if { ![file readable $report] } {
-    utl::error FLW 959 "cannot read antenna report $report"
+    utl::error FLW 701 "cannot read antenna report $report"
   }
   set source [open $report]
   set net ""
@@ -45,9 +45,9 @@ proc antenna_near_read { fraction report } {
       continue
     } elseif { [regexp {^(Partial|Cumulative) area ratio:\s+([0-9.]+)$} $line -> kind value] } {
       continue
-    } elseif { [regexp {^Required ratio:\s+([0-9.]+) \((Gate area|Cumulative area|Side area|Cumulative side area)\)$} $line -> required kind] } {
+    } elseif { [regexp {^Required ratio:\s+([0-9.]+) \((Gate area|Cumulative area|Side area|Cumulative side area)\)( \(VIOLATED\))?$} $line -> required kind] } {
       if { $value == "" } {
-        utl::error FLW 960 "antenna report $report: a required ratio without its ratio: $line"
+        utl::error FLW 702 "antenna report $report: a required ratio without its ratio: $line"
       }
       # Side-area rules and rules of zero (no limit) are not the gate rule;
       # a diffusion-credited rule reads far above any ratio here
@@ -63,11 +63,11 @@ proc antenna_near_read { fraction report } {
     } elseif { $line == "" || [string match {\[INFO ANT-*} $line] } {
       continue
     }
-    utl::error FLW 961 "antenna report $report: unparsed line: $line"
+    utl::error FLW 703 "antenna report $report: unparsed line: $line"
   }
   close $source
   if { $lines == 0 || [dict size $worst] == 0 } {
-    utl::error FLW 962 "antenna report $report holds no pin"
+    utl::error FLW 704 "antenna report $report holds no pin"
   }
   set near {}
   dict for {key entry} $worst {
@@ -84,14 +84,14 @@ proc antenna_near_diodes { near route_args } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if { $master == "NULL" } {
-    utl::error FLW 963 "no sg13g2_antennanp master"
+    utl::error FLW 705 "no sg13g2_antennanp master"
   }
   set targets {}
   foreach entry $near {
     lassign $entry net_name pin_name ratio layer
     set net [$block findNet $net_name]
     if { $net == "NULL" } {
-      utl::error FLW 964 "antenna report names net $net_name, which the block lacks"
+      utl::error FLW 706 "antenna report names net $net_name, which the block lacks"
     }
     set found "NULL"
     foreach iterm [$net getITerms] {
@@ -100,13 +100,13 @@ proc antenna_near_diodes { near route_args } {
       }
     }
     if { $found == "NULL" } {
-      utl::error FLW 965 "antenna report names pin $pin_name, which net $net_name lacks"
+      utl::error FLW 707 "antenna report names pin $pin_name, which net $net_name lacks"
     }
     if { [$net getSigType] == "CLOCK" } {
-      utl::info FLW 966 "clock net $net_name left out: $pin_name at [format %.3f $ratio] of the rule on $layer"
+      utl::info FLW 708 "clock net $net_name left out: $pin_name at [format %.3f $ratio] of the rule on $layer"
       continue
     }
-    utl::info FLW 967 "diode at $pin_name on $net_name: [format %.3f $ratio] of the rule on $layer"
+    utl::info FLW 709 "diode at $pin_name on $net_name: [format %.3f $ratio] of the rule on $layer"
     lappend targets [list $net $found]
   }
   if { [llength $targets] == 0 } {

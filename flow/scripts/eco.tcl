@@ -200,7 +200,7 @@ if { $left } {
 }
 if { [env_var_exists_and_non_empty ECO_ANTENNA_NEAR] } {
   set near [antenna_near_pins $::env(ECO_ANTENNA_NEAR) $near_report]
-  utl::info FLW 968 "$near_diodes diodes at pins near the antenna rule; [llength $near] pins at or above $::env(ECO_ANTENNA_NEAR) of it at the end of the round"
+  utl::info FLW 710 "$near_diodes diodes at pins near the antenna rule; [llength $near] pins at or above $::env(ECO_ANTENNA_NEAR) of it at the end of the round"
 }
 if { ![design_is_routed] } {
   utl::error FLW 994 "the ECO left unrouted nets"

@@ -26,7 +26,7 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 set input_slew     $::env(VIEWS_INPUT_SLEW)
 set input_slew_min $::env(VIEWS_INPUT_SLEW_MIN)
 if { !($input_slew_min > 0 && $input_slew_min <= $input_slew) } {
-  utl::error FLW 943 "views' input slews $input_slew_min (min) and $input_slew (max) are out of order"
+  utl::error FLW 712 "views' input slews $input_slew_min (min) and $input_slew (max) are out of order"
 }
 set source [open $::env(MODE_SDC)]
 set text [read $source]
