@@ -126,7 +126,13 @@ proc antenna_near_diodes { near route_args } {
   foreach target $targets {
     lassign $target net iterm
     set location [[$iterm getInst] getLocation]
-    set diode [odb::dbInst_create $block $master antenna_near_[incr ::antenna_near_count]]
+    # Each round of the stage runs in a session of its own, so the name
+    # goes past those that an earlier round gave
+    while { [$block findInst antenna_near_[incr ::antenna_near_count]] != "NULL" } {}
+    set diode [odb::dbInst_create $block $master antenna_near_$::antenna_near_count]
+    if { $diode == "NULL" } {
+      utl::error FLW 711 "cannot create diode antenna_near_$::antenna_near_count"
+    }
     $diode setLocation {*}$location
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
