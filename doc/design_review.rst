@@ -408,7 +408,28 @@ suggested.
        the boundary comparison from 0.474 ns on 1,250 pins to 0.455 ns on
        1,176 (element inputs in shift hold remain). Run 054 (platform's
        Liberty): up to 0.455 ns (shift hold, slow, element inputs), 1,161
-       pin differences above 0.05 ns; run 055: 0.463 ns, 1,251
+       pin differences above 0.05 ns; run 055: 0.463 ns, 1,251 (run 056
+       the same). A third change (commits 75ccd8a and 758a3b0, run 058)
+       times the views' hold at a 0.01 ns input slew, below the fastest
+       edge that run 055's top gives at a tile pin (0.016 ns), and their
+       setup at 0.8 ns as before: a scalar constraint timed at the largest
+       slew reads hold too well, since a slower edge reaches the registers
+       later. Written so (at 0.02 ns) on run 055's data, the comparison
+       fell to 0.269 ns on 505 pins and the element inputs agree in func
+       mode to 0.016 ns (scratch run, run record 057). Two causes remain,
+       read in scratch path reports of both forms: setup at ``rst_n`` and
+       ``scan_in`` in func mode, which the views read up to 0.27 ns worse
+       since they time it at 0.8 ns where the top delivers 0.39 ns at most
+       (pessimistic); and hold at the element inputs, ``scan_in`` and
+       ``rst_n`` in shift mode, read up to 0.165 ns better, because the
+       ``clk_scan`` port budgets count from the mean clock arrival at the
+       registers, which sign-off takes over the top's registers in the
+       hierarchical form (``u_casc.cascade_term[22]``, 3.612 ns, slow) and
+       over the tiles' registers as well in the flat form
+       (``u_tile3/u_fir.filtered_q[21]``, 3.464 ns): a difference of the
+       port budgets' reference, not of the views. Run 058 (the full build with
+       those views): up to 0.255 ns (func setup, slow, ``scan_in``,
+       pessimistic), 474 pin differences above 0.05 ns
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -436,7 +457,7 @@ suggested.
        global routing on a one-track overflow beside the cascade port
        buffers in run 038's first start.
      - ``make check-antenna``
-     - open: run 055: 8 items on 2 gates, the ``D`` input of
+     - fixed: run 058: the strict deck finds 0 items on 0 gates, with a diode beside every gate pin at 0.9 of the rule or above by OpenROAD's checker in each top ECO round (``flow/scripts/antenna_near.tcl``; 34 and 5 diodes); sign-off's antenna check passes. Before: run 055: 8 items on 2 gates, the ``D`` input of
        ``u_sum.p23_i[2]``, cumulative ratio 200.86 against 200 up to
        TopMetal1, no diode. Run 054: 6 items on 2 gates, the ``D`` input of
        ``u_sum.g_tile[2].scale_held[4]`` on ``net4592`` (from the repeater
@@ -829,7 +850,7 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run in run 055: fails, up to 0.463 ns
+Hierarchical against flat timing on every boundary path    L3           run in run 058: fails, up to 0.255 ns
 A whole top sign-off run with the decks and gatesim        L1 to L21    run 054: SIGNOFF PASS, decks and gatesim
                                                                         included, and the release run too; run 055:
                                                                         SIGNOFF PASS (no release run)

@@ -66,3 +66,30 @@ whole run ends in SIGNOFF PASS (31 passed; setup +0.031 ns, hold
 gating, recovery and removal report passes. It has no release run and was
 not built from an empty folder; the boundary comparison and the strict
 antenna deck stay open (run record 055).
+
+3 Release 1.1
+=============
+
+Release 1.1 (tag ``v1.1``) is run 058 (run record 058): one ``make -k
+signoff`` from a clean checkout into an empty build folder, started at
+commit 32542f3 and moved to de2b9cc before the top's GDS stage, the only
+stage that reads the file that differs. Over 1.0 it carries the balanced
+clock trunks of commit c022b1d (built from an empty folder in run 056 as
+well), a diode beside every gate pin at 0.9 of the antenna rule or above in
+the top's ECO rounds, and tile views whose hold is timed at a 0.01 ns input
+slew.
+
+=============  ================================  ================================
+Level          Whole ``signoff`` run             ``signoff run --release``
+=============  ================================  ================================
+``dbf_tile``   SIGNOFF PASS, 29 passed           SIGNOFF PASS, 30 passed
+``covey_dbf``  SIGNOFF PASS, 30 passed           SIGNOFF PASS, 31 passed
+=============  ================================  ================================
+
+The top meets setup by +0.048 ns (func, slow) and hold by +0.088 ns; the
+tile's database and figures are those of 1.0. Flat timing of the top with
+the tiles' netlists passes in func and shift at both corners with a clock
+skew of 0.525 ns (slow) against 0.6 ns (design review L2), the gating,
+recovery and removal report passes, and the strict antenna deck finds no
+item (L5). Open: the hierarchical against flat comparison at the tile
+pins, up to 0.255 ns on 474 pins (L3), and the mutant survivors of 1.0.

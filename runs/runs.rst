@@ -86,4 +86,7 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 055    12-23   top    sign-off            0.031    0.00     0.096    0         0      n/a                  clock trunks c022b1d, run 054's tile; SIGNOFF PASS, flat skew 0.543
 056    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               ``make -k signoff``, empty build folder, 0c07b93; release PASS
 056    12-23   top    sign-off            0.031    0.00     0.096    0         0      n/a                  the same build (c022b1d trunks); whole and release runs SIGNOFF PASS
+057    12-23   top    GDS                 n/a      n/a      n/a      0         n/a    n/a                  near-limit diodes, first try; stopped in the ECO round (reader)
+058    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               empty build folder, de2b9cc; release PASS
+058    12-23   top    sign-off            0.048    0.00     0.088    0         0      n/a                  the same build; whole and release PASS; strict antenna 0 items
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

@@ -9,31 +9,27 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 055, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 058, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-![Routed tile (run 054; the picture has not changed since run 038, and the tile's database is that of runs 045 to 055): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
+![Routed tile (run 054; the picture has not changed since run 038, and the tile's database is that of runs 045 to 058): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
-Release 1.0 (tag `v1.0`, notes in `doc/release_notes.rst`) is run 054: one
-`make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-5af7e10 into an empty build folder on a new machine, with `signoff run
---release` at both levels beside it (run record 054). Both levels are
+Release 1.1 (tag `v1.1`, notes in `doc/release_notes.rst`) is run 058: one
+`make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout into an
+empty build folder (started at commit 32542f3 and moved to de2b9cc before
+the top's GDS stage, which alone reads the changed file; run record 058),
+with `signoff run --release` at both levels beside it. Both levels are
 **signed off** there: whole runs SIGNOFF PASS (tile 29 passed, top 30
-passed, DRC with the kit's extra rules and LVS among them) and release runs
-SIGNOFF PASS (30 and 31 passed).
-
-After the release, commit c022b1d balanced the top's clock trunks for the
-flat skew of design review L2, and run 055 built the top again on it (the
-tile unchanged, on a copy of run 054's build folder; run record 055). Its
-top whole run ends in SIGNOFF PASS (31 passed), and flat timing of the top
-with the tiles' netlists now passes in full: skew 0.543 ns against 0.6 ns,
-setup, hold, recovery, removal and gating met in func and shift at both
-corners; the gating, recovery and removal report passes. Run 055 has no
-release run and was not built from an empty folder. Of the project's own
-checks (`make -k checks`), two stay open, each in `signoff/pending`: the
-hierarchical against flat comparison at the tile pins, up to 0.463 ns
-(L3), and the strict antenna deck, 8 items on 2 gates at a ratio of 200.86
-against 200 (L5). The RTL is frozen at commit d6ae4a7. Figures in the table
-below name their run: the tile's are run 054's, whose tile run 055 reuses.
+passed, DRC with the kit's extra rules and LVS among them) and release
+runs SIGNOFF PASS (30 and 31 passed). Flat timing of the top with the
+tiles' netlists passes in full (skew 0.525 ns against 0.6 ns), the gating,
+recovery and removal report passes, and the strict antenna deck finds no
+item (design review L5, fixed by diodes at gate pins near the rule). Of the
+project's own checks (`make -k checks`) one stays open, in
+`signoff/pending`: the hierarchical against flat comparison at the tile
+pins, up to 0.255 ns on 474 pins (L3). Release 1.0 (tag `v1.0`) is run 054;
+run 056 built the balanced clock trunks of commit c022b1d from an empty
+folder (SIGNOFF PASS at both levels, whole and release). The RTL is frozen
+at commit d6ae4a7. Figures in the table below name their run.
 
 ## Targets and results
 
@@ -43,11 +39,12 @@ extracted parasitics. Run 054 built both levels from a clean checkout of
 commit 5af7e10 into an empty build folder at the pinned thread counts
 (eight flow threads, twelve for the top's detailed routing, six for each
 sign-off run), in one `make -k signoff` (run record 054, the release).
-Run 055 built the top again at commit c022b1d's trunk settings on run
-054's tile (run record 055). The RTL is that of d6ae4a7 and the testbench
-that of be84b58. The tile's final database has the SHA-256 of runs 045 to
-054 (`1fea5574...`); the top's is `c9bf6e3e...` in runs 053 and 054 and
-`8f681b77...` in run 055.
+Run 058 built both levels again from an empty build folder with the
+near-limit antenna diodes and the views' hold slew (run record 058). The
+RTL is that of d6ae4a7 and the testbench that of be84b58. The tile's final
+database has the SHA-256 of runs 045 to 058 (`1fea5574...`); the top's is
+`c9bf6e3e...` in runs 053 and 054, `8f681b77...` in runs 055 and 056 and
+`e6b06d81...` in run 058.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -58,15 +55,15 @@ that of be84b58. The tile's final database has the SHA-256 of runs 045 to
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | run 054, 5af7e10 |
-| Top setup and hold, every mode and corner | no negative slack | setup +0.031 ns (func, slow, `u_sum.g_tile[1].scale_held[2]` into `u_sum.g_tile[1].sc_i[21]`); hold +0.096 ns (shift, fast), +0.099 ns (func, fast); recovery, removal and gating met in func and shift at every corner (run 054: setup +0.070 ns, hold +0.048 ns) | run 055, c022b1d |
+| Top setup and hold, every mode and corner | no negative slack | setup +0.048 ns (func, slow); hold +0.088 ns; recovery, removal and gating met in func and shift at every corner (run 056: setup +0.031 ns, hold +0.096 ns; run 054: +0.070 ns, +0.048 ns) | run 058, de2b9cc |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.543 ns (slow), 0.345 ns (fast) (run 054: 1.048 ns, missed, L2) | `make check-flat` in run 055, c022b1d |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 3.294 ns (slow) | `make check-flat` in run 055, c022b1d |
-| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.031 ns (func, slow), hold +0.097 ns (func, fast) and +0.087 ns (shift, fast), beam outputs +0.133 ns (hold, fast); recovery, removal (`rst_n` in shift mode +0.234 ns, fast) and gating met (run 054: met as well) | `make check-flat` in run 055, c022b1d |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | up to 0.463 ns (shift hold, slow, element inputs), 1,251 pin differences over 0.05 ns (run 054: 0.455 ns, 1,161); at the element inputs 0.36 ns falls to 0.06 ns with views written at the delivered input slews (run 041) | `make check-boundary` in run 055, c022b1d; run 041 |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.369 % (run 055) | runs 054 and 055 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.525 ns (slow), 0.336 ns (fast) (runs 055 and 056: 0.543 ns; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 058, de2b9cc |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.282 ns (slow) | `make check-flat` in run 058, de2b9cc |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.048 ns (func, slow), hold +0.091 ns (func, fast) and +0.088 ns (shift, fast), beam outputs +0.134 ns (hold, fast); recovery, removal and gating met (runs 054 to 056: met as well) | `make check-flat` in run 058, de2b9cc |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | up to 0.255 ns (func setup, slow, `scan_in`, pessimistic), 474 pin differences over 0.05 ns; shift hold at the element inputs up to 0.166 ns (optimistic), from the port budgets' reference (design review L3) (run 056: 0.463 ns, 1,251) | `make check-boundary` in run 058, de2b9cc |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.369 % (runs 055 to 058) | runs 054 to 058 |
 | DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | runs 054 and 055 |
-| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds 8 items on 2 gates at the top (ratio 200.86 against 200; run 054: 6 items, 200.9) | run 055 (`make check-antenna`), c022b1d |
+| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds 0 items (run 056: 8 items on 2 gates, ratio 200.86 against 200) | run 058 (`make check-antenna`), de2b9cc |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | runs 054 and 055 |
@@ -78,45 +75,45 @@ Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (frozen at d6ae4a7), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
 (design review C3), the stop-and-restart runs (`doc/restart_results.rst`),
-and sign-off of both levels: in run 054 (release 1.0), from an empty build
-folder, the tile's and the top's whole runs and release runs end in
-SIGNOFF PASS, on databases that a build from an empty folder repeats
-exactly at the pinned thread counts; in run 055, with the clock trunks of
-commit c022b1d, the top's whole run ends in SIGNOFF PASS again. The top's
-whole run passes every item: DRC with the kit's
-extra rules, LVS with the tiles judged by the tile's whole run on the same
-GDS, equivalence, gate-level simulation, bench, coverage, mutants,
-antenna, clocks (slew 117 ps at most, port skew of `clk_scan` 0.920 ns in
-shift mode, run 055), slack and electrical (design review L21, fixed by the second
-func ECO round and the setup buffers beside weak drivers), IR drop and the
-goals. Flat timing of the top with the tiles' netlists meets setup, hold,
-recovery, removal and gating in func and shift at both corners, and in run
-055 the clock skew too (0.543 ns, design review L2), so `check-flat` and
-the gating, recovery and removal report pass. The project's own checks in
-`make checks` each fail on a bad input; `tests/` holds those cases and CI
-runs them; their results are in run records 054 (Section 3) and 055
-(Section 4). The hand-off (`make handoff`, `doc/integration.rst`, Section
-7) was written by run 054, the release.
+and sign-off of both levels: in runs 054 (release 1.0), 056 and 058
+(release 1.1), each from an empty build folder, the tile's and the top's
+whole runs and release runs end in SIGNOFF PASS, on databases that a build
+from an empty folder repeats exactly at the pinned thread counts. The top's
+whole run passes every item: DRC with the kit's extra rules, LVS with the
+tiles judged by the tile's whole run on the same GDS, equivalence,
+gate-level simulation, bench, coverage, mutants, antenna, clocks, slack,
+electrical, IR drop and the goals. Flat timing of the top with the tiles'
+netlists meets setup, hold, recovery, removal, gating and the skew target
+in func and shift at both corners (run 058), so `check-flat` and the
+gating, recovery and removal report pass, and the strict antenna deck
+passes (L5). The project's own checks in `make checks` each fail on a bad
+input; `tests/` holds those cases and CI runs them (the near-limit antenna
+reader in `tests/test_antenna_near.sh`); their results are in run record
+058 (Section 3). The hand-off (`make handoff`, `doc/integration.rst`,
+Section 7) was written by run 058.
 
 Three mutants of the top survive (9, 23 and 30) and one control mutant of
 the tile (109); the rates are above their bars at both levels. The top's
 three were traced by reading and no port stimulus was found that tells
 them apart from the design, and the command's prover did not decide them
 (design review, Section 5). Tile survivor 109 (`u_delay.write_pointer`
-never reset) has not been traced.
+never reset) was read, not proved: the read address counts from the write
+pointer, so its start value only chooses which stale words the line
+returns before the tile's term rejoins.
 
-Open (figures in `signoff/pending`, run record 055):
+Open (figures in `signoff/pending`, run record 058):
 
-- Hierarchical against flat slack at the tile pins (L3): up to 0.463 ns on
-  1,251 pins over 0.05 ns, so the tile's Liberty views are not a substitute
-  for flat timing of the top.
-- The strict antenna deck (L5): 8 items on 2 gates, the `D` input of
-  `u_sum.p23_i[2]` at a cumulative ratio of 200.86 against 200, with no
-  diode (run 054: another register input, 200.9); sign-off's antenna
-  check, on the kit's deck, passes.
-- Run 055's trunk settings have no release run and no build from an empty
-  folder yet; release 1.0 (run 054) has the earlier settings and its flat
-  skew of 1.048 ns.
+- Hierarchical against flat slack at the tile pins (L3): up to 0.255 ns on
+  474 pins over 0.05 ns, so the tile's Liberty views are not a substitute
+  for flat timing of the top. Setup at `rst_n` and `scan_in` is read
+  pessimistically at the views' 0.8 ns slew limit; shift-mode hold at the
+  element inputs is read up to 0.166 ns better than flat, because the
+  `clk_scan` port budgets count from the mean clock arrival over the top's
+  registers in one form and over the tiles' too in the other (scratch path
+  reports, design review L3).
+- The near-limit antenna step leaves clock nets out: one clock pin
+  (`clk_sync_tile3_13455/A`) reads 0.911 of the rule by OpenROAD's checker,
+  with no diode; the strict deck passes it.
 - The cascade inputs carry four delay cells each, set by shift mode: the
   `clk_scan` chain ahead of the `clk_casc` multiplexer overshoots by 0.9 ns
   at the fast corner since the multiplexer moved to its pin (run 047).
