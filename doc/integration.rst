@@ -355,34 +355,26 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 7.3 Open items
 --------------
 
-The hand-off of run 054 (``make -k signoff`` from an empty build folder,
-commit 5af7e10) carries both levels at SIGNOFF PASS, in their whole runs
-and in their release runs, and the following open items of the project's
-own checks, each with its figure; the README and ``signoff/pending`` keep
-them current.
+The hand-off of run 058 (release 1.1: ``make -k signoff`` from an empty
+build folder, commit de2b9cc; run record 058) carries both levels at
+SIGNOFF PASS, in their whole runs and in their release runs. Flat timing
+of the top with the tiles' netlists meets every path in func and shift at
+both corners with a clock skew of 0.525 ns (slow) against 0.6 ns, and the
+strict antenna deck finds no item. The open item of the project's own
+checks, with its figure; the README and ``signoff/pending`` keep it
+current:
 
-- Flat clock skew across ``clk_sample``, the tile branches and
-  ``clk_cfg``: 1.048 ns at the slow corner against 0.6 ns, from
-  ``u_reset.u_sync_tile2.stage1`` (2.296 ns) to a tile-control register
-  on a late leaf (3.343 ns); 0.569 ns at the fast corner; insertion
-  3.343 ns. Every path across the tile boundaries meets setup, hold,
-  recovery, removal and gating in flat timing, in func and shift at both
-  corners, so the skew is absorbed by the paths as built; a change of the
-  tree or of the placement is to be timed flat again.
-- Hierarchical against flat slack at the tile pins: up to 0.455 ns (shift
-  hold, slow, element inputs) on 1,161 pins over 0.05 ns, so the tile's
-  Liberty views are not a substitute for flat timing of the top.
-- The strict antenna deck: 6 items on 2 gates, the ``D`` input of
-  ``u_sum.g_tile[2].scale_held[4]``, at a cumulative ratio of 200.9
-  against 200 with no diode; the kit's own deck, as sign-off runs it,
-  passes.
+- Hierarchical against flat slack at the tile pins: up to 0.255 ns (func
+  setup, slow, ``scan_in``, where the views are pessimistic) on 474 pins
+  over 0.05 ns, and shift-mode hold at the element inputs read up to
+  0.166 ns better by the views than flat, since the ``clk_scan`` port
+  budgets count from the mean clock arrival over different registers in
+  the two forms. The tile's Liberty views are therefore not a substitute
+  for flat timing of the top, which a change of the top is to be timed
+  with again.
 
-After the release, run 055 built the top again with the clock trunks of
-commit c022b1d (run record 055): its whole run ends in SIGNOFF PASS, and
-flat timing passes with a skew of 0.543 ns (slow), so the first item above
-is closed at that commit; the boundary comparison (0.463 ns) and the strict
-antenna deck (8 items on 2 gates, ratio 200.86) stay open. A hand-off of
-run 055 is made by ``make handoff`` on its build; none was written.
+The hand-off of run 054 (release 1.0) had a flat skew of 1.048 ns and 6
+strict antenna items, closed in runs 055 to 058.
 
 8 Test mode
 ===========
