@@ -34,14 +34,21 @@ results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 stamps  = $(FLOW_BUILD)/$(1)/stamps
 
 # $(call abstract_views,DESIGN,STAGE[,EXTRACTION,CLOCK]) writes the LEF and
-# one Liberty view a corner, each in a session of its own, because with
-# several corners loaded every view gets the slow clock-to-output. Each
-# library is renamed after its corner, since OpenSTA keeps only the first
-# library of a name. With EXTRACTION, the folder of sign-off's parasitics
-# of the routed block, each view is timed on them, and with CLOCK its
-# constraints carry the block's derates and its inputs a slew limit.
-# The views' input slew, in a file of its own so that the views' stage hash
-# counts it
+# one Liberty view a corner. Each corner is timed at every input slew of
+# VIEWS_SLEWS, each in a session of its own, because with several corners
+# loaded every view gets the slow clock-to-output and write_timing_model
+# times every constraint at the one slew of its session; view_tables.py
+# joins a corner's views into one whose constraints are tables over the
+# constrained pin's slew. Each library is renamed after its corner, since
+# OpenSTA keeps only the first library of a name. With EXTRACTION, the
+# folder of sign-off's parasitics of the routed block, each view is timed
+# on them, and with CLOCK its constraints carry the block's derates and its
+# inputs the slew limit VIEWS_INPUT_SLEW.
+# The views' input slews, in a file of their own so that the views' stage
+# hash counts them
+comma := ,
+empty :=
+space := $(empty) $(empty)
 include flow/dbf_tile/views.mk
 include flow/covey_dbf/route.mk
 include flow/covey_dbf/grt.mk
@@ -50,15 +57,22 @@ corner_spef_typ  := typ_1p20V_25C
 corner_spef_fast := fast_1p32V_m40C
 define abstract_views
 	for corner in slow typ fast; do \
-	  rm -f $(call results,$(1))/$(1)_$$corner.lib; \
+	  lib=$(call results,$(1))/$(1)_$$corner.lib; \
+	  rm -f $$lib $(call results,$(1))/$(1)_$${corner}_slew_*.lib; \
 	  case $$corner in slow) spef=$(corner_spef_slow);; typ) spef=$(corner_spef_typ);; fast) spef=$(corner_spef_fast);; esac; \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(2) \
-	    VIEWS_INPUT_SLEW=$(VIEWS_INPUT_SLEW) VIEWS_INPUT_SLEW_MIN=$(VIEWS_INPUT_SLEW_MIN) VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) || exit 1; \
-	  test -f $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
-	  sed -i "1s/^library (\(.*\))/library (\1_$$corner)/" \
-	    $(call results,$(1))/$(1)_$$corner.lib || exit 1; \
-	  $(if $(4),$(PYTHON) flow/scripts/view_derates.py $(call results,$(1))/$(1)_$$corner.lib \
+	  for slew in $(VIEWS_SLEWS); do \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	      RUN_LOG_NAME_STEM=views_$${corner}_$$slew CORNERS=$$corner ABSTRACT_SOURCE=$(2) \
+	      VIEWS_SLEW=$$slew VIEWS_LIB=$(call results,$(1))/$(1)_$${corner}_slew_$$slew.lib \
+	      VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) || exit 1; \
+	    test -f $(call results,$(1))/$(1)_$${corner}_slew_$$slew.lib || exit 1; \
+	  done; \
+	  $(PYTHON) flow/scripts/view_tables.py --slews $(subst $(space),$(comma),$(strip $(VIEWS_SLEWS))) \
+	    $(foreach slew,$(VIEWS_SLEWS),$(call results,$(1))/$(1)_$${corner}_slew_$(slew).lib) \
+	    --out $$lib || exit 1; \
+	  sed -i "0,/^library (\(.*\))/s//library (\1_$$corner)/" $$lib || exit 1; \
+	  grep -q "^library ($(1)_$$corner)" $$lib || exit 1; \
+	  $(if $(4),$(PYTHON) flow/scripts/view_derates.py $$lib \
 	    --late 1.05 --early 0.95 --input-slew $(VIEWS_INPUT_SLEW) --clock $(4) || exit 1;) \
 	done
 endef
@@ -252,7 +266,7 @@ view_extraction_gds := $(TILE_EXTRACTION)/parasitics
 
 $(TILE_STAMPS)/abstract.sum: $(TILE_STAMPS)/$(TILE_VIEW_STAGE).done FORCE
 	$(call content_sum,$(TILE_OUT)/$(view_source_$(TILE_VIEW_STAGE)).odb $(TILE_SDC) \
-	  flow/scripts/write_views.tcl flow/scripts/view_derates.py signoff/$(TILE).toml \
+	  flow/scripts/write_views.tcl flow/scripts/view_tables.py flow/scripts/view_derates.py signoff/$(TILE).toml \
 	  flow/dbf_tile/views.mk)
 
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sum

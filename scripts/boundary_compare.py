@@ -27,6 +27,7 @@ MISSING_SHOWN = 10
 SLACK = r"(none|-?\d+(?:\.\d+)?)"
 PIN_LINE = re.compile(r"^BOUNDARY (\S+/\S+) %s %s$" % (SLACK, SLACK))
 END_LINE = re.compile(r"^BOUNDARY END (\S+) (\S+) (\S+) (\d+)$")
+REFERENCE_LINE = re.compile(r"^BOUNDARY REFERENCE (\S+) (\S+) %s (\S+) %s$" % (SLACK, SLACK))
 
 
 def slack_value(text):
@@ -52,6 +53,7 @@ def read_log(folder, form, mode, corner, problems):
         return None
 
     pins = {}
+    references = {}
     last = ""
     failed = False
     for number, line in enumerate(lines, 1):
@@ -65,6 +67,13 @@ def read_log(folder, form, mode, corner, problems):
                 problems.append("%s:%d: %s given twice" % (path, number, pin.group(1)))
                 failed = True
             pins[pin.group(1)] = (slack_value(pin.group(2)), slack_value(pin.group(3)))
+        elif REFERENCE_LINE.match(line):
+            reference = REFERENCE_LINE.match(line)
+            if reference.group(1) in references:
+                problems.append("%s:%d: reference of %s given twice" % (path, number, reference.group(1)))
+                failed = True
+            references[reference.group(1)] = (reference.group(2), slack_value(reference.group(3)),
+                                              reference.group(4), slack_value(reference.group(5)))
         elif line.startswith("BOUNDARY FAIL"):
             problems.append("%s:%d: session failed (%s)" % (path, number, line))
             failed = True
@@ -83,7 +92,43 @@ def read_log(folder, form, mode, corner, problems):
     if int(end.group(4)) != len(pins):
         problems.append("%s: marker counts %s pins where %d are logged" % (path, end.group(4), len(pins)))
         return None
-    return None if failed else pins
+    if not references:
+        problems.append("%s: no budget reference logged" % path)
+        return None
+    return None if failed else (pins, references)
+
+
+# ============================================================================
+# Budget references
+# ============================================================================
+
+# Both forms must take each port budget from the same register clock pin,
+# the one that the hierarchical form's mean gives. The flat form also logs
+# the pin that its own mean, over the tiles' registers too, would give: the
+# offset between the two arrivals is how far sign-off's budgets at the top
+# lie from budgets counted over every register of the flat design.
+def references(mode, corner, hier, flat, problems):
+    worst = 0.0
+    lines = []
+    if set(hier) != set(flat):
+        problems.append("%s %s: budget references for clocks %s in one form only"
+                        % (mode, corner, " ".join(sorted(set(hier) ^ set(flat)))))
+    for clock in sorted(set(hier) & set(flat)):
+        used, used_arrival, _, _ = hier[clock]
+        flat_used, flat_arrival, own, own_arrival = flat[clock]
+        if flat_used != used:
+            problems.append("%s %s: %s budgets from %s in the flat form, %s in the hierarchical"
+                            % (mode, corner, clock, flat_used, used))
+            continue
+        if flat_arrival is None or own_arrival is None:
+            offset = None
+        else:
+            offset = own_arrival - flat_arrival
+            worst = max(worst, abs(offset))
+        lines.append("%-5s %-16s %-11s %-52s %8s  %-52s %8s %8s" % (
+            mode, corner, clock, used, slack_text(flat_arrival), own, slack_text(own_arrival),
+            slack_text(offset)))
+    return worst, lines
 
 
 # ============================================================================
@@ -155,9 +200,11 @@ def main():
 
     problems = []
     rows = []
+    reference_lines = []
     for mode in MODES:
         for corner in CORNERS:
-            logs = {form: read_log(args.logs, form, mode, corner, problems) for form in FORMS}
+            read = {form: read_log(args.logs, form, mode, corner, problems) for form in FORMS}
+            logs = {form: read[form][0] if read[form] else None for form in FORMS}
             for form in FORMS:
                 for index, check in enumerate(CHECKS):
                     slacks = [pins[index] for pins in (logs[form] or {}).values() if pins[index] is not None]
@@ -166,6 +213,9 @@ def main():
             if logs["hier"] is None or logs["flat"] is None:
                 continue
 
+            offset, lines = references(mode, corner, read["hier"][1], read["flat"][1], problems)
+            reference_lines.extend(lines)
+            figure("boundary_reference_offset_%s_%s_ns" % (mode, corner), offset)
             found = compare(mode, corner, logs["hier"], logs["flat"], problems)
             rows.extend(found)
             for check in CHECKS:
@@ -181,6 +231,14 @@ def main():
                 handle.write(row_text(row) + "\n")
     except OSError as error:
         problems.append("cannot write %s: %s" % (table, error))
+
+    print("")
+    print("Port budget references (ns): the pin that both forms take, its clock arrival in the flat form,")
+    print("and the pin that the flat form's own mean gives, its arrival and the offset (not judged)")
+    print("%-5s %-16s %-11s %-52s %8s  %-52s %8s %8s" % (
+        "mode", "corner", "clock", "reference", "arrival", "flat mean's pin", "arrival", "offset"))
+    for line in reference_lines:
+        print(line)
 
     judged = [row for row in rows if row[7] in ("agrees", "over")]
     over = [row for row in judged if row[7] == "over"]

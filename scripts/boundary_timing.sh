@@ -34,28 +34,29 @@ rm -f "$out"/*.log "$out"/*.status
 # Sessions
 # ============================================================================
 
-# Eight single-threaded sessions, four at a time. A flat session takes
-# about five minutes and a hierarchical one under one.
+# Eight single-threaded sessions, four at a time: the four hierarchical
+# ones (under a minute each) first, since each writes the budget references
+# that the flat session of its mode and corner then takes (about five
+# minutes each).
+rm -f "$out"/references_*.txt
 started=$SECONDS
 names=()
-for form in flat hier; do
+for form in hier flat; do
     for corner in slow_1p08V_125C fast_1p32V_m40C; do
         for mode in func shift; do
-            while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
-                wait -n
-            done
             name=${form}_${mode}_${corner}
             (
                 BOUNDARY_FORM=$form FLAT_TOP=$top FLAT_TILE=$tile BOUNDARY_VIEWS=$views \
                 FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
+                BOUNDARY_REFERENCES=$out/references_${mode}_${corner}.txt \
                     timeout 1800 sta -no_splash -exit scripts/boundary_timing.tcl > "$out/$name.log" 2>&1
                 echo $? > "$out/$name.status"
             ) &
             names+=("$name")
         done
     done
+    wait
 done
-wait
 
 # ============================================================================
 # Results

@@ -167,8 +167,85 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE)   $role
 set ::clock_tree_built 1
 
-if {[catch {source flow/sdc/covey_dbf.sdc} message]} {
-    stop "flow/sdc/covey_dbf.sdc: $message"
+# Port budgets count from the mean clock arrival at the registers
+# (at_mean_arrival), which names the register clock pin nearest that mean as
+# the budget's reference. In the hierarchical form the tiles' registers lie
+# inside their views, so the mean is taken over the top's registers alone;
+# in the flat form it is taken over the tiles' registers too, and the same
+# budget counts from another pin (in run 058, 0.15 ns apart on clk_scan at
+# the slow corner). So that the two forms differ in the tile's model alone,
+# the hierarchical session writes the pins that it chose to
+# BOUNDARY_REFERENCES, and the flat session, which runs after it, takes its
+# budgets from the same pins. Both log each reference and its arrival, and
+# the flat session the pin that its own mean would give, so that the
+# comparison reports the offset.
+foreach name {BOUNDARY_REFERENCES} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+}
+set references_path $::env(BOUNDARY_REFERENCES)
+set references [dict create]
+if {$form eq "flat"} {
+    if {![readable $references_path]} {
+        stop "missing references $references_path of the hierarchical session"
+    }
+    set handle [open $references_path]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            stop "unparsed reference line '$line' in $references_path"
+        }
+        dict set references {*}$line
+    }
+    close $handle
+    if {[dict size $references] == 0} {
+        stop "no reference in $references_path"
+    }
+}
+
+set own_references [dict create]
+proc boundary_reference {clock} {
+    global form references own_references
+    set words [at_mean_arrival $clock]
+    set own none
+    if {[set at [lsearch -exact $words -reference_pin]] >= 0} {
+        set own [get_full_name [lindex $words [expr {$at + 1}]]]
+    }
+    dict set own_references $clock $own
+    if {$form eq "hier"} {
+        dict set references $clock $own
+        return $words
+    }
+    if {![dict exists $references $clock]} {
+        stop "no reference of the hierarchical session for $clock"
+    }
+    set name [dict get $references $clock]
+    if {$name eq "none"} {
+        return [list -clock $clock]
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        stop "reference $name of $clock is no pin of the flat form"
+    }
+    return [list -clock $clock -reference_pin $pin]
+}
+
+set sdc_path flow/sdc/covey_dbf.sdc
+if {![readable $sdc_path]} {
+    stop "missing $sdc_path"
+}
+set handle [open $sdc_path]
+set sdc_text [read $handle]
+close $handle
+set replaced [regsub -all {\[at_mean_arrival } $sdc_text {[boundary_reference } sdc_text]
+if {$replaced == 0} {
+    stop "no at_mean_arrival in $sdc_path"
+}
+if {[catch {eval $sdc_text} message]} {
+    stop "$sdc_path: $message"
 }
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
@@ -180,6 +257,36 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 puts [format "boundary_timing: %s loaded in %.0f s" $tag [seconds_since $started]]
+
+# Each budget's reference, its clock arrival (latest rise, ns) and the pin
+# that this form's own mean would give, with its arrival
+proc pin_arrival {name} {
+    if {$name eq "none"} {
+        return none
+    }
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $value]} {
+        stop "no arrival at $name ($value)"
+    }
+    return [format %.4f $value]
+}
+if {[dict size $own_references] == 0} {
+    stop "the constraints named no budget reference"
+}
+dict for {clock own} $own_references {
+    if {![dict exists $references $clock]} {
+        stop "no reference for $clock"
+    }
+    set used [dict get $references $clock]
+    puts "BOUNDARY REFERENCE $clock $used [pin_arrival $used] $own [pin_arrival $own]"
+}
+if {$form eq "hier"} {
+    set handle [open $references_path w]
+    dict for {clock used} $references {
+        puts $handle [list $clock $used]
+    }
+    close $handle
+}
 
 # ============================================================================
 # Pin slack

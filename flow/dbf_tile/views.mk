@@ -4,13 +4,13 @@
 
 # The access inputs carry up to 0.34 pF of the tile's own wiring, which the
 # top's buffers drove to 0.55 ns at best in the first builds (RSZ-0090 at
-# 0.5 ns), so the views time setup at, and limit their inputs to, 0.8 ns.
-# Run 055's top delivers 0.39 ns at most (scan_in, slow corner).
+# 0.5 ns), so the views limit their inputs to 0.8 ns (max_transition).
+# Run 058's top delivers 0.016 ns (elem_q, fast corner) to 0.39 ns
+# (scan_in, slow corner) at the tile pins.
 VIEWS_INPUT_SLEW := 0.8
-# Hold is timed at an edge faster than any that a driver gives at a tile
-# pin, since no constraint can hold the top to a smallest slew: run 055's
-# top delivers 0.016 ns at the fastest (elem_q, fast corner). Written at
-# 0.02 ns, the views agreed with flat timing of run 055 at the element
-# inputs to 0.016 ns (func, slow), where the 0.8 ns views differed by
-# 0.28 ns (scratch boundary comparison on run 055's data)
-VIEWS_INPUT_SLEW_MIN := 0.01
+# The slews at which each constraint of a view is timed, from an edge faster
+# than any that a driver gives at a tile pin up to the limit; the top
+# interpolates between them. In run 058's tile the reset input's setup
+# constraint moves 0.28 ns over this range, by at most 0.11 ns between two
+# neighbouring points and nearly in a straight line between them.
+VIEWS_SLEWS := 0.01 0.1 0.2 0.4 0.8

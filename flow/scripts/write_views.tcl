@@ -15,28 +15,31 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 # Constraints without a driving cell on the clock port, because
 # write_timing_model would count that cell into every arc and the top
 # would see hold about 25 ps better than flat timing does. Each constraint
-# of a view is a single value, timed at one input slew: setup at the
-# largest slew that the view allows at its pins (max_transition, added with
-# the derates after this step), since the top's weaker drivers gave up to
-# 1.15 ns there (run 033); hold at the smallest that a driver can give
-# (write_timing_model takes the -min transition for hold), since a slower
-# edge reaches the registers later. Timed at 0.8 ns for both, the views
-# read hold at the element inputs up to 0.28 ns better than flat timing of
-# run 055's top in func mode, where the top delivers 0.02 to 0.12 ns.
-set input_slew     $::env(VIEWS_INPUT_SLEW)
-set input_slew_min $::env(VIEWS_INPUT_SLEW_MIN)
-if { !($input_slew_min > 0 && $input_slew_min <= $input_slew) } {
-  utl::error FLW 712 "views' input slews $input_slew_min (min) and $input_slew (max) are out of order"
+# of a view that write_timing_model writes is a single value, timed at the
+# one input slew of the session (the -max transition for setup, the -min
+# for hold), so every data input is set to the same slew VIEWS_SLEW, and
+# the flow writes one view a slew and joins them into tables over the
+# constrained pin's slew (view_tables.py). Timed at 0.8 ns for setup and
+# 0.01 ns for hold, the views of run 058 read setup into the tile's reset
+# input up to 0.25 ns worse than flat timing of the same top, which
+# delivers 0.02 to 0.39 ns at the tile pins; timed from the tables at each
+# pin's own slew, within 0.053 ns (scratch comparison on run 058's data).
+set input_slew $::env(VIEWS_SLEW)
+if { !([string is double -strict $input_slew] && $input_slew > 0) } {
+  utl::error FLW 712 "views' input slew '$input_slew' is not a positive number"
+}
+if { ![info exists ::env(VIEWS_LIB)] || $::env(VIEWS_LIB) == "" } {
+  utl::error FLW 713 "VIEWS_LIB, the view's path, is not set"
 }
 set source [open $::env(MODE_SDC)]
 set text [read $source]
 close $source
 set changed [regsub -all -line {^([ \t]*)set_driving_cell\s.*\[all_inputs\]\s*$} $text \
-  "\\1set_input_transition -max $input_slew \[all_inputs -no_clocks\]\n\\1set_input_transition -min $input_slew_min \[all_inputs -no_clocks\]" text]
+  "\\1set_input_transition $input_slew \[all_inputs -no_clocks\]" text]
 if { $changed == 0 } {
   utl::error FLW 941 "no set_driving_cell on all_inputs in $::env(MODE_SDC)"
 }
-set views_sdc [file join $::env(RESULTS_DIR) ${stem}_views.sdc]
+set views_sdc [file join $::env(RESULTS_DIR) ${stem}_views_${corner}_$input_slew.sdc]
 set sink [open $views_sdc w]
 puts -nonewline $sink $text
 close $sink
@@ -67,5 +70,5 @@ if { $::clock_tree_built } {
 # write_timing_model adds the source latency to the model
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $::env(VIEWS_LIB)
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
