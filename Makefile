@@ -42,8 +42,9 @@ stamps  = $(FLOW_BUILD)/$(1)/stamps
 # constrained pin's slew. Each library is renamed after its corner, since
 # OpenSTA keeps only the first library of a name. With EXTRACTION, the
 # folder of sign-off's parasitics of the routed block, each view is timed
-# on them, and with CLOCK its constraints carry the block's derates and its
-# inputs the slew limit VIEWS_INPUT_SLEW.
+# on them, and with CLOCK its constraints carry the block's derates, its
+# inputs the slew limit VIEWS_INPUT_SLEW, and the clock port the slew
+# VIEWS_CLOCK_SLEW_<corner> that the top delivers there.
 # The views' input slews, in a file of their own so that the views' stage
 # hash counts them
 comma := ,
@@ -60,11 +61,13 @@ define abstract_views
 	  lib=$(call results,$(1))/$(1)_$$corner.lib; \
 	  rm -f $$lib $(call results,$(1))/$(1)_$${corner}_slew_*.lib; \
 	  case $$corner in slow) spef=$(corner_spef_slow);; typ) spef=$(corner_spef_typ);; fast) spef=$(corner_spef_fast);; esac; \
+	  case $$corner in slow) clock_slew=$(VIEWS_CLOCK_SLEW_slow);; typ) clock_slew=$(VIEWS_CLOCK_SLEW_typ);; fast) clock_slew=$(VIEWS_CLOCK_SLEW_fast);; esac; \
 	  for slew in $(VIEWS_SLEWS); do \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	      RUN_LOG_NAME_STEM=views_$${corner}_$$slew CORNERS=$$corner ABSTRACT_SOURCE=$(2) \
 	      VIEWS_SLEW=$$slew VIEWS_LIB=$(call results,$(1))/$(1)_$${corner}_slew_$$slew.lib \
-	      VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) || exit 1; \
+	      VIEWS_SPEF=$(if $(3),$(3)/$$spef.spef) \
+	      $(if $(4),VIEWS_CLOCK_PORT=$(4) VIEWS_CLOCK_SLEW=$$clock_slew) || exit 1; \
 	    test -f $(call results,$(1))/$(1)_$${corner}_slew_$$slew.lib || exit 1; \
 	  done; \
 	  $(PYTHON) flow/scripts/view_tables.py --slews $(subst $(space),$(comma),$(strip $(VIEWS_SLEWS))) \

@@ -5,7 +5,9 @@
 # Three small views of one block, timed at 0.1, 0.2 and 0.4 ns, with a setup
 # constraint equal to the slew, are joined into one; OpenSTA must then time
 # the constraint at an input slew of 0.3 ns as 0.3 ns (slack 9.700 ns in a
-# 10 ns period). Views that differ beyond their constraint values, slews
+# 10 ns period). A number apart by its last written digit is taken. Views
+# that differ beyond their constraint values (a capacitance, an insertion
+# 0.001 ns apart), slews
 # out of order, a count of slews unlike the count of views, and a view that
 # already holds tables must each be refused.
 
@@ -15,9 +17,9 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 status=0
 
-# write_view FILE SLEW [CAPACITANCE]
+# write_view FILE SLEW [CAPACITANCE [INSERTION]]
 write_view() {
-  local file=$1 slew=$2 capacitance=${3:-0.0100}
+  local file=$1 slew=$2 capacitance=${3:-0.0100} insertion=${4:-1.20000}
   cat > "$file" <<EOF
 library (blk) {
   delay_model : table_lookup;
@@ -42,6 +44,12 @@ library (blk) {
       direction : input;
       clock : true;
       capacitance : 0.0050;
+      timing() {
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("$insertion");
+        }
+      }
     }
     pin("d") {
       direction : input;
@@ -125,6 +133,14 @@ else
   sed 's/^/  /' "$work/sta.out" 2>/dev/null
   status=1
 fi
+
+write_view "$work/blk_round.lib" 0.4 0.0100 1.20001
+expect pass round "takes a number apart by its last digit" "apart by at most 0.00001 ns" \
+  --slews 0.1,0.2,0.4 "$work/blk_0.1.lib" "$work/blk_0.2.lib" "$work/blk_round.lib" --out "$work/round.lib"
+
+write_view "$work/blk_late.lib" 0.4 0.0100 1.20100
+expect fail late "refuses an insertion 0.001 ns apart" "differs from" \
+  --slews 0.1,0.2,0.4 "$work/blk_0.1.lib" "$work/blk_0.2.lib" "$work/blk_late.lib" --out "$work/late.lib"
 
 write_view "$work/blk_other.lib" 0.4 0.0200
 expect fail apart "refuses views that differ beyond their constraints" "differs from" \

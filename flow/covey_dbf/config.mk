@@ -146,8 +146,14 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts_top.tcl
 # about 0.1 ns each at the tree stage) and one more on tiles 1 and 2 (7 and
 # 6 to 8 and 7) took it to 0.543 ns in run 055. The clk_cfg stages spend
 # the setup of the clk_cfg to clk_sample paths (+0.340 ns in run 054).
+# Run 059 (views timed at each pin's slew) moved the top's placement, and
+# with it the skew, to 0.672 ns: the clk_cfg registers from 2.727 ns, the
+# top's clk_sample registers up to 3.353 ns (slow), where run 058 gave
+# 2.801 and 3.282 ns. An eighth clk_cfg stage puts them with the tiles'
+# registers (from 2.82 ns in both runs); the clk_cfg to clk_sample paths
+# had +0.355 ns of setup in run 059's flat timing.
 export TOP_SAMPLE_STAGES      ?= 8
-export TOP_CFG_STAGES         ?= 7
+export TOP_CFG_STAGES         ?= 8
 export TOP_TILE_STAGES        ?= 6 8 7 5
 
 # Buffers in the clock chain of each tile's reset synchronizer. Run 033's 24
@@ -158,8 +164,12 @@ export TOP_TILE_STAGES        ?= 6 8 7 5
 # synchronizers at the tile clock pin plus the tile's own insertion, but
 # left them at 2.30 to 2.43 ns in run 054's flat timing, 0.3 to 0.8 ns
 # ahead of the tiles' registers and the late end of the skew; seventeen
-# put them at 2.75 to 3.00 ns (run 055).
-export TOP_SYNC_STAGES        ?= 17
+# put them at 2.75 to 3.00 ns (run 055). One count a tile, from tile 0 to
+# tile 3: tile 2's synchronizers were the earliest sinks of the tree in
+# runs 058 and 059 (2.757 and 2.681 ns at the slow corner, 0.05 and 0.14 ns
+# ahead of tile 2's own registers, where the other tiles' lay among
+# theirs), so tile 2 has one stage more.
+export TOP_SYNC_STAGES        ?= 17 17 18 17
 
 # Buffers ahead of the clk_cfg multiplexer's test input, which stand in for
 # the divider and its gate in shift mode (1.85 ns at the slow corner in run

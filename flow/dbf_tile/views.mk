@@ -14,3 +14,12 @@ VIEWS_INPUT_SLEW := 0.8
 # constraint moves 0.28 ns over this range, by at most 0.11 ns between two
 # neighbouring points and nearly in a straight line between them.
 VIEWS_SLEWS := 0.01 0.1 0.2 0.4 0.8
+# The slew at the tile's clock pin at which each corner's view is timed:
+# run 059's top delivers 0.120 to 0.142 ns there at the slow corner and
+# 0.047 to 0.060 ns at the fast corner (the typical corner between them).
+# Written so, the views agreed with run 059's flat timing at every tile pin
+# to 0.047 ns (scratch comparison), where with an ideal clock edge the
+# reset input read 0.053 ns worse.
+VIEWS_CLOCK_SLEW_slow := 0.14
+VIEWS_CLOCK_SLEW_typ  := 0.09
+VIEWS_CLOCK_SLEW_fast := 0.055

@@ -35,6 +35,12 @@ set ::top_tile_cell     sg13g2_buf_8
 set ::top_tile_stages   [expr { [info exists ::env(TOP_TILE_STAGES)] ? $::env(TOP_TILE_STAGES) : {5 5 5 5} }]
 set ::top_sync_cell     sg13g2_buf_2
 set ::top_sync_stages   [expr { [info exists ::env(TOP_SYNC_STAGES)] ? $::env(TOP_SYNC_STAGES) : 24 }]
+# One count for every tile, or one a tile from tile 0 to tile 3
+if { [llength $::top_sync_stages] == 1 } {
+  set ::top_sync_stages [lrepeat 4 $::top_sync_stages]
+} elseif { [llength $::top_sync_stages] != 4 } {
+  utl::error FLW 714 "TOP_SYNC_STAGES '$::top_sync_stages' is neither one count nor four"
+}
 set ::top_sample_stages [expr { [info exists ::env(TOP_SAMPLE_STAGES)] ? $::env(TOP_SAMPLE_STAGES) : 0 }]
 set ::top_scan_cfg_stages [expr { [info exists ::env(TOP_SCAN_CFG_STAGES)] ? $::env(TOP_SCAN_CFG_STAGES) : 0 }]
 set ::top_scan_casc_stages [expr { [info exists ::env(TOP_SCAN_CASC_STAGES)] ? $::env(TOP_SCAN_CASC_STAGES) : 0 }]
@@ -303,7 +309,7 @@ foreach gate $gates {
       lappend others $name
     }
   }
-  trunk $gate_net $others $::top_sync_stages clk_sync_tile$tile \
+  trunk $gate_net $others [lindex $::top_sync_stages $tile] clk_sync_tile$tile \
     [list $gate_x $gate_y] $::top_sync_cell
 }
 

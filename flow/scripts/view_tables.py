@@ -62,13 +62,25 @@ for path, text in zip(args.libraries, texts):
         fail(f"{path} holds no scalar setup or hold constraint")
     values.append(found)
 
+# Beyond the constraints, a view's numbers (delays and slews of its output
+# arcs, clock insertion) may differ in their last written digit, from
+# rounding: up to 0.00001 ns between the top's views of run 059. The joined
+# view keeps those of the first view.
+TOLERANCE = 0.00002
+NUMBER = re.compile(r"-?\d+\.\d+(?:[eE][-+]?\d+)?")
 masked = [SCALAR.sub(lambda match: match.group(1), text) for text in texts]
+rounding = 0.0
 for path, text in zip(args.libraries[1:], masked[1:]):
-    if text != masked[0]:
-        first = next(number for number, (a, b) in
-                     enumerate(zip(text.splitlines(), masked[0].splitlines()), 1) if a != b)
+    words, first_words = NUMBER.split(text), NUMBER.split(masked[0])
+    numbers, first_numbers = NUMBER.findall(text), NUMBER.findall(masked[0])
+    apart = [index for index, (a, b) in enumerate(zip(numbers, first_numbers))
+             if abs(float(a) - float(b)) > TOLERANCE]
+    if words != first_words or len(numbers) != len(first_numbers) or apart:
+        first = next((number for number, (a, b) in
+                      enumerate(zip(text.splitlines(), masked[0].splitlines()), 1) if a != b), 0)
         fail(f"{path} differs from {args.libraries[0]} beyond its constraint values "
              f"(first at masked line {first})")
+    rounding = max([rounding] + [abs(float(a) - float(b)) for a, b in zip(numbers, first_numbers)])
 counts = {len(found) for found in values}
 if len(counts) != 1:
     fail(f"the views hold different numbers of constraints: {sorted(counts)}")
@@ -99,4 +111,5 @@ if placed != 1:
 header = (f"/* view_tables: {len(values[0])} rise and fall setup and hold constraints as tables over "
           f"the constrained pin's slew at {args.slews} ns */\n")
 open(args.out, "w").write(header + text)
-print(f"view_tables: {args.out}: {len(values[0])} constraint tables over {len(slews)} input slews")
+print(f"view_tables: {args.out}: {len(values[0])} constraint tables over {len(slews)} input slews; "
+      f"other numbers apart by at most {rounding:.5f} ns")

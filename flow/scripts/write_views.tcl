@@ -39,6 +39,23 @@ set changed [regsub -all -line {^([ \t]*)set_driving_cell\s.*\[all_inputs\]\s*$}
 if { $changed == 0 } {
   utl::error FLW 941 "no set_driving_cell on all_inputs in $::env(MODE_SDC)"
 }
+# The clock port's slew: without one the view times the block's clock tree
+# from an ideal edge, where the top delivers 0.12 to 0.14 ns at the tile's
+# clock pin at the slow corner (run 059); so timed, the views of run 059
+# read setup into the tile's reset input 0.053 ns worse and hold at its
+# element inputs 0.038 ns better than flat timing, as a later capture
+# clock would. VIEWS_CLOCK_SLEW is the slew at VIEWS_CLOCK_PORT.
+if { [info exists ::env(VIEWS_CLOCK_SLEW)] && $::env(VIEWS_CLOCK_SLEW) != "" } {
+  set clock_slew $::env(VIEWS_CLOCK_SLEW)
+  if { !([string is double -strict $clock_slew] && $clock_slew > 0) } {
+    utl::error FLW 715 "views' clock slew '$clock_slew' is not a positive number"
+  }
+  if { ![info exists ::env(VIEWS_CLOCK_PORT)] || $::env(VIEWS_CLOCK_PORT) == "" } {
+    utl::error FLW 716 "VIEWS_CLOCK_SLEW is set without VIEWS_CLOCK_PORT"
+  }
+  append text "\n# write_views.tcl: the slew that the top delivers at the clock pin\n"
+  append text "set_input_transition $clock_slew \[get_ports $::env(VIEWS_CLOCK_PORT)\]\n"
+}
 set views_sdc [file join $::env(RESULTS_DIR) ${stem}_views_${corner}_$input_slew.sdc]
 set sink [open $views_sdc w]
 puts -nonewline $sink $text
