@@ -366,7 +366,13 @@ suggested.
        tile reset synchronizer chains 13 to 17, tiles 1 and 2 one trunk
        stage more): 0.543 ns (slow) and 0.345 ns (fast), ``make check-flat``
        passes, and so does sign-off's whole run of that top (run record
-       055). Run 054: 1.048 ns (slow), from ``u_reset.u_sync_tile2.stage1``
+       055). Run 058: 0.525 ns. Run 059 (views over the input slew, which
+       moved the top's placement): 0.672 ns, missed, from tile 2's reset
+       synchronizers (2.681 ns) and the ``clk_cfg`` registers (2.727 ns)
+       to the top's ``clk_sample`` registers (3.353 ns); commit cad1278
+       gives ``clk_cfg`` an eighth stage and tile 2's synchronizer chain one
+       more: 0.508 ns (slow) and 0.303 ns (fast) in run 060 (release 1.2).
+       Run 054: 1.048 ns (slow), from ``u_reset.u_sync_tile2.stage1``
        (2.296 ns) to ``u_control.g_tile[1].u_tile_ctrl.settle[0]``
        (3.343 ns), and 0.569 ns (fast); insertion 3.343 ns; the divider at
        0.291 ns, left out; its data paths meet setup (+5.630 ns) and hold
@@ -388,7 +394,7 @@ suggested.
        On run 033's top, the reset into tile 0 then read -0.034 ns
        hierarchically against -0.074 ns flat.
      - flat against hierarchical timing at the tile pins
-     - open: views rebuilt (run 034); ``make check-boundary`` compares every
+     - fixed in run 060 (below); views rebuilt (run 034); ``make check-boundary`` compares every
        tile pin; its development run (run 033's top, run 037's tile) differs
        by up to 0.36 ns at the element inputs and 0.26 ns at the access
        inputs. Run 041 traced the element inputs to the single 0.8 ns input
@@ -429,7 +435,22 @@ suggested.
        (``u_tile3/u_fir.filtered_q[21]``, 3.464 ns): a difference of the
        port budgets' reference, not of the views. Run 058 (the full build with
        those views): up to 0.255 ns (func setup, slow, ``scan_in``,
-       pessimistic), 474 pin differences above 0.05 ns
+       pessimistic), 474 pin differences above 0.05 ns. Fixed at the
+       causes (commits 1a0568b and cad1278): each view is written at five
+       input slews (0.01 to 0.8 ns) and joined into tables over the
+       constrained pin's slew (``flow/scripts/view_tables.py``,
+       ``tests/test_view_tables.sh``); the views are timed with the slew
+       that the top delivers at the tile's clock pin (0.14 ns slow,
+       0.055 ns fast), without which their clock insertion is short and
+       the reset input read 0.053 ns pessimistic (run 059); and the
+       comparison takes the flat form's port budgets from the reference
+       registers that the hierarchical form's mean chose, reporting the
+       offset to the flat mean (not judged; the flat session stops
+       without the references). Run 059: 2 pins over 0.05 ns (0.053 ns).
+       Run 060 (release 1.2): ``make check-boundary`` passes, 1,459 pins
+       judged, each within 0.050 ns, worst 0.046 ns (shift hold, slow,
+       element input, pessimistic); reference offsets up to 0.169 ns
+       (shift, slow). Fixed (run record 060)
    * - L4
      - The routed-floorplan check refused the cascade count synchronizer on
        a hold buffer between its stages. Reading the DEF showed that the
@@ -850,7 +871,7 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run in run 058: fails, up to 0.255 ns
+Hierarchical against flat timing on every boundary path    L3           run in run 060: passes, within 0.046 ns
 A whole top sign-off run with the decks and gatesim        L1 to L21    run 054: SIGNOFF PASS, decks and gatesim
                                                                         included, and the release run too; run 055:
                                                                         SIGNOFF PASS (no release run)

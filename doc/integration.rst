@@ -292,13 +292,21 @@ when it is unset. The effective constraints are taken from the slow corner,
 because the reference pins of the port delays differ from corner to corner.
 The tile's timing views are timed on the parasitics of the tile's sign-off
 extraction, with the 1.05 and 0.95 derates of its constraints, and the top's
-on the flow's own extraction (``6_final.spef``). Each view's setup
-constraints are timed at an input slew of 0.8 ns, the ``max_transition``
-that the tile's views put on its inputs, and its hold constraints at
-0.01 ns (``flow/dbf_tile/views.mk``), below the fastest edge at a tile pin
-of run 055's top, so that a faster edge than the one timed cannot make
-hold worse than the view shows (from commit 758a3b0; the views of run 054
-timed both at 0.8 ns). The tile's views can also be
+on the flow's own extraction (``6_final.spef``). Each view is written
+once for each input slew of ``VIEWS_SLEWS`` (0.01, 0.1, 0.2, 0.4 and
+0.8 ns, ``flow/dbf_tile/views.mk``), a session each, and
+``flow/scripts/view_tables.py`` joins them, so that each setup and hold
+constraint is a table over the constrained pin's slew and the top is
+timed at the slew that it delivers at each pin (from commit 1a0568b; the
+views of run 058 timed setup at 0.8 ns and hold at 0.01 ns for every
+pin). The tile's inputs keep a ``max_transition`` of 0.8 ns. The tile's
+views are timed with the slew that the top delivers at the tile's clock
+pin (``VIEWS_CLOCK_SLEW_<corner>``: 0.14 ns slow, 0.09 ns typical,
+0.055 ns fast; run 059's top delivers 0.120 to 0.142 ns and 0.047 to
+0.060 ns), since their clock insertion and constraints count the clock
+edge through the tile's tree (from commit cad1278). The top's own views
+are timed with an ideal edge at its clock ports, which the chip's clock
+tree replaces. The tile's views can also be
 written from its clock tree stage (``make tile-abstract
 TILE_VIEW_STAGE=cts``) so that the top can start before the tile is routed.
 
@@ -355,25 +363,27 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 7.3 Open items
 --------------
 
-The hand-off of run 058 (release 1.1: ``make -k signoff`` from an empty
-build folder, commit de2b9cc; run record 058) carries both levels at
-SIGNOFF PASS, in their whole runs and in their release runs. Flat timing
-of the top with the tiles' netlists meets every path in func and shift at
-both corners with a clock skew of 0.525 ns (slow) against 0.6 ns, and the
-strict antenna deck finds no item. The open item of the project's own
-checks, with its figure; the README and ``signoff/pending`` keep it
-current:
+The hand-off of run 060 (release 1.2: ``make -k signoff`` from an empty
+build folder, commit cad1278; run record 060) carries both levels at
+SIGNOFF PASS, in their whole runs and in their release runs, and every one
+of the project's own checks passes in the same run: flat timing of the top
+with the tiles' netlists meets every path in func and shift at both
+corners with a clock skew of 0.508 ns (slow) against 0.6 ns, the strict
+antenna deck finds no item, and the tile's views agree with flat timing at
+every tile pin to within 0.050 ns (worst 0.046 ns). Open, with no check
+failing:
 
-- Hierarchical against flat slack at the tile pins: up to 0.255 ns (func
-  setup, slow, ``scan_in``, where the views are pessimistic) on 474 pins
-  over 0.05 ns, and shift-mode hold at the element inputs read up to
-  0.166 ns better by the views than flat, since the ``clk_scan`` port
-  budgets count from the mean clock arrival over different registers in
-  the two forms. The tile's Liberty views are therefore not a substitute
-  for flat timing of the top, which a change of the top is to be timed
-  with again.
+- The views assume the clock slew that the top delivers at the tile's
+  clock pin (Section 7.1); a top whose clock trunks change is to be
+  compared again (``make check-boundary``) and timed flat.
+- Sign-off's port budgets at the top count from the mean clock arrival
+  over the top's registers only; over every register of the flat design
+  the same budgets would count from up to 0.169 ns earlier (``clk_scan``,
+  slow). Flat timing, with its own mean, passes.
+- The flat skew has 0.092 ns of margin against 0.6 ns.
 
-The hand-off of run 054 (release 1.0) had a flat skew of 1.048 ns and 6
+The hand-off of run 058 (release 1.1) had the boundary comparison open
+(0.255 ns on 474 pins). The hand-off of run 054 (release 1.0) had a flat skew of 1.048 ns and 6
 strict antenna items, closed in runs 055 to 058.
 
 8 Test mode

@@ -93,3 +93,32 @@ skew of 0.525 ns (slow) against 0.6 ns (design review L2), the gating,
 recovery and removal report passes, and the strict antenna deck finds no
 item (L5). Open: the hierarchical against flat comparison at the tile
 pins, up to 0.255 ns on 474 pins (L3), and the mutant survivors of 1.0.
+
+4 Release 1.2
+=============
+
+Release 1.2 (tag ``v1.2``) is run 060 (run record 060): one ``make -k
+signoff`` from a clean checkout of commit cad1278 into an empty build
+folder, without a stop, with each level's release run beside it. Over 1.1
+it carries tile views whose setup and hold constraints are tables over
+the constrained pin's slew, timed with the slew that the top delivers at
+the tile's clock pin; a boundary comparison whose two forms take the port
+budgets from the same reference registers; an eighth ``clk_cfg`` trunk
+stage and one more stage on tile 2's reset synchronizer chain.
+
+=============  ================================  ================================
+Level          Whole ``signoff`` run             ``signoff run --release``
+=============  ================================  ================================
+``dbf_tile``   SIGNOFF PASS, 29 passed           SIGNOFF PASS, 30 passed
+``covey_dbf``  SIGNOFF PASS, 30 passed           SIGNOFF PASS, 31 passed
+=============  ================================  ================================
+
+The top meets setup by +0.156 ns (func, slow) and hold by +0.100 ns; the
+tile's database and figures are those of 1.0. Every one of the project's
+own checks passes in the same run (``make signoff`` exited 0): flat timing
+in func and shift at both corners with a clock skew of 0.508 ns (slow)
+against 0.6 ns, the gating, recovery and removal report, the strict
+antenna deck (no item), and the hierarchical against flat comparison at
+every tile pin (within 0.046 ns; design review L3, fixed).
+``signoff/pending`` holds no row. Open: the mutant survivors of 1.0, and
+the items of the integration document, Section 7.3.

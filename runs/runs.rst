@@ -9,7 +9,7 @@ following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
 global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21), runs 050 to 052
-(2026-12-22) and runs 053 to 055 (2026-12-22 and 2026-12-23). Runs 001 to 006 were
+(2026-12-22) runs 053 to 055 (2026-12-22 and 2026-12-23) and runs 056 to 060 (2026-12-23). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -89,4 +89,8 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 057    12-23   top    GDS                 n/a      n/a      n/a      0         n/a    n/a                  near-limit diodes, first try; stopped in the ECO round (reader)
 058    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               empty build folder, de2b9cc; release PASS
 058    12-23   top    sign-off            0.048    0.00     0.088    0         0      n/a                  the same build; whole and release PASS; strict antenna 0 items
+059    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               views over five input slews, empty folder, 1a0568b; release PASS
+059    12-23   top    sign-off            0.068    0.00     0.048    0         0      n/a                  the same build; whole and release PASS; flat skew 0.672, missed
+060    12-23   tile   sign-off            0.377    0.00     0.092    0         0      57.5 %               ``make -k signoff``, empty folder, cad1278; release PASS
+060    12-23   top    sign-off            0.156    0.00     0.100    0         0      n/a                  the same build; whole and release PASS; every own check passes
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================

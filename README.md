@@ -9,27 +9,25 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 058, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 060, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-![Routed tile (run 054; the picture has not changed since run 038, and the tile's database is that of runs 045 to 058): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
+![Routed tile (run 054; the picture has not changed since run 038, and the tile's database is that of runs 045 to 060): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
-Release 1.1 (tag `v1.1`, notes in `doc/release_notes.rst`) is run 058: one
-`make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout into an
-empty build folder (started at commit 32542f3 and moved to de2b9cc before
-the top's GDS stage, which alone reads the changed file; run record 058),
-with `signoff run --release` at both levels beside it. Both levels are
-**signed off** there: whole runs SIGNOFF PASS (tile 29 passed, top 30
+Release 1.2 (tag `v1.2`, notes in `doc/release_notes.rst`) is run 060:
+one `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit cad1278 into an empty build folder, without a stop (run record
+060), with `signoff run --release` at both levels beside it. Both levels
+are **signed off** there: whole runs SIGNOFF PASS (tile 29 passed, top 30
 passed, DRC with the kit's extra rules and LVS among them) and release
-runs SIGNOFF PASS (30 and 31 passed). Flat timing of the top with the
-tiles' netlists passes in full (skew 0.525 ns against 0.6 ns), the gating,
-recovery and removal report passes, and the strict antenna deck finds no
-item (design review L5, fixed by diodes at gate pins near the rule). Of the
-project's own checks (`make -k checks`) one stays open, in
-`signoff/pending`: the hierarchical against flat comparison at the tile
-pins, up to 0.255 ns on 474 pins (L3). Release 1.0 (tag `v1.0`) is run 054;
-run 056 built the balanced clock trunks of commit c022b1d from an empty
-folder (SIGNOFF PASS at both levels, whole and release). The RTL is frozen
-at commit d6ae4a7. Figures in the table below name their run.
+runs SIGNOFF PASS (30 and 31 passed). Every one of the project's own
+checks (`make -k checks`) passes in the same run: flat timing of the top
+with the tiles' netlists (skew 0.508 ns against 0.6 ns), the gating,
+recovery and removal report, the strict antenna deck (no item), and the
+hierarchical against flat comparison at the tile pins (every pin within
+0.050 ns, design review L3), whose tile views are now timed at each tile
+pin's own data and clock slews. `signoff/pending` holds no row. Release
+1.1 (tag `v1.1`) is run 058 and release 1.0 (tag `v1.0`) run 054. The RTL
+is frozen at commit d6ae4a7. Figures in the table below name their run.
 
 ## Targets and results
 
@@ -40,11 +38,13 @@ commit 5af7e10 into an empty build folder at the pinned thread counts
 (eight flow threads, twelve for the top's detailed routing, six for each
 sign-off run), in one `make -k signoff` (run record 054, the release).
 Run 058 built both levels again from an empty build folder with the
-near-limit antenna diodes and the views' hold slew (run record 058). The
+near-limit antenna diodes and the views' hold slew (run record 058), and
+run 060 with the views timed at the tile pins' own slews and the clock
+trunk stages of commit cad1278 (run record 060). The
 RTL is that of d6ae4a7 and the testbench that of be84b58. The tile's final
-database has the SHA-256 of runs 045 to 058 (`1fea5574...`); the top's is
+database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 `c9bf6e3e...` in runs 053 and 054, `8f681b77...` in runs 055 and 056 and
-`e6b06d81...` in run 058.
+`e6b06d81...` in run 058 and `f2dc07da...` in run 060.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -55,15 +55,15 @@ database has the SHA-256 of runs 045 to 058 (`1fea5574...`); the top's is
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | run 054, 5af7e10 |
-| Top setup and hold, every mode and corner | no negative slack | setup +0.048 ns (func, slow); hold +0.088 ns; recovery, removal and gating met in func and shift at every corner (run 056: setup +0.031 ns, hold +0.096 ns; run 054: +0.070 ns, +0.048 ns) | run 058, de2b9cc |
+| Top setup and hold, every mode and corner | no negative slack | setup +0.156 ns (func, slow); hold +0.100 ns (func, fast); recovery, removal and gating met in func and shift at every corner (run 058: setup +0.048 ns, hold +0.088 ns; run 054: +0.070 ns, +0.048 ns) | run 060, cad1278 |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.525 ns (slow), 0.336 ns (fast) (runs 055 and 056: 0.543 ns; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 058, de2b9cc |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 3.282 ns (slow) | `make check-flat` in run 058, de2b9cc |
-| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.048 ns (func, slow), hold +0.091 ns (func, fast) and +0.088 ns (shift, fast), beam outputs +0.134 ns (hold, fast); recovery, removal and gating met (runs 054 to 056: met as well) | `make check-flat` in run 058, de2b9cc |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | up to 0.255 ns (func setup, slow, `scan_in`, pessimistic), 474 pin differences over 0.05 ns; shift hold at the element inputs up to 0.166 ns (optimistic), from the port budgets' reference (design review L3) (run 056: 0.463 ns, 1,251) | `make check-boundary` in run 058, de2b9cc |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.369 % (runs 055 to 058) | runs 054 to 058 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | runs 054 and 055 |
-| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds 0 items (run 056: 8 items on 2 gates, ratio 200.86 against 200) | run 058 (`make check-antenna`), de2b9cc |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.508 ns (slow), 0.303 ns (fast) (run 059: 0.672 ns, missed; run 058: 0.525 ns; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 060, cad1278 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.306 ns (slow) | `make check-flat` in run 060, cad1278 |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.156 ns (func, slow), hold +0.097 ns (func, fast) and +0.068 ns (shift, fast), beam outputs +0.127 ns (hold, fast); recovery, removal and gating met (runs 054 to 059: met as well) | `make check-flat` in run 060, cad1278 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,459 pins judged, each within 0.050 ns, worst 0.046 ns (shift hold, slow, element input, pessimistic); both forms take the port budgets from the same reference registers, whose offset from the flat design's own mean is reported, up to 0.169 ns (shift, slow; not judged) (run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 060, cad1278 |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.381 % (run 060; runs 055 to 058: 0.369 %) | runs 054 to 060 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 060 (057 aside) |
+| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds 0 items (run 056: 8 items on 2 gates, ratio 200.86 against 200) | runs 058 and 060 (`make check-antenna`), cad1278 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | runs 054 and 055 |
@@ -75,8 +75,8 @@ Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (frozen at d6ae4a7), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
 (design review C3), the stop-and-restart runs (`doc/restart_results.rst`),
-and sign-off of both levels: in runs 054 (release 1.0), 056 and 058
-(release 1.1), each from an empty build folder, the tile's and the top's
+and sign-off of both levels: in runs 054 (release 1.0), 056, 058
+(release 1.1), 059 and 060 (release 1.2), each from an empty build folder, the tile's and the top's
 whole runs and release runs end in SIGNOFF PASS, on databases that a build
 from an empty folder repeats exactly at the pinned thread counts. The top's
 whole run passes every item: DRC with the kit's extra rules, LVS with the
@@ -84,13 +84,14 @@ tiles judged by the tile's whole run on the same GDS, equivalence,
 gate-level simulation, bench, coverage, mutants, antenna, clocks, slack,
 electrical, IR drop and the goals. Flat timing of the top with the tiles'
 netlists meets setup, hold, recovery, removal, gating and the skew target
-in func and shift at both corners (run 058), so `check-flat` and the
-gating, recovery and removal report pass, and the strict antenna deck
-passes (L5). The project's own checks in `make checks` each fail on a bad
+in func and shift at both corners (run 060), so `check-flat` and the
+gating, recovery and removal report pass, the strict antenna deck passes
+(L5), and the tile's views agree with flat timing at every tile pin to
+within 0.050 ns (L3), so `make -k checks` passes in full. The project's own checks in `make checks` each fail on a bad
 input; `tests/` holds those cases and CI runs them (the near-limit antenna
 reader in `tests/test_antenna_near.sh`); their results are in run record
-058 (Section 3). The hand-off (`make handoff`, `doc/integration.rst`,
-Section 7) was written by run 058.
+060 (Section 4). The hand-off (`make handoff`, `doc/integration.rst`,
+Section 7) was written by run 060.
 
 Three mutants of the top survive (9, 23 and 30) and one control mutant of
 the tile (109); the rates are above their bars at both levels. The top's
@@ -101,19 +102,26 @@ never reset) was read, not proved: the read address counts from the write
 pointer, so its start value only chooses which stale words the line
 returns before the tile's term rejoins.
 
-Open (figures in `signoff/pending`, run record 058):
+Open (none of them judged by a check; `signoff/pending` holds no row):
 
-- Hierarchical against flat slack at the tile pins (L3): up to 0.255 ns on
-  474 pins over 0.05 ns, so the tile's Liberty views are not a substitute
-  for flat timing of the top. Setup at `rst_n` and `scan_in` is read
-  pessimistically at the views' 0.8 ns slew limit; shift-mode hold at the
-  element inputs is read up to 0.166 ns better than flat, because the
-  `clk_scan` port budgets count from the mean clock arrival over the top's
-  registers in one form and over the tiles' too in the other (scratch path
-  reports, design review L3).
-- The near-limit antenna step leaves clock nets out: one clock pin
-  (`clk_sync_tile3_13455/A`) reads 0.911 of the rule by OpenROAD's checker,
-  with no diode; the strict deck passes it.
+- The flat skew has 0.092 ns of margin (0.508 ns against 0.6 ns in run
+  060). Runs 058 and 059 show that a change of the tile's views moves both
+  ends of the top's tree by about 0.07 ns through the timing-driven
+  placement; run 059 missed the target (0.672 ns) before the trunk stages
+  of commit cad1278 (run record 059).
+- The tile's views assume the clock slew that the top delivers at the tile
+  pin (`VIEWS_CLOCK_SLEW_<corner>`, read off run 059's top); a change of
+  the top's clock trunks that moves it is caught by the boundary
+  comparison, not by a limit in the views.
+- Sign-off's port budgets at the top count from the mean clock arrival
+  over the top's registers only, since the tiles' registers lie inside
+  their views; counted over every register of the flat design, the same
+  budgets would start up to 0.169 ns earlier (`clk_scan`, slow, run 060).
+  The boundary comparison reports that offset and takes the same
+  reference in both forms; flat timing, with its own mean, passes.
+- The near-limit antenna step leaves clock nets out; in run 060 no pin was
+  at 0.9 of the rule or above at the end of either ECO round (run 058: one
+  clock pin at 0.911, without a diode), and the strict deck passes.
 - The cascade inputs carry four delay cells each, set by shift mode: the
   `clk_scan` chain ahead of the `clk_casc` multiplexer overshoots by 0.9 ns
   at the fast corner since the multiplexer moved to its pin (run 047).
@@ -124,8 +132,8 @@ Open (figures in `signoff/pending`, run record 058):
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
 
-Each open item that a check judges stands in `signoff/pending` with its
-figure and the run that gave it.
+An open item that a check judges would stand in `signoff/pending` with
+its figure and the run that gave it; none does in run 060.
 
 ## Using the repository
 
@@ -136,12 +144,12 @@ project's sign-off and which the project does not wrap or copy.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the stop-and-restart results, the hand-off, the report excerpts and the boundary comparer, and `signoff run --early` at both levels |
+| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the stop-and-restart results, the hand-off, the report excerpts, the boundary comparer, the view joiner (`tests/test_view_tables.sh`), and `signoff run --early` at both levels |
 | `signoff run signoff/covey_dbf.toml --only lock,design,bench` | the testbench on the RTL |
-| `make tile-gds tile-abstract` | the tile to GDS and its views, one Liberty view a corner |
+| `make tile-gds tile-abstract` | the tile to GDS and its views, one Liberty view a corner whose setup and hold constraints are tables over the input slew (`flow/scripts/view_tables.py`) |
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
 | `make model-test` | the reference model's own test |
-| `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`), the report of those, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
+| `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`, both forms' port budgets from the same reference registers), the report of those, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
 | `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, the top's once the tile's has ended, since it judges the tiles by it; `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; the top's ECO rounds are `TOP_ECO_MODES="func func_2"` by default, a second func round on sign-off's extraction of the first (`TOP_ECO_MODES=` leaves them out) |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest (`scripts/handoff.sh`) |
 | `python3 scripts/restart_results.py --out DIR` | the stop-and-restart results document from a bench run's logs |
@@ -163,5 +171,5 @@ the flow runs are in `runs/`.
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/restart_results.rst` | stop-and-restart results (generated) |
 | `doc/timing_checks.rst` | gating, recovery and removal timing (generated) |
-| `doc/release_notes.rst` | release 1.0: what was signed off and what stays open |
+| `doc/release_notes.rst` | releases 1.0 to 1.2: what was signed off and what stays open |
 | `runs/runs.rst` | the table of flow runs and their records |
