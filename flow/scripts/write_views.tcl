@@ -56,6 +56,15 @@ if { [info exists ::env(VIEWS_CLOCK_SLEW)] && $::env(VIEWS_CLOCK_SLEW) != "" } {
   append text "\n# write_views.tcl: the slew that the top delivers at the clock pin\n"
   append text "set_input_transition $clock_slew \[get_ports $::env(VIEWS_CLOCK_PORT)\]\n"
 }
+# scan_en is held low in func mode, which would leave it without an arc in
+# the view; sign-off times it in shift mode (against clk_scan, at half the
+# scan period), where the top reads the tile through the same view, so the
+# view is written with it free and carries its setup and hold constraints.
+if { [llength [get_ports -quiet scan_en]] != 1 } {
+  utl::error FLW 717 "no scan_en port to time in the views"
+}
+append text "\n# write_views.tcl: scan_en timed in the view\n"
+append text "unset_case_analysis \[get_ports scan_en\]\n"
 set views_sdc [file join $::env(RESULTS_DIR) ${stem}_views_${corner}_$input_slew.sdc]
 set sink [open $views_sdc w]
 puts -nonewline $sink $text

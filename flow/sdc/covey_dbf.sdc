@@ -83,8 +83,9 @@ if {$mode eq "func"} {
     # scan_mode high selects clk_scan everywhere, forces the clock gates
     # open and takes every reset straight from rst_n.
     set_case_analysis 1 [get_ports scan_mode]
-    # scan_en high shifts every chain, so only shift paths are timed.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free: it switches between shift and capture, so it is
+    # a timed input with the shift budgets below, and both the shift paths
+    # and the functional paths that a capture clocks from clk_scan are timed.
 }
 
 # ============================================================================
@@ -156,7 +157,7 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     set scan_arrival [at_mean_arrival clk_scan]
     set half_scan    [expr {0.5 * $scan_period}]
-    set shift_inputs  [concat $elem_ports $casc_ports $axi_inputs [get_ports scan_in*]]
+    set shift_inputs  [concat $elem_ports $casc_ports $axi_inputs [get_ports {scan_in* scan_en}]]
     set shift_outputs [concat $beam_ports $axi_outputs [get_ports scan_out*]]
     set_input_delay  {*}$scan_arrival -max $half_scan $shift_inputs
     set_input_delay  {*}$scan_arrival -min 0.0        $shift_inputs

@@ -36,10 +36,10 @@ set_timing_derate     -late  1.05
 if {$mode eq "func"} {
     # scan_en low keeps the scan flops and clock gates on their functional inputs.
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # scan_en high shifts the chain and holds every inferred clock gate open.
-    set_case_analysis 1 [get_ports scan_en]
 }
+# In shift mode scan_en is a timed input (shift-mode budgets below): it
+# switches between shift and capture, so its paths to the scan flops' SE
+# pins and the clock gates' SCE pins are checked for setup and hold.
 
 # ============================================================================
 # Port environment
@@ -118,7 +118,7 @@ if {$mode eq "func"} {
 
 if {$mode eq "shift"} {
     set half_scan     [expr {0.5 * $scan_period}]
-    set shift_inputs  [concat $elem_ports $access_ports $reset_port [get_ports scan_in]]
+    set shift_inputs  [concat $elem_ports $access_ports $reset_port [get_ports {scan_in scan_en}]]
     set shift_outputs [concat $sum_ports $rdata_ports [get_ports scan_out]]
     set_input_delay  {*}$tile_arrival -max $half_scan $shift_inputs
     set_input_delay  {*}$tile_arrival -min 0.0        $shift_inputs
