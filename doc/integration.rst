@@ -87,7 +87,8 @@ Step  Action                                        Done when
 4     Write ``SEQ_TABLE0`` to ``SEQ_TABLE15`` and
       ``SEQ_LEN``
 5     Write ``CASC_ALIGN``, ``CASC_PHASE`` and
-      ``SWITCH_DELAY`` (Sections 5 and 6)
+      ``SWITCH_DELAY`` (Sections 5 and 6), then
+      write 1 to ``CTRL.CASC_RESET``
 6     Write 0xF to ``TILE_RUN``                     ``TILE_STATUS`` bits 11:8 read 0
 7     Write the beam states through ``STATE0`` to   every write returns OKAY
       ``STATE3``
@@ -109,8 +110,9 @@ A commit takes every running tile out of the sum from the cycle after it until
 its refill ends, 294 cycles in all (Section 6.4). After set-up it is used only
 where that gap in the beam is acceptable, for example to take a new table into
 use at once. Sequenced switches need no commit, since the prefetch and the
-reload rules keep each tile's shadow current (Section 7.2). Beam-state writes
-that complete within 16 cycles before an apply can miss it.
+reload rules keep each tile's shadow current (Section 7.2), which also gives
+how early before an apply a beam-state or table write must complete to be
+used by it.
 
 ``CASC_ALIGN`` and ``CASC_PHASE`` are used when the link comes up (Section
 5.2). After a change on a running link, a write of 1 to ``CTRL.CASC_RESET``

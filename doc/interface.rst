@@ -103,14 +103,18 @@ The AXI4-Lite slave runs on ``clk_cfg`` and serves one transaction at a time.
 A write needs both the address and the data: ``axi_awready`` and
 ``axi_wready`` rise together, for one cycle, once both valids are high. When
 a write and a read are both waiting on the same edge, the write is served
-first. The ready signals come from registers, so a handshake takes place
-in the second ``clk_cfg`` cycle after the valid signals rise at the earliest.
-A register access completes one ``clk_cfg`` cycle after it is accepted, and a
-written register changes on the edge at which ``axi_bvalid`` rises. A window access completes within 16 ``clk_cfg`` cycles after it is
-accepted, a prefetch or a restart load included. ``axi_wstrb`` selects the
-bytes written, in registers and in windows alike. An access outside the map
-below, or to a read-only register's write, completes with SLVERR, and a read
-then returns 0.
+first, so a read waits, with no bound, for as long as a write is waiting
+each time the slave is free. The ready signals come from registers, so a
+handshake takes place in the second ``clk_cfg`` cycle after the valid signals
+rise at the earliest. For a register access, ``axi_bvalid`` or ``axi_rvalid``
+rises on the first ``clk_cfg`` edge after the handshake edge, and a written
+register changes on that edge. A window access completes within 16
+``clk_cfg`` cycles after it is accepted, a prefetch or a restart load
+included. ``axi_wstrb`` selects the bytes written, in registers and in windows
+alike. Address bits 1:0 are ignored, and an access is served at the word that
+contains its address. An access outside the map below, or a write to a
+read-only register, completes with SLVERR. Every read that completes with
+SLVERR returns 0, window reads included.
 
 3.2 Address map
 ---------------
@@ -126,19 +130,20 @@ Address            Name           Access  Contents
                                           each acting on a write of 1; reads 0
 0x0008             TILE_RUN       RW      bits 3:0, one per tile; reset 0
 0x000C             TILE_RESET     WO      bits 3:0, acting on a write of 1; reads 0
-0x0010             TILE_STATUS    RO      bits 3:0 running, 7:4 in the sum (term_t),
+0x0010             TILE_STATUS    RO      bits 3:0 running (clock gate open and reset
+                                          released), 7:4 in the sum (term_t),
                                           11:8 busy (stop, restart or commit in progress),
                                           bit 12 committed since reset
-0x0014             CASC_ALIGN     RW      bits 7:0, alignment A; written values are held
-                                          to 3 to 251; reset 3
+0x0014             CASC_ALIGN     RW      bits 7:0, alignment A; a written field is held
+                                          to 3 to 251, and bits 31:8 are ignored; reset 3
 0x0018             CASC_STATUS    RW1C    bit 0 link up (RO), bit 1 LOST (sticky, write 1
                                           to clear), bit 2 UNSAFE (sticky, write 1 to
                                           clear), bit 3 PHASE, the measured phase (RO),
                                           bits 16:8 distance c - r at link-up (RO);
                                           reset 0
 0x001C             SWITCH_DELAY   RW      bits 7:0; reset 0
-0x0020             SEQ_LEN        RW      bits 4:0; written values are held to 1 to 16;
-                                          reset 1
+0x0020             SEQ_LEN        RW      bits 4:0; a written field is held to 1 to 16,
+                                          and bits 31:5 are ignored; reset 1
 0x0024             SEQ_POS        RO      bits 3:0, the current table position
 0x0028             SEQ_STATUS     RW1C    bits 15:0 switch count (RO, wraps), bit 16
                                           OVERRUN (sticky, write 1 to clear)
@@ -151,6 +156,11 @@ Address            Name           Access  Contents
                                           address bits 10:3, half in bit 2
 =================  =============  ======  ==================================================
 
+A write of 1 to a sticky bit of ``CASC_STATUS`` or ``SEQ_STATUS`` clears it in
+the cycle R in which the write takes effect (specification, Section 8.1). A
+loss, a crossing that sets UNSAFE or an overrun in that same cycle leaves the
+bit set.
+
 4 Ordering
 ==========
 
@@ -161,13 +171,16 @@ the following table.
 Case                                                    Outcome
 ======================================================  =======================================================
 AXI access and sequencer prefetch on one tile's SRAM    the prefetch goes first, the access waits (spec 7.3)
-AXI write to the state in a tile's shadow               the shadow is loaded again after the write (spec 7.2)
+AXI write to the state in a tile's shadow               every running tile's shadow is loaded again after
+                                                        the write (spec 7.2)
 AXI write to the next table entry or ``SEQ_LEN``        every running tile's shadow is loaded again
 AXI access to a stopped or restarting tile              SLVERR, within 16 ``clk_cfg`` cycles
 Stop or reset request and an access in flight           the access completes with OKAY and its data first,
                                                         and the clock stops after it
-Stop or reset request and an access on the same edge    the write is served first, so the access that follows
-                                                        it completes with SLVERR
+Stop or reset request and an access on the same edge    the write is served first, and the access that
+                                                        follows it completes with SLVERR after a stop
+                                                        request, and after a reset request with SLVERR until
+                                                        the tile's loads have completed, then with OKAY
 Two strobes closer than one pending switch              the second is ignored and sets OVERRUN
 First access after the ``clk_cfg`` domain's reset       accepted in the first cycle after release, and served
                                                         as any other

@@ -217,7 +217,8 @@ shadow register. Both are 0 after the tile's reset. The top loads either of
 them from the SRAM through the tile's access port. On the apply cycle that
 the top sends to every running tile, the tile copies shadow to active, so
 every field changes on one edge. When a load into active completes on the
-same edge as an apply, the loaded word wins.
+same edge as an apply, the loaded word wins. A load into shadow that completes
+on the apply edge lands after it, so active takes the old shadow.
 
 The effect of a switch on the beam follows from Section 3.2 sample by
 sample: a register uses the field of the cycle named there. After a switch
@@ -251,7 +252,9 @@ cycle c. The operations are listed in the following table.
 Half 0 is bits 31:0 of the word and half 1 is bits 63:32. The SRAM's bit
 mask selects the half on a write. The top issues at most one command in each
 cycle and combines the four ``acc_rdata`` buses by OR, since only the tile
-that was read drives a non-zero value.
+that was read drives a non-zero value. Commands take effect in the order
+issued, so a read or load in the cycle after a write to the same word sees
+the new word.
 
 5 Cascade
 =========
@@ -281,7 +284,8 @@ falling-edge count wf is whichever of ws and ws + 1 has that parity. The
 phase setting S, field ``CASC_PHASE.SAMPLER``, selects the count c that the
 link uses: ws at S = 0 and wf at S = 1 (Section 5.5).
 
-A step is a cycle in which c is one more than in the cycle before. The link
+A step is a cycle in which the selected count is one more than its own value
+in the cycle before. The link
 is down after reset. It comes up after 256 successive steps, so that every
 word within the largest alignment was written after the cascade clock
 started, and no word or strobe from before a stop or a cascade reset is
@@ -383,7 +387,8 @@ It lies in the ``clk_cfg`` register block, which only ``rst_n`` clears, so it
 holds through link loss, ``CTRL.CASC_RESET`` and a reset of the cascade
 domain. Its reset value is 0. A change moves the lag at the next link-up,
 which software forces with ``CTRL.CASC_RESET``, while the loss check and
-UNSAFE follow the newly selected count at once.
+UNSAFE follow the newly selected count at once. The change itself neither
+adds nor drops a step and sets no UNSAFE.
 
 The link reports the following in ``CASC_STATUS``:
 
@@ -409,8 +414,9 @@ calibration covers the board's range of temperature and supply.
 ---------------
 
 Every tile is stopped after reset: its clock gate is closed and its reset is
-asserted. A tile's term is in the sum (term_t = 1) only after a commit
-(Section 6.4) has completed since the top's reset.
+asserted. A tile's term can enter the sum (term_t = 1) only once a commit
+(Section 6.4) has been written since the top's reset, which ``TILE_STATUS``
+bit 12 shows.
 
 6.2 Stop
 --------
@@ -419,7 +425,8 @@ Writing 0 to ``TILE_RUN[t]`` takes effect in the ``clk_sample`` cycle R of
 Section 8.1, the first in which ``axi_bvalid`` is 1 for the write. term_t is 0 from cycle R + 1 on,
 so the beam leaves the tile out from cycle R + 7. The tile's clock gate closes
 once no access or state load to the tile is in flight, and the tile's reset is
-then asserted while its clock is stopped. A stopped tile's outputs hold still.
+then asserted while its clock is stopped. A stopped tile's outputs go to 0
+when its reset is asserted and then hold still.
 An access to the tile accepted after cycle R completes with SLVERR.
 
 6.3 Restart
@@ -436,7 +443,7 @@ Step                                                        Cycle
 ==========================================================  ==================
 Clock gate opens, reset still asserted                      R + 1
 Reset released through the tile's synchronizer              R + 2 to R + 4
-Load active from state ``SEQ_TABLE[SEQ_POS]``               command in R + 5
+Load active from the running tiles' state                   command in R + 5
 Load shadow from the next state                             command in R + 6
 Refill                                                      to R + 294
 term_t is 1                                                 from R + 295
@@ -444,11 +451,23 @@ First beam sample with the tile's term                      R + 301
 ==========================================================  ==================
 
 restart_cycles is the cycle of the first beam sample with the tile's term
-less R, 301 against the requirement of 320. Where an apply lands from cycle
-R + 5 to R + 9, before both loads have completed, the tile repeats both loads
-after it, with ``SEQ_POS`` as stepped, so that active and shadow agree with
-the running tiles. Every repeat completes by cycle R + 25. The oldest word
-that the beam can use once term_t is 1 is S of cycle R + 29 (at N = 6 taps and
+less R, 301 against the requirement of 320.
+
+A restarting tile ends with the active and shadow states of the running
+tiles, whatever table or ``SEQ_LEN`` write lands around its loads. The top
+keeps the index of the state that the running tiles' active registers hold,
+which an apply takes from the index in their shadows and a commit from
+``SEQ_TABLE[SEQ_POS]``, and the active load uses that index. Only when no
+tile holds a state (every tile stopped, or right after a commit) does the
+active load read ``SEQ_TABLE[SEQ_POS]`` itself, with ``SEQ_POS`` as stepped
+when its command is issued in an apply cycle. Every load shadow, whichever
+tile it serves, goes to every tile whose clock runs and whose reset is
+released, so the shadows of the restarting and the running tiles hold the
+same state once the tile's own load shadow has completed. Where an apply
+lands from cycle R + 4 to R + 9, between the grant of the active load and
+the completion of the shadow load, the tile repeats both loads after it by
+the same rules. Every repeat completes by cycle R + 25. The oldest word that
+the beam can use once term_t is 1 is S of cycle R + 29 (at N = 6 taps and
 D = 255), which used the weights of cycle R + 26, so the term time does not
 move.
 
@@ -458,11 +477,17 @@ move.
 A write of 1 to ``CTRL.COMMIT`` in cycle C runs, in every running tile, the
 load and refill steps of Section 6.3 without the clock and reset steps: term
 is 0 from cycle C + 1, the loads are issued in C + 5 and C + 6, and term is 1
-from C + 295. A tile whose restart has released its reset is included, and
-its load and refill then start again from C. Software writes the beam states of a running tile and then
-commits, so a tile never adds states loaded from an uninitialized SRAM. A
-commit is also the way to take a new table or a rewritten current state into
-use at once.
+from C + 295. The committed tiles' active load reads ``SEQ_TABLE[SEQ_POS]``,
+since no tile holds a state after a commit. A tile whose restart has
+released its reset is included, and
+its load and refill then start again from C. A tile whose restart has not yet
+released its reset is left out, and its term returns at its own R + 295,
+which can come before C + 295. A commit with no running tile sets
+``TILE_STATUS`` bit 12 from cycle C + 1 and does nothing else, and a tile
+restarted later joins the sum at its R + 295. Software writes the beam
+states of a running tile and then commits, so a tile never adds states loaded
+from an uninitialized SRAM. A commit is also the way to take a new table or a
+rewritten current state into use at once.
 
 6.5 Tile reset
 --------------
@@ -479,10 +504,14 @@ stopped tile has no effect.
 
 An AXI access to a tile's window completes with SLVERR when the tile is
 stopped, has a stop, reset or restart in progress before its loads have
-completed, or is named by a stop or reset request written before the access
-was accepted. Otherwise it completes with OKAY. The tile's state is judged
-in the ``clk_sample`` cycle in which the request reaches the access port,
-which starts one ``clk_cfg`` cycle after the access's handshake.
+completed, or is named by a stop request written before the access was
+accepted. Otherwise it completes with OKAY. An access that follows a reset
+request therefore completes with SLVERR until the tile's loads have completed,
+and with OKAY from then on. A restarting tile that is taken into a commit
+before its restart's loads have completed answers SLVERR until the commit's
+loads have completed, and a commit changes no other verdict. The tile's state
+is judged in the ``clk_sample`` cycle in which the request reaches the access
+port, which starts one ``clk_cfg`` cycle after the access's handshake.
 
 7 State switch and sequencer
 ============================
@@ -492,8 +521,10 @@ which starts one ``clk_cfg`` cycle after the access's handshake.
 
 A strobe is a cycle s in which CS is 1. If no switch is pending, the switch
 becomes pending and the apply pulse is sent to every running tile in cycle
-a = s + 2 + ``SWITCH_DELAY``. Since ``beam_strobe`` is 1 in cycle s + 2,
-a = b + ``SWITCH_DELAY``, where b is the cycle of ``beam_strobe``. The top
+a = s + 2 + ``SWITCH_DELAY``, with ``SWITCH_DELAY`` as it is in cycle s, so
+a later write does not move a pending switch. Since ``beam_strobe`` is 1 in
+cycle s + 2, a = b + ``SWITCH_DELAY``, where b is the cycle of
+``beam_strobe``. The top
 drives the tiles' ``apply`` input in cycle a - 1, and each tile registers it,
 so the wire down the spine ends on a register. A
 strobe that meets a pending switch is ignored and sets the sticky bit
@@ -511,21 +542,27 @@ chips of a row switch on the same sample.
 
 The sequencer steps through ``SEQ_TABLE[0]`` to ``SEQ_TABLE[SEQ_LEN - 1]``.
 On the edge that ends the apply cycle a, ``SEQ_POS`` steps to
-(``SEQ_POS`` + 1) mod ``SEQ_LEN``. In cycle a + 1 it issues a load shadow of
-state ``SEQ_TABLE[(SEQ_POS + 1) mod SEQ_LEN]`` to every running tile, so that
-every running tile holds the next state in its shadow before the next strobe.
+(``SEQ_POS`` + 1) mod ``SEQ_LEN``, with ``SEQ_LEN`` as it is in cycle a, a
+write that takes effect in cycle a included. In cycle a + 1 it issues a load
+shadow of state ``SEQ_TABLE[(SEQ_POS + 1) mod SEQ_LEN]`` to every running
+tile, so that every running tile holds the next state in its shadow before
+the next strobe. ``SEQ_POS`` can exceed ``SEQ_LEN`` - 1 after a ``SEQ_LEN``
+write, and both positions are then taken modulo the new length.
 
-The shadow is loaded again, with the same rule, when the next state can have
-changed after its prefetch:
+The shadows are loaded again, with the same rule, when the next state can
+have changed after its prefetch:
 
-- an AXI write to the state that the shadow holds, in any tile, which then
-  reloads that tile's shadow once the write has completed;
-- a write to ``SEQ_LEN`` or to the table entry of the next position, which
-  reloads every running tile's shadow.
+- an AXI write to the state that the shadow holds, in any tile, once the
+  write has completed;
+- a write to ``SEQ_LEN`` or to the table entry of the next position.
 
-A write to the current state or its table entry takes effect at the next
-commit. The reload is issued within 16 cycles of the write's completion, and
-writes that land within 16 cycles before an apply can be too late for it.
+Every load shadow goes to every tile whose clock runs and whose reset is
+released (Section 6.3). A write to the
+current state or its table entry takes effect at the next commit. The reload
+lands by the end of the tenth cycle after the write completes, behind any
+restart and commit loads, so a write that completes in cycle a - 11 or
+earlier is used by the apply in cycle a, and a later one can be too late for
+it.
 
 7.3 Order on the access port
 ----------------------------

@@ -26,11 +26,11 @@ package dbf_model_pkg;
 
   // Shadow reloads after an AXI write have no fixed cycle, so the shadow is
   // taken as unknown for this long and then read from the model's SRAM. A
-  // register write completes in the cycle it takes effect and its reload is
-  // issued within 16 cycles. A window write completes up to 16 clk_cfg
-  // cycles after it is judged.
+  // register write's reload lands by the end of the tenth cycle after the
+  // write's own, behind up to five restart and commit loads. A window write
+  // completes up to 16 clk_cfg cycles after it is judged.
   localparam int RELOAD_WINDOW         = 64;
-  localparam int RELOAD_AFTER_REGISTER = 16 + LOAD_LATENCY;
+  localparam int RELOAD_AFTER_REGISTER = 11;
 
   // Window access outcome
   localparam int RESP_OKAY   = 0;
@@ -167,6 +167,7 @@ package dbf_model_pkg;
     logic [63:0] shadow;
     bit          active_known;
     bit          shadow_known;
+    int          active_index;
     int          shadow_index;
 
     longint e_i[4];
@@ -231,6 +232,7 @@ package dbf_model_pkg;
       shadow = '0;
       active_known = 1;
       shadow_known = 1;
+      active_index = -1;
       shadow_index = -1;
       for (int e = 0; e < 4; e++) begin
         e_i[e] = 0;
@@ -492,6 +494,13 @@ package dbf_model_pkg;
     bit  restart_open[TILES];
     int  resolve_at[TILES];
     int  shadow_resolve_at[TILES];
+    int  shadow_unknown_at[TILES];
+    int  load_active_index[TILES];
+    int  load_shadow_index[TILES];
+    bit  load_active_known[TILES];
+    bit  holding[TILES];
+    int  held_active;
+    bit  held_known;
     int  term_on_at[TILES];
     int  term_off_at[TILES];
     bit  term[TILES];
@@ -571,6 +580,10 @@ package dbf_model_pkg;
         restart_open[t] = 0;
         resolve_at[t] = -1;
         shadow_resolve_at[t] = -1;
+        shadow_unknown_at[t] = -1;
+        load_active_index[t] = -1;
+        load_shadow_index[t] = -1;
+        holding[t] = 0;
         term_on_at[t] = NEVER;
         term_off_at[t] = NEVER;
         term[t] = 0;
@@ -586,6 +599,8 @@ package dbf_model_pkg;
         sc_q[t] = 0;
         sc_known[t] = 1;
       end
+      held_active = 0;
+      held_known = 1;
       switch_delay = 0;
       seq_len = 1;
       seq_pos = 0;
@@ -676,19 +691,48 @@ package dbf_model_pkg;
       switch_count++;
     endfunction
 
+    // A register write's reload is requested in its own cycle and issued in
+    // the next at the earliest, so it lands after the edge that ends cycle
+    // from + 5 and an apply up to then copies the old shadow
     function void reload_shadow(int t, int from, int window);
       if (!tile_run[t] || !clocked[t])
         return;
       if (load_cmd[t] >= 0 || resolve_at[t] >= 0)
         return;
-      tile[t].shadow_known = 0;
+      if (window == RELOAD_WINDOW) begin
+        tile[t].shadow_known = 0;
+        shadow_unknown_at[t] = -1;
+      end else if (shadow_resolve_at[t] < 0)
+        shadow_unknown_at[t] = from + 6;
       shadow_resolve_at[t] = from + window;
       note_busy(t, from + window);
+    endfunction
+
+    // Tiles whose loads have completed take every prefetch and apply
+    function bit in_step(int t);
+      return tile_run[t] && clocked[t] && load_cmd[t] < 0 && resolve_at[t] < 0;
+    endfunction
+
+    // An active load takes the state that the tiles in step or holding one
+    // have, or SEQ_TABLE[SEQ_POS] when none has
+    function int pick_active(int t, int position);
+      bit others;
+      others = 0;
+      for (int u = 0; u < TILES; u++)
+        if (in_step(u) || holding[u])
+          others = 1;
+      if (!others) begin
+        held_active = seq_table[position];
+        held_known = 1;
+      end
+      holding[t] = 1;
+      return held_active;
     endfunction
 
     function void start_loads(int t, int from);
       load_cmd[t] = from + LOAD_ACTIVE;
       resolve_at[t] = -1;
+      holding[t] = 0;
       note_busy(t, from + LOAD_SHADOW + LOAD_LATENCY + 1);
     endfunction
 
@@ -712,6 +756,8 @@ package dbf_model_pkg;
       restart_open[t] = 0;
       resolve_at[t] = -1;
       shadow_resolve_at[t] = -1;
+      shadow_unknown_at[t] = -1;
+      holding[t] = 0;
       access_set(t, r + 1, RESP_SLVERR);
     endfunction
 
@@ -839,6 +885,7 @@ package dbf_model_pkg;
           term_on_at[t] = c + TERM_RETURN;
           start_loads(t, c);
           shadow_resolve_at[t] = -1;
+          shadow_unknown_at[t] = -1;
           if (restart_open[t]) begin
             access_set(t, c + 1, RESP_SLVERR);
             access_set(t, c + LOADS_DONE, RESP_OKAY);
@@ -914,10 +961,15 @@ package dbf_model_pkg;
     endfunction
 
     function void do_apply(int a);
+      for (int t = 0; t < TILES; t++)
+        if (in_step(t)) begin
+          held_active = tile[t].shadow_index;
+          held_known = tile[t].shadow_known;
+        end
       for (int t = 0; t < TILES; t++) begin
         if (!tile_run[t] || !clocked[t])
           continue;
-        if (load_cmd[t] >= 0 && a >= load_cmd[t] && a <= load_cmd[t] + 4) begin
+        if (load_cmd[t] >= 0 && a >= load_cmd[t] - 1 && a <= load_cmd[t] + 4) begin
           // Loads met by the apply are repeated with the stepped position.
           // The repeat has no fixed cycle before R + 25, so a restarting
           // tile may answer either way until then. A committing tile that
@@ -928,12 +980,14 @@ package dbf_model_pkg;
             access_set(t, resolve_at[t], RESP_OKAY);
           end
           load_cmd[t] = -1;
+          holding[t] = 0;
           tile[t].active_known = 0;
           tile[t].shadow_known = 0;
           note_busy(t, resolve_at[t] + 1);
         end else begin
           tile[t].active = tile[t].shadow;
           tile[t].active_known = tile[t].shadow_known;
+          tile[t].active_index = tile[t].shadow_index;
         end
       end
       seq_pos = (seq_pos + 1) % seq_len;
@@ -1046,35 +1100,52 @@ package dbf_model_pkg;
           tile[t].step(elem_i[32*t +: 32], elem_q[32*t +: 32]);
       end
 
-      // State loads that complete on this edge
+      // State loads: each takes its index in the cycle before its command,
+      // with SEQ_POS as stepped in an apply cycle, and completes on the edge
+      // that ends its third cycle
       for (int t = 0; t < TILES; t++) begin
+        int position;
         if (!tile_run[t])
           continue;
+        position = (apply_at == n) ? (seq_pos + 1) % seq_len : seq_pos;
+        if (load_cmd[t] >= 0 && n == load_cmd[t] - 1) begin
+          load_active_index[t] = pick_active(t, position);
+          load_active_known[t] = held_known;
+        end
+        if (load_cmd[t] >= 0 && n == load_cmd[t])
+          load_shadow_index[t] = seq_table[(position + 1) % seq_len];
         if (load_cmd[t] >= 0 && n == load_cmd[t] + LOAD_LATENCY) begin
-          int index;
-          index = seq_table[seq_pos];
-          load_word(t, index, tile[t].active, tile[t].active_known);
+          load_word(t, load_active_index[t], tile[t].active, tile[t].active_known);
+          tile[t].active_known &= load_active_known[t];
+          tile[t].active_index = load_active_index[t];
         end
         // An apply on this edge meets the loads and takes them over
         if (load_cmd[t] >= 0 && n == load_cmd[t] + 1 + LOAD_LATENCY && apply_at != n) begin
-          int index;
-          index = next_index();
-          load_word(t, index, tile[t].shadow, tile[t].shadow_known);
-          tile[t].shadow_index = index;
+          load_word(t, load_shadow_index[t], tile[t].shadow, tile[t].shadow_known);
+          tile[t].shadow_index = load_shadow_index[t];
           load_cmd[t] = -1;
           restart_open[t] = 0;
         end
         if (resolve_at[t] >= 0 && n == resolve_at[t]) begin
-          load_word(t, seq_table[seq_pos], tile[t].active, tile[t].active_known);
+          int index;
+          index = pick_active(t, seq_pos);
+          load_word(t, index, tile[t].active, tile[t].active_known);
+          tile[t].active_known &= held_known;
+          tile[t].active_index = index;
           load_word(t, next_index(), tile[t].shadow, tile[t].shadow_known);
           tile[t].shadow_index = next_index();
           resolve_at[t] = -1;
           restart_open[t] = 0;
         end
+        if (shadow_unknown_at[t] >= 0 && n >= shadow_unknown_at[t]) begin
+          tile[t].shadow_known = 0;
+          shadow_unknown_at[t] = -1;
+        end
         if (shadow_resolve_at[t] >= 0 && n == shadow_resolve_at[t]) begin
           load_word(t, next_index(), tile[t].shadow, tile[t].shadow_known);
           tile[t].shadow_index = next_index();
           shadow_resolve_at[t] = -1;
+          shadow_unknown_at[t] = -1;
         end
       end
 

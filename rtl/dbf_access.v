@@ -8,6 +8,7 @@ module dbf_access (
     input  wire [3:0]  active_request,
     input  wire [3:0]  shadow_request,
     input  wire [3:0]  accessible,
+    input  wire [3:0]  member,
     input  wire [7:0]  active_index,
     input  wire [7:0]  shadow_index,
     input  wire        window_request,
@@ -59,8 +60,10 @@ module dbf_access (
     assign load_shadow = !load_active && (|shadow_request);
     assign bus_free    = !load_active && !load_shadow;
 
+    // A shadow load goes to every tile that is clocked and out of reset, so
+    // that their shadows never differ, whichever tile asked for it
     assign grant_active = load_active ? active_request : 4'b0000;
-    assign grant_shadow = load_shadow ? shadow_request : 4'b0000;
+    assign grant_shadow = load_shadow ? (shadow_request | member) : 4'b0000;
 
     assign window_select  = 4'b0001 << window_tile;
     assign window_pending = window_request && (window_state == WINDOW_IDLE);
@@ -84,7 +87,7 @@ module dbf_access (
             acc_op    <= OP_ACTIVE;
             acc_index <= active_index;
         end else if (load_shadow) begin
-            acc_sel   <= shadow_request;
+            acc_sel   <= grant_shadow;
             acc_op    <= OP_SHADOW;
             acc_index <= shadow_index;
         end else if (window_issue) begin

@@ -98,6 +98,9 @@ module dbf_control (
     wire [3:0]   active_request;
     wire [3:0]   shadow_request;
     wire [3:0]   accessible;
+    wire [3:0]   member;
+    wire [3:0]   in_step;
+    wire [3:0]   holding;
     wire [3:0]   busy;
     wire [3:0]   grant_active;
     wire [3:0]   grant_shadow;
@@ -239,6 +242,10 @@ module dbf_control (
         .table_write_index (table_write_index),
         .len_written       (len_written),
         .overrun_clear     (overrun_clear),
+        .grant_active      (|grant_active),
+        .grant_shadow      (|grant_shadow),
+        .in_step           (|in_step),
+        .holding           (|holding),
         .apply_early       (apply),
         .apply             (apply_now),
         .position          (seq_pos),
@@ -255,6 +262,7 @@ module dbf_control (
         .active_request (active_request),
         .shadow_request (shadow_request),
         .accessible     (accessible),
+        .member         (member),
         .active_index   (active_index),
         .shadow_index   (shadow_index),
         .window_request (window_request),
@@ -300,6 +308,9 @@ module dbf_control (
                 .active_request (active_request[tile]),
                 .shadow_request (shadow_request[tile]),
                 .accessible     (accessible[tile]),
+                .member         (member[tile]),
+                .in_step        (in_step[tile]),
+                .holding        (holding[tile]),
                 .busy           (busy[tile])
             );
         end

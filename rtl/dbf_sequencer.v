@@ -14,6 +14,10 @@ module dbf_sequencer (
     input  wire [3:0]   table_write_index,
     input  wire         len_written,
     input  wire         overrun_clear,
+    input  wire         grant_active,
+    input  wire         grant_shadow,
+    input  wire         in_step,
+    input  wire         holding,
     output reg          apply_early,
     output reg          apply,
     output reg  [3:0]   position,
@@ -24,17 +28,21 @@ module dbf_sequencer (
     output wire         reload_all
 );
 
-    reg       pending;
-    reg [7:0] delay_count;
-    reg [3:0] position_next;
-    reg [3:0] position_after;
+    reg        pending;
+    reg [7:0]  delay_count;
+    reg [7:0]  held_active;
+    reg [7:0]  held_shadow;
+    reg [3:0]  shadow_valid;
+    reg [31:0] shadow_stages;
 
     wire       strobe_taken;
+    wire       fresh;
+    wire [3:0] next_position;
+    wire [3:0] after_position;
+    wire [4:0] after_count;
     wire [3:0] active_position;
     wire [3:0] shadow_position;
-    wire [3:0] next_from_position;
-    wire [3:0] after_from_next;
-    wire [3:0] after_from_after;
+    wire [7:0] table_active;
 
     // ------------------------------------------------------------------------
     // Table position arithmetic
@@ -61,18 +69,56 @@ module dbf_sequencer (
         end
     endfunction
 
-    assign next_from_position = wrap({1'b0, position} + 5'd1, seq_len);
-    assign after_from_next    = wrap({1'b0, position_next} + 5'd1, seq_len);
-    assign after_from_after   = wrap({1'b0, position_after} + 5'd1, seq_len);
+    // Both positions follow SEQ_POS and SEQ_LEN of this cycle, so a SEQ_LEN
+    // write is seen by the next load and the next step at once. The position
+    // after next is below the length already, so one compare wraps it.
+    assign next_position  = wrap({1'b0, position} + 5'd1, seq_len);
+    assign after_count    = {1'b0, next_position} + 5'd1;
+    assign after_position = (after_count == seq_len) ? 4'd0 : after_count[3:0];
 
     // Indices for a load issued in the next cycle, which sees SEQ_POS as
     // stepped when this cycle is an apply
-    assign active_position = apply ? position_next : position;
-    assign shadow_position = apply ? position_after : position_next;
-    assign active_index    = seq_table[8*active_position +: 8];
+    assign active_position = apply ? next_position : position;
+    assign shadow_position = apply ? after_position : next_position;
+    assign table_active    = seq_table[8*active_position +: 8];
     assign shadow_index    = seq_table[8*shadow_position +: 8];
 
-    assign reload_all = cfg_phase && (len_written || (table_written && (table_write_index == position_next)));
+    // An active load takes the state of the tiles that hold one, so that a
+    // restarting tile joins them whatever table write lands around its loads.
+    // With no tile holding a state (after a commit, or with every tile
+    // stopped) it takes SEQ_TABLE[SEQ_POS].
+    assign fresh        = !in_step && !holding;
+    assign active_index = fresh ? table_active : held_active;
+
+    assign reload_all = cfg_phase && (len_written || (table_written && (table_write_index == next_position)));
+
+    // ------------------------------------------------------------------------
+    // States held by the tiles
+    // ------------------------------------------------------------------------
+
+    // Every shadow load goes to every tile that is clocked and out of reset,
+    // and it lands at the end of its fourth cycle after the grant, so
+    // held_shadow is the state in their shadows on each edge. An apply copies
+    // it into held_active; a load that lands on the apply edge comes after.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow_valid  <= 4'd0;
+            shadow_stages <= 32'd0;
+            held_shadow   <= 8'd0;
+            held_active   <= 8'd0;
+        end else begin
+            shadow_valid  <= {shadow_valid[2:0], grant_shadow};
+            shadow_stages <= {shadow_stages[23:0], shadow_index};
+            if (shadow_valid[3]) begin
+                held_shadow <= shadow_stages[31:24];
+            end
+            if (grant_active && fresh) begin
+                held_active <= table_active;
+            end else if (apply && in_step) begin
+                held_active <= held_shadow;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Switch timing
@@ -114,18 +160,11 @@ module dbf_sequencer (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position       <= 4'd0;
-            position_next  <= 4'd0;
-            position_after <= 4'd0;
-            switch_count   <= 16'd0;
+            position     <= 4'd0;
+            switch_count <= 16'd0;
         end else if (apply) begin
-            position       <= position_next;
-            position_next  <= position_after;
-            position_after <= after_from_after;
-            switch_count   <= switch_count + 16'd1;
-        end else begin
-            position_next  <= next_from_position;
-            position_after <= after_from_next;
+            position     <= next_position;
+            switch_count <= switch_count + 16'd1;
         end
     end
 

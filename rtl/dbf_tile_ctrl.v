@@ -20,6 +20,9 @@ module dbf_tile_ctrl (
     output wire active_request,
     output wire shadow_request,
     output wire accessible,
+    output wire member,
+    output wire in_step,
+    output reg  holding,
     output wire busy
 );
 
@@ -71,9 +74,13 @@ module dbf_tile_ctrl (
     assign loads_ready     = loading ? loads_complete : loaded;
     assign prefetch_target = live && reset_n && loads_ready && !stop_now;
 
-    // A load shadow completes at the end of its fourth cycle, so an apply up
-    // to that cycle would copy a stale shadow or be overwritten by the load.
-    assign repeat_loads = apply && loading && active_issued && !loads_complete;
+    // A load shadow completes at the end of its fourth cycle, so an apply
+    // from the active load's grant up to that cycle would copy a stale shadow
+    // or be overwritten by the load.
+    assign repeat_loads = apply && loading && (active_issued || grant_active) && !loads_complete;
+
+    assign member  = included && !stop_now;
+    assign in_step = prefetch_target;
 
     assign quiet      = !bus_select && (history == 3'b000);
     assign shadow_set = (apply && prefetch_target && !grant_shadow) || (reload && included);
@@ -118,6 +125,7 @@ module dbf_tile_ctrl (
             shadow_issued <= 1'b0;
             settle        <= 3'd0;
             loaded        <= 1'b0;
+            holding       <= 1'b0;
         end else if (state == STOPPED) begin
 
             // restart
@@ -157,6 +165,7 @@ module dbf_tile_ctrl (
             active_issued <= 1'b0;
             shadow_issued <= 1'b0;
             settle        <= 3'd0;
+            holding       <= 1'b0;
             if (quiet) begin
                 gate_en <= 1'b0;
             end
@@ -173,12 +182,14 @@ module dbf_tile_ctrl (
             active_issued <= 1'b0;
             shadow_issued <= 1'b0;
             settle        <= 3'd0;
+            holding       <= 1'b0;
 
         end else begin
 
             // load grants
             if (grant_active) begin
                 active_flag <= 1'b0;
+                holding     <= 1'b1;
                 if (loading) begin
                     active_issued <= 1'b1;
                 end
@@ -188,7 +199,9 @@ module dbf_tile_ctrl (
                 shadow_flag <= 1'b0;
             end
 
-            if (grant_shadow && loading && active_issued) begin
+            // Only the first shadow load after the active one is the tile's
+            // own; a reload granted later must not restart the settle count
+            if (grant_shadow && loading && active_issued && !shadow_issued) begin
                 shadow_issued <= 1'b1;
                 settle        <= 3'd4;
             end else if (settle != 3'd0) begin
@@ -211,6 +224,7 @@ module dbf_tile_ctrl (
                 active_issued <= 1'b0;
                 shadow_issued <= 1'b0;
                 settle        <= 3'd0;
+                holding       <= 1'b0;
             end
 
             // restart and refill steps

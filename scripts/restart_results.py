@@ -14,7 +14,7 @@ RESTART_LIMIT = 320
 TEST = "stops"
 SITUATIONS = [
     ("switch", "stop or restart request from two cycles before an apply to the end of its prefetch"),
-    ("loads-at-apply", "restart whose loads meet an apply (apply in R + 5 to R + 9)"),
+    ("loads-at-apply", "restart whose loads meet an apply (apply in R + 4 to R + 9)"),
     ("access", "window access to the same tile on the bus with the request, or judged before the restart's loads are done"),
     ("refill", "request while another tile refills after its own restart"),
     ("two-stopped", "two tiles stopped at once"),

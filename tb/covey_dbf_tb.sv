@@ -1041,10 +1041,12 @@ module covey_dbf_tb;
     join
     read_model(ADDR_TILE_STATUS);
     read_model(ADDR_TILE_SCALE + 4);
-    bring_up(0, 3, 3, 10, 128, 150, 90, 128, commit);
+    bring_up(0, 6, 3, 10, 128, 150, 90, 128, commit);
     wait_until(commit + 340);
     local_strobe(apply);
     wait_until(apply + 400);
+
+    check_restart_writes();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1426,6 +1428,117 @@ module covey_dbf_tb;
   // prefetch
   // --------------------------------------------------------------------------
 
+  // --------------------------------------------------------------------------
+  // Writes beside an apply
+  // --------------------------------------------------------------------------
+
+  task automatic write_exact(int target, logic [15:0] addr, logic [31:0] data);
+    int effect;
+    write_at(target, addr, data, effect);
+    if (effect != target)
+      fail($sformatf("write to %h took effect in %0d, wanted exactly %0d", addr, effect, target));
+  endtask
+
+  // The next strobe at least 520 cycles after the last apply, returning
+  // after its own apply
+  task automatic strobe_after(int last_apply, output int apply);
+    wait_until(last_apply + 520);
+    local_strobe(apply);
+    wait_until(apply + 1);
+  endtask
+
+  // A SEQ_LEN write that takes effect in the apply cycle a or in a - 1 is
+  // seen by the step and by the prefetch, so the shadow holds the entry
+  // after the new SEQ_POS under the new length. Each case is judged on the
+  // beam of the dwell after the next switch, whose state comes from that
+  // shadow, and on SEQ_POS.
+  task automatic check_seq_len_writes();
+    int apply;
+    int previous;
+    for (int s = 0; s < 4; s++)
+      write_reg(ADDR_SEQ_TABLE + 16'(4 * s), state_index(s));
+    write_reg(ADDR_SEQ_LEN, 3);
+    write_reg(ADDR_SWITCH_DELAY, 81);
+    previous = cycle;
+
+    // Length 3 to 2 and 3 to 4 in a - 1, from position 2
+    for (int pass = 0; pass < 2; pass++) begin
+      while (model.seq_pos != 2) begin
+        strobe_after(previous, apply);
+        previous = apply;
+      end
+      wait_until(previous + 520);
+      local_strobe(apply);
+      write_exact(apply - 1, ADDR_SEQ_LEN, pass ? 4 : 2);
+      wait_until(apply + 40);
+      read_expect(ADDR_SEQ_POS, pass ? 3 : 1);
+      strobe_after(apply, previous);
+      wait_until(previous + 300);
+      read_expect(ADDR_SEQ_POS, 0);
+      $display("SEQ_LEN 3 to %0d in a - 1, apply in %0d: %0d errors so far", pass ? 4 : 2, apply, errors);
+      if (pass == 0)
+        write_reg(ADDR_SEQ_LEN, 3);
+    end
+
+    // Length 4 to 2 in a itself, from position 1
+    write_reg(ADDR_SWITCH_DELAY, 80);
+    while (model.seq_pos != 1) begin
+      strobe_after(previous, apply);
+      previous = apply;
+    end
+    wait_until(previous + 520);
+    local_strobe(apply);
+    write_exact(apply, ADDR_SEQ_LEN, 2);
+    wait_until(apply + 40);
+    read_expect(ADDR_SEQ_POS, 0);
+    strobe_after(apply, previous);
+    wait_until(previous + 300);
+    read_expect(ADDR_SEQ_POS, 1);
+    $display("SEQ_LEN 4 to 2 in a, apply in %0d: %0d errors so far", apply, errors);
+  endtask
+
+  // A tile restarting next to a switch ends with the running tiles' active
+  // and shadow states, whatever write to the next table entry lands around
+  // the apply. Tile 1 restarts in each case; the running tiles keep the
+  // state that their shadows held at the apply, and tile 1's term returns
+  // in the same dwell, so the beam shows any tile in another state.
+  task automatic check_restart_writes();
+    int apply;
+    int previous;
+    int entry;
+    write_reg(ADDR_SWITCH_DELAY, 81);
+    previous = cycle;
+    for (int pass = 0; pass < 3; pass++) begin
+      wait_until(previous + 520);
+      local_strobe(apply);
+      entry = (model.seq_pos + 1) % model.seq_len;
+      case (pass)
+        // TILE_RESET with R = Q + 4, apply at R + 11, write in R + 8
+        0: begin
+          write_exact(apply - 15, ADDR_TILE_RESET, 32'h2);
+          write_exact(apply - 3, ADDR_SEQ_TABLE + 16'(4 * entry), state_index(3));
+        end
+        // TILE_RESET, apply at R + 9, write in R + 6
+        1: begin
+          write_exact(apply - 13, ADDR_TILE_RESET, 32'h2);
+          write_exact(apply - 3, ADDR_SEQ_TABLE + 16'(4 * entry), state_index(4));
+        end
+        // TILE_RUN restart in R, apply at R + 9, write to the entry of the
+        // stepped SEQ_POS in a + 1
+        default: begin
+          write_reg(ADDR_TILE_RUN, 32'hD);
+          write_exact(apply - 9, ADDR_TILE_RUN, 32'hF);
+          write_exact(apply + 1, ADDR_SEQ_TABLE + 16'(4 * entry), state_index(5));
+        end
+      endcase
+      wait_until(apply + 360);
+      read_model(ADDR_TILE_STATUS);
+      $display("restart case %0d, apply in %0d: %0d errors so far", pass, apply, errors);
+      previous = apply;
+    end
+    wait_until(previous + 400);
+  endtask
+
   task automatic run_prefetch();
     int          commit;
     int          apply;
@@ -1486,6 +1599,8 @@ module covey_dbf_tb;
     wait_cycles(100);
     write_reg_r(ADDR_CTRL, 32'h1, commit);
     wait_until(commit + 360);
+
+    check_seq_len_writes();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1808,13 +1923,13 @@ module covey_dbf_tb;
     case (test_name)
       "workload": run_cycles = 6000;
       "restart":  run_cycles = 9500;
-      "resets":   run_cycles = 6500;
+      "resets":   run_cycles = 9000;
       "switch":   run_cycles = 30000;
       "axi":      run_cycles = 18000;
       "delays":   run_cycles = 7000;
       "cascade":  run_cycles = 36000;
       "phase":    run_cycles = 24000;
-      "prefetch": run_cycles = 6000;
+      "prefetch": run_cycles = 13000;
       "stops":    run_cycles = 40000;
       default: begin
         fail($sformatf("unknown test %s", test_name));

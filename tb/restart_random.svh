@@ -825,7 +825,7 @@
             seen[SEEN_REFILL] = 1;
       end
       foreach (apply_cycle[i])
-        if (in_span(apply_cycle[i] - row.restart, LOAD_ACTIVE, LOAD_ACTIVE + 4))
+        if (in_span(apply_cycle[i] - row.restart, LOAD_ACTIVE - 1, LOAD_ACTIVE + 4))
           seen[SEEN_REPEAT] = 1;
       foreach (rows[i])
         if (rows[i].unit == UNIT_CASC && rows[i].kind != KIND_CASC_RESET
