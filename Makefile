@@ -522,9 +522,9 @@ SIGNOFF_TOP  := $(BUILD)/signoff/$(TOP)
 SIGNOFF_TILE := $(BUILD)/signoff/$(TILE)
 
 .PHONY: checks check-reset check-reset-netlist check-flat check-timing-report check-scan \
-  check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
+  check-scan-enable check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
 CHECKS := check-reset check-reset-netlist check-flat check-boundary check-timing-report check-scan \
-  check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
+  check-scan-enable check-abstract check-grt check-antenna check-final-tile check-final-top check-tests
 checks: $(CHECKS)
 
 # Each check is a target of its own, so that make -k runs them all
@@ -551,6 +551,16 @@ check-timing-report:
 
 check-scan:
 	scripts/scan_flush.sh $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
+
+# $(call scan_enable_check,DESIGN,STAGE,SDC) finds a setup and a hold check
+# from scan_en at every SCE pin in shift mode; the marker is written last
+scan_enable_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_enable_timing.tcl \
+	  RUN_LOG_NAME_STEM=scan_enable_$(2) CORNERS=slow SCAN_ENABLE_STAGE=$(2) SCAN_ENABLE_SDC=$(3) && \
+	  test -f $(call results,$(1))/$(2).scan_enable
+
+check-scan-enable:
+	$(call scan_enable_check,$(TILE),6_final,$(CURDIR)/flow/sdc/$(TILE).sdc)
+	$(call scan_enable_check,$(TOP),6_final,$(CURDIR)/flow/sdc/$(TOP).sdc)
 
 check-abstract:
 	$(PYTHON) scripts/check_abstract.py --lef $(TILE_OUT)/$(TILE).lef
