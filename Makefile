@@ -320,7 +320,7 @@ $(TOP_STAMPS)/rtl.done: $(TOP_STAMPS)/rtl.sum
 
 $(TOP_STAMPS)/synth.sum: $(TOP_STAMPS)/rtl.done FORCE
 	$(call content_sum,$(TOP_OUT)/1_1_yosys_canonicalize.rtlil $(TOP_SDC) \
-	  flow/scripts/scan_enable_free.sdc flow/scripts/synth.tcl $(TOP_CONFIG))
+	  flow/scripts/scan_enable_free_top.sdc flow/scripts/synth.tcl $(TOP_CONFIG))
 
 # Synthesis sees the tile as a black box, so it needs no tile views
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
@@ -359,7 +359,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
 	touch $@
 
 $(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
-	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free.sdc \
+	$(call content_sum,$(TOP_CONFIG) $(TOP_SDC) flow/scripts/scan_enable_free_top.sdc \
 	  $(TOP_OUT)/3_place.odb \
 	  flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/sync_pairs.tcl \
 	  flow/scripts/rebuffer_chains.tcl \

@@ -21,7 +21,7 @@ export NUM_CORES ?= 8
 export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SYNTH_BLACKBOXES = dbf_tile
 export MODE_SDC        = $(PROJECT_DIR)/flow/sdc/covey_dbf.sdc
-export SDC_FILE        ?= $(PROJECT_DIR)/flow/scripts/scan_enable_free.sdc
+export SDC_FILE        ?= $(PROJECT_DIR)/flow/scripts/scan_enable_free_top.sdc
 
 # The tile comes in as its abstract and one Liberty view a corner
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(TILE_VIEWS)/dbf_tile.lef
