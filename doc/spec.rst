@@ -542,8 +542,9 @@ chips of a row switch on the same sample.
 
 The sequencer steps through ``SEQ_TABLE[0]`` to ``SEQ_TABLE[SEQ_LEN - 1]``.
 On the edge that ends the apply cycle a, ``SEQ_POS`` steps to
-(``SEQ_POS`` + 1) mod ``SEQ_LEN``, with ``SEQ_LEN`` as it is in cycle a, a
-write that takes effect in cycle a included. In cycle a + 1 it issues a load
+(``SEQ_POS`` + 1) mod ``SEQ_LEN``, with ``SEQ_LEN`` as it was in cycle
+a - 1. A write to ``SEQ_LEN`` that takes effect in cycle a itself is used from
+cycle a + 1, by the reload that it requests. In cycle a + 1 it issues a load
 shadow of state ``SEQ_TABLE[(SEQ_POS + 1) mod SEQ_LEN]`` to every running
 tile, so that every running tile holds the next state in its shadow before
 the next strobe. ``SEQ_POS`` can exceed ``SEQ_LEN`` - 1 after a ``SEQ_LEN``
@@ -557,12 +558,11 @@ have changed after its prefetch:
 - a write to ``SEQ_LEN`` or to the table entry of the next position.
 
 Every load shadow goes to every tile whose clock runs and whose reset is
-released (Section 6.3). A write to the
-current state or its table entry takes effect at the next commit. The reload
-lands by the end of the tenth cycle after the write completes, behind any
-restart and commit loads, so a write that completes in cycle a - 11 or
-earlier is used by the apply in cycle a, and a later one can be too late for
-it.
+released (Section 6.3). A write to the current state or its table entry
+takes effect at the next commit. The reload lands by the end of the tenth
+cycle after the write completes, behind any restart and commit loads, so a
+write that completes in cycle a - 11 or earlier is used by the apply in
+cycle a, and a later one can be too late for it.
 
 7.3 Order on the access port
 ----------------------------

@@ -472,6 +472,7 @@ package dbf_model_pkg;
     int  scale_held[TILES];
     int  switch_delay;
     int  seq_len;
+    int  step_len;
     int  seq_pos;
     int  seq_table[16];
     int  casc_align;
@@ -603,6 +604,7 @@ package dbf_model_pkg;
       held_known = 1;
       switch_delay = 0;
       seq_len = 1;
+      step_len = 1;
       seq_pos = 0;
       for (int i = 0; i < 16; i++)
         seq_table[i] = 0;
@@ -990,7 +992,7 @@ package dbf_model_pkg;
           tile[t].active_index = tile[t].shadow_index;
         end
       end
-      seq_pos = (seq_pos + 1) % seq_len;
+      seq_pos = (seq_pos + 1) % step_len;
       switch_count++;
       prefetch_at = a + 1;
     endfunction
@@ -1002,6 +1004,9 @@ package dbf_model_pkg;
                        longint casc_i, longint casc_q, bit casc_known, bit casc_strobe);
       bit strobe;
       cycle = n;
+
+      // The sequencer counts with SEQ_LEN of the cycle before
+      step_len = seq_len;
 
       // Register writes taking effect now
       for (int i = 0; i < pending.size(); ) begin
@@ -1107,13 +1112,13 @@ package dbf_model_pkg;
         int position;
         if (!tile_run[t])
           continue;
-        position = (apply_at == n) ? (seq_pos + 1) % seq_len : seq_pos;
+        position = (apply_at == n) ? (seq_pos + 1) % step_len : seq_pos;
         if (load_cmd[t] >= 0 && n == load_cmd[t] - 1) begin
           load_active_index[t] = pick_active(t, position);
           load_active_known[t] = held_known;
         end
         if (load_cmd[t] >= 0 && n == load_cmd[t])
-          load_shadow_index[t] = seq_table[(position + 1) % seq_len];
+          load_shadow_index[t] = seq_table[(position + 1) % step_len];
         if (load_cmd[t] >= 0 && n == load_cmd[t] + LOAD_LATENCY) begin
           load_word(t, load_active_index[t], tile[t].active, tile[t].active_known);
           tile[t].active_known &= load_active_known[t];

@@ -30,6 +30,8 @@ module dbf_sequencer (
 
     reg        pending;
     reg [7:0]  delay_count;
+    reg [4:0]  length;
+    reg [3:0]  next_position;
     reg [7:0]  held_active;
     reg [7:0]  held_shadow;
     reg [3:0]  shadow_valid;
@@ -37,7 +39,7 @@ module dbf_sequencer (
 
     wire       strobe_taken;
     wire       fresh;
-    wire [3:0] next_position;
+    wire [3:0] stepped_position;
     wire [3:0] after_position;
     wire [4:0] after_count;
     wire [3:0] active_position;
@@ -53,14 +55,14 @@ module dbf_sequencer (
     // is not enough.
     function [3:0] wrap;
         input [4:0] value;
-        input [4:0] length;
+        input [4:0] modulus;
         reg   [8:0] remainder;
         reg   [8:0] divisor;
         integer     shift;
         begin
             remainder = {4'd0, value};
             for (shift = 4; shift >= 0; shift = shift - 1) begin
-                divisor = {4'd0, length} << shift;
+                divisor = {4'd0, modulus} << shift;
                 if (remainder >= divisor) begin
                     remainder = remainder - divisor;
                 end
@@ -69,12 +71,15 @@ module dbf_sequencer (
         end
     endfunction
 
-    // Both positions follow SEQ_POS and SEQ_LEN of this cycle, so a SEQ_LEN
-    // write is seen by the next load and the next step at once. The position
-    // after next is below the length already, so one compare wraps it.
-    assign next_position  = wrap({1'b0, position} + 5'd1, seq_len);
-    assign after_count    = {1'b0, next_position} + 5'd1;
-    assign after_position = (after_count == seq_len) ? 4'd0 : after_count[3:0];
+    // The sequencer counts with SEQ_LEN of the cycle before (length), and
+    // next_position is registered from the stepped SEQ_POS and SEQ_LEN, so
+    // both positions always follow one length. A SEQ_LEN write is used from
+    // the cycle after it takes effect, by the reload that it requests. The
+    // position after next is below the length already, so one compare
+    // wraps it.
+    assign stepped_position = apply ? next_position : position;
+    assign after_count      = {1'b0, next_position} + 5'd1;
+    assign after_position   = (after_count == length) ? 4'd0 : after_count[3:0];
 
     // Indices for a load issued in the next cycle, which sees SEQ_POS as
     // stepped when this cycle is an apply
@@ -160,11 +165,17 @@ module dbf_sequencer (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position     <= 4'd0;
-            switch_count <= 16'd0;
-        end else if (apply) begin
-            position     <= next_position;
-            switch_count <= switch_count + 16'd1;
+            length        <= 5'd1;
+            position      <= 4'd0;
+            next_position <= 4'd0;
+            switch_count  <= 16'd0;
+        end else begin
+            length        <= seq_len;
+            position      <= stepped_position;
+            next_position <= wrap({1'b0, stepped_position} + 5'd1, seq_len);
+            if (apply) begin
+                switch_count <= switch_count + 16'd1;
+            end
         end
     end
 

@@ -1447,11 +1447,11 @@ module covey_dbf_tb;
     wait_until(apply + 1);
   endtask
 
-  // A SEQ_LEN write that takes effect in the apply cycle a or in a - 1 is
-  // seen by the step and by the prefetch, so the shadow holds the entry
-  // after the new SEQ_POS under the new length. Each case is judged on the
-  // beam of the dwell after the next switch, whose state comes from that
-  // shadow, and on SEQ_POS.
+  // A SEQ_LEN write that takes effect in a - 1 is used by the step of the
+  // apply in a, one in a itself from the cycle after, and in both cases the
+  // shadow then holds the entry after SEQ_POS under the new length. Each
+  // case is judged on the beam of the dwell after the next switch, whose
+  // state comes from that shadow, and on SEQ_POS.
   task automatic check_seq_len_writes();
     int apply;
     int previous;
@@ -1480,7 +1480,8 @@ module covey_dbf_tb;
         write_reg(ADDR_SEQ_LEN, 3);
     end
 
-    // Length 4 to 2 in a itself, from position 1
+    // Length 4 to 2 in a itself, from position 1, which steps to 2 under
+    // the old length
     write_reg(ADDR_SWITCH_DELAY, 80);
     while (model.seq_pos != 1) begin
       strobe_after(previous, apply);
@@ -1490,7 +1491,7 @@ module covey_dbf_tb;
     local_strobe(apply);
     write_exact(apply, ADDR_SEQ_LEN, 2);
     wait_until(apply + 40);
-    read_expect(ADDR_SEQ_POS, 0);
+    read_expect(ADDR_SEQ_POS, 2);
     strobe_after(apply, previous);
     wait_until(previous + 300);
     read_expect(ADDR_SEQ_POS, 1);
