@@ -119,6 +119,9 @@ eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=sc
 # checker read 199.91. The tile's nets gave the strict deck no item in runs
 # 048 to 055, and its signed-off database is left as it is.
 eco_antenna_covey_dbf := ECO_ANTENNA_NEAR=0.9
+# Levels whose func rounds swap the weak buffers on recovery paths under the
+# repair's margin (eco.tcl), ahead of the repair
+eco_recovery_covey_dbf := ECO_RECOVERY_BUFFER=sg13g2_buf_4
 # Hold that the round cannot time with both corners loaded is read with the
 # fast corner alone ahead of the round (eco_port_hold.tcl), one session a
 # mode, and met by delay cells in it: in shift mode the scan outputs and the
@@ -153,7 +156,7 @@ define eco_round
 	  test -s $(call results,$(1))/eco_port_hold_$(m).txt) || exit 1;)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$(2)$(3) \
 	  ECO_MODE=$(2) ECO_EXTRACTION=$(FLOW_BUILD)/$(1)/eco_extraction/parasitics \
-	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") $(eco_chain_$(1)) $(eco_antenna_$(1)) \
+	  $(if $(eco_untimed_hold_$(1)),ECO_UNTIMED_HOLD="$(eco_untimed_hold_$(1))") $(eco_chain_$(1)) $(eco_antenna_$(1)) $(eco_recovery_$(1)) \
 	  $(eco_port_hold_$(1)) $(4) ECO_SPEF_SLOW=$(corner_spef_slow) ECO_SPEF_FAST=$(corner_spef_fast)
 	test -f $(call results,$(1))/eco_$(2).done
 	$(call orfs,$(1)) do-6_report
@@ -394,7 +397,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # The tiles' GDS is merged into the top's, so it counts too
 $(TOP_STAMPS)/gds.sum: $(TOP_STAMPS)/route.done FORCE
-	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_antenna_$(TOP)) $(eco_port_hold_$(TOP)) $(foreach m,$(eco_hold_modes_$(TOP)),$(m): $(eco_hold_$(m)_$(TOP)))" \
+	@mkdir -p $(@D) && echo "TOP_ECO_MODES=$(TOP_ECO_MODES) $(eco_untimed_hold_$(TOP)) $(eco_chain_$(TOP)) $(eco_antenna_$(TOP)) $(eco_recovery_$(TOP)) $(eco_port_hold_$(TOP)) $(foreach m,$(eco_hold_modes_$(TOP)),$(m): $(eco_hold_$(m)_$(TOP)))" \
 	  > $(TOP_STAMPS)/gds.settings
 	$(call content_sum,$(TOP_OUT)/5_route.odb $(TILE_OUT)/6_final.gds $(TOP_SDC) flow/scripts/eco.tcl \
 	  flow/scripts/sync_pairs.tcl flow/scripts/chain_buffers.tcl flow/scripts/eco_port_hold.tcl \

@@ -92,6 +92,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Weak buffers on recovery paths under the repair's margin are swapped for
+# ECO_RECOVERY_BUFFER ahead of the repair. The placement's fanout repair
+# builds the reset trees of sg13g2_buf_1 and _2, up to 1.25 ns a stage,
+# and sizing in the repair left run 061's clk_sample reset tree 0.40 ns
+# short of recovery after two rounds.
+if { [env_var_exists_and_non_empty ECO_RECOVERY_BUFFER] && $mode == "func" } {
+  set swapped [dict create]
+  set paths [find_timing_paths -path_group asynchronous -path_delay max -slack_max 0.3 \
+    -group_path_count 5000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if { $cell == "" || [dict exists $swapped [get_full_name $cell]] } {
+        continue
+      }
+      if { [get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2} } {
+        replace_cell $cell $::env(ECO_RECOVERY_BUFFER)
+        dict set swapped [get_full_name $cell] 1
+      }
+    }
+  }
+  utl::info FLW 939 "[dict size $swapped] buffers on [llength $paths] recovery paths under 0.3 ns swapped for $::env(ECO_RECOVERY_BUFFER)"
+}
+
 global_route -start_incremental
 
 # The routed database has no global routes for its nets, and buffering a
