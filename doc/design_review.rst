@@ -107,17 +107,23 @@ The findings of the plan review are given in the following table.
        switch.
      - high
      - The term returns at a fixed cycle after a refill for delay 255, and
-       the restart loads the current state into active and the next into
-       shadow, repeating both when an apply lands during them. The restart
-       takes 301 cycles against 320 (Section 6.3).
+       the restart loads the running tiles' state into active and the next
+       into shadow, repeating both when an apply lands during them; every
+       load shadow goes to every tile out of reset, so a table write around
+       the apply reaches all tiles alike. The restart takes 301 cycles
+       against 320 (Section 6.3).
      - +test=restart stops and restarts every tile between a prefetch and
        its apply, with applies landing in R + 6 to R + 9, and tile 3
        rejoining five cycles before an apply that switches it from D = 0 to
        255. The bench reports 301 restart cycles. The seeded runs
        ``+test=stops`` (seeds 1 to 3) stop and restart every tile and
        ``clk_casc`` at drawn points while the rest run, compared bit-exact
-       every cycle (``doc/restart_results.rst``).
-     - passed, testbench at 1ea434f; ``+test=stops`` passes at seeds 1 to 3,
+       every cycle (``doc/restart_results.rst``). +test=resets restarts tile
+       1 with an apply at R + 11 and R + 9 after a ``TILE_RESET`` and at
+       R + 9 after a ``TILE_RUN`` write, each with a write to the next table
+       entry 3 cycles before or 1 cycle after the apply.
+     - passed, testbench at 60f4895 (the three restarts next to a table
+       write fail on the RTL of e4a9b55); ``+test=stops`` passes at seeds 1 to 3,
        largest restart 305 cycles from a ``TILE_RESET`` request against 320
        (run 054's logs at 5af7e10; the gate-level repeat passes on the
        synthesized and final netlists); in run 054 the bench, with these runs, passes
@@ -298,8 +304,12 @@ The cases of the second review are given in the following table.
      - +test=prefetch rewrites the next state after its prefetch, the next
        table entry and ``SEQ_LEN``, reads a window with a prefetch in
        flight, and runs 400 cycles with the tiles running before the first
-       commit. A rewritten current state waits for a commit.
-     - passed, testbench at 1ea434f
+       commit. A rewritten current state waits for a commit. It also writes
+       ``SEQ_LEN`` 3 to 2 and 3 to 4 in the cycle before an apply and 4 to
+       2 in the apply cycle, and checks ``SEQ_POS`` and the beam of the
+       dwell after the next switch.
+     - passed, testbench at 60f4895 (the three ``SEQ_LEN`` cases fail on the
+       RTL of e4a9b55)
    * - C5
      - A ``TILE_RESET`` write to a running tile cleared its pipeline while its
        term was still in the sum, and the tile then ran with cleared state

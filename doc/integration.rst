@@ -301,7 +301,10 @@ once for each input slew of ``VIEWS_SLEWS`` (0.01, 0.1, 0.2, 0.4 and
 constraint is a table over the constrained pin's slew and the top is
 timed at the slew that it delivers at each pin (from commit 1a0568b; the
 views of run 058 timed setup at 0.8 ns and hold at 0.01 ns for every
-pin). The tile's inputs keep a ``max_transition`` of 0.8 ns. The tile's
+pin). The tile's inputs keep a ``max_transition`` of 0.8 ns. Every view
+is written with ``scan_en`` free of its func-mode case analysis, so that it
+carries the setup and hold constraints of ``scan_en``, which sign-off times
+in shift mode against ``clk_scan`` at half the scan period. The tile's
 views are timed with the slew that the top delivers at the tile's clock
 pin (``VIEWS_CLOCK_SLEW_<corner>``: 0.14 ns slow, 0.09 ns typical,
 0.055 ns fast; run 059's top delivers 0.120 to 0.142 ns and 0.047 to
@@ -364,6 +367,12 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 
 7.3 Open items
 --------------
+
+The hand-off below is that of release 1.2. The top RTL changed after it
+(commit 60f4895, specification Sections 6.3 and 7.2) and ``scan_en`` is
+timed in shift mode from commit e4a9b55; run 061 signs off the tile on
+them but not the top, whose recovery and setup misses stand in
+``signoff/pending``.
 
 The hand-off of run 060 (release 1.2: ``make -k signoff`` from an empty
 build folder, commit cad1278; run record 060) carries both levels at

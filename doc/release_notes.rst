@@ -122,3 +122,19 @@ antenna deck (no item), and the hierarchical against flat comparison at
 every tile pin (within 0.046 ns; design review L3, fixed).
 ``signoff/pending`` holds no row. Open: the mutant survivors of 1.0, and
 the items of the integration document, Section 7.3.
+
+5 After 1.2
+===========
+
+Commits 4233fd3 to 60f4895 mend two beam-state defects of the top's RTL:
+a ``SEQ_LEN`` write that takes effect in an apply cycle or the cycle before
+no longer leaves a wrong next state in the shadows, and a tile restarting
+beside a switch ends with the running tiles' active and shadow states
+whatever table write lands around its loads (specification, Sections 6.3
+and 7.2). Commit e4a9b55 times ``scan_en`` in shift mode at both levels.
+Run 061 (run record 061) built both levels on them: the tile is signed off
+(whole run 29 passed, release run 30 passed), the top is not (whole run
+SIGNOFF FAIL on slack: recovery -0.401 ns and setup -0.076 ns, func, slow,
+both in ``signoff/pending``). Commit 9492c88 swaps the weak buffers of the
+failing reset tree in the top's ECO rounds. No release has been made
+since 1.2.

@@ -25,9 +25,24 @@ with the tiles' netlists (skew 0.508 ns against 0.6 ns), the gating,
 recovery and removal report, the strict antenna deck (no item), and the
 hierarchical against flat comparison at the tile pins (every pin within
 0.050 ns, design review L3), whose tile views are now timed at each tile
-pin's own data and clock slews. `signoff/pending` holds no row. Release
-1.1 (tag `v1.1`) is run 058 and release 1.0 (tag `v1.0`) run 054. The RTL
-is frozen at commit d6ae4a7. Figures in the table below name their run.
+pin's own data and clock slews. Release 1.1 (tag `v1.1`) is run 058 and
+release 1.0 (tag `v1.0`) run 054. Figures in the table below name their
+run.
+
+**After 1.2 the top is not signed off.** Commits 4233fd3 to 60f4895 mend
+two beam-state defects of the top's RTL (a `SEQ_LEN` write beside an apply
+left a wrong next state in every shadow, and a tile restarting beside a
+switch could end in another state than the running tiles; specification,
+Sections 6.3 and 7.2) and commit e4a9b55 times `scan_en` in shift mode at
+both levels. Run 061 (run record 061) built both levels on them from an
+empty build folder: the tile's whole and release runs end in SIGNOFF PASS
+(29 and 30 passed), and the top's whole run in SIGNOFF FAIL on slack
+alone, recovery -0.401 ns at 56 registers of the top sum behind a reset
+tree of weak buffers and setup -0.076 ns at 3 endpoints (func, slow).
+Both misses stand in `signoff/pending`. Commit 9492c88 swaps those
+buffers in the top's ECO rounds; no whole run of it had ended when this
+was written. The top RTL is that of commit 60f4895; the tile RTL has not
+changed since d6ae4a7.
 
 ## Targets and results
 
@@ -40,8 +55,10 @@ sign-off run), in one `make -k signoff` (run record 054, the release).
 Run 058 built both levels again from an empty build folder with the
 near-limit antenna diodes and the views' hold slew (run record 058), and
 run 060 with the views timed at the tile pins' own slews and the clock
-trunk stages of commit cad1278 (run record 060). The
-RTL is that of d6ae4a7 and the testbench that of be84b58. The tile's final
+trunk stages of commit cad1278 (run record 060). Up to
+run 060 the RTL is that of d6ae4a7 and the testbench that of be84b58; run
+061 is on the top RTL and testbench of 60f4895, and its tile's final
+database is `c795ea2f...`, its top's `af6cddc8...`. The tile's final
 database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 `c9bf6e3e...` in runs 053 and 054, `8f681b77...` in runs 055 and 056 and
 `e6b06d81...` in run 058 and `f2dc07da...` in run 060.
@@ -54,8 +71,8 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 | Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | run 054 (bench `+test=restart`, `+test=stops` at seeds 1 to 3), 5af7e10; `doc/restart_results.rst` (run 054's bench logs at 5af7e10, with the gate-level repeat of sign-off's gatesim on the synthesized and final netlists) |
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.377 ns, hold +0.092 ns | run 054, 5af7e10 |
-| Top setup and hold, every mode and corner | no negative slack | setup +0.156 ns (func, slow); hold +0.100 ns (func, fast); recovery, removal and gating met in func and shift at every corner (run 058: setup +0.048 ns, hold +0.088 ns; run 054: +0.070 ns, +0.048 ns) | run 060, cad1278 |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.248 ns, hold +0.106 ns, `scan_en` in shift +16.591 ns and +0.276 ns (release 1.2, run 054: +0.377 ns, +0.092 ns) | run 061, e4a9b55 |
+| Top setup and hold, every mode and corner | no negative slack | **missed in run 061**: recovery -0.401 ns and setup -0.076 ns (func, slow), hold +0.069 ns, `scan_en` in shift +13.331 ns and +0.244 ns; release 1.2 (run 060): setup +0.156 ns (func, slow), hold +0.100 ns (func, fast), recovery, removal and gating met in func and shift at every corner | run 061, 60f4895; run 060, cad1278 |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
 | Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.508 ns (slow), 0.303 ns (fast) (run 059: 0.672 ns, missed; run 058: 0.525 ns; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 060, cad1278 |
 | Clock insertion from `clk_sample` | at most 4.6 ns | 3.306 ns (slow) | `make check-flat` in run 060, cad1278 |
@@ -66,13 +83,17 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 | Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds 0 items (run 056: 8 items on 2 gates, ratio 200.86 against 200) | runs 058 and 060 (`make check-antenna`), cad1278 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 %; tile 100 % and 95 % | runs 054 and 055 |
-| Coverage | 90 % of lines and branches | top 99.7 % and 98.0 %; tile 100 % and 100 % | runs 054 and 055 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 % (run 061, on the mended RTL); tile 100 % and 95 % (runs 054 and 055) | runs 061, 054 and 055 |
+| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (run 061); tile 100 % and 100 % (runs 054 and 055) | runs 061, 054 and 055 |
 
 ## Status
 
+Open first: the top's sign-off after the mends of run 061 (above and in
+`signoff/pending`). The rest of this section describes release 1.2 (run
+060), whose top RTL is that of d6ae4a7.
+
 Closed: the specification, the interface, the design review table, the
-full-size RTL of both levels (frozen at d6ae4a7), the reference model and
+full-size RTL of both levels (d6ae4a7 in release 1.2), the reference model and
 the self-checking testbench with its twelve runs, the cascade phase setting
 (design review C3), the stop-and-restart runs (`doc/restart_results.rst`),
 and sign-off of both levels: in runs 054 (release 1.0), 056, 058
@@ -102,7 +123,8 @@ never reset) was read, not proved: the read address counts from the write
 pointer, so its start value only chooses which stale words the line
 returns before the tile's term rejoins.
 
-Open (none of them judged by a check; `signoff/pending` holds no row):
+Open in release 1.2 (none of them judged by a check; run 061's project
+checks were not run, since its top failed sign-off):
 
 - The flat skew has 0.092 ns of margin (0.508 ns against 0.6 ns in run
   060). Runs 058 and 059 show that a change of the tile's views moves both
@@ -132,8 +154,9 @@ Open (none of them judged by a check; `signoff/pending` holds no row):
   inside a guard band without crossing the decision point is not flagged
   (design review, Section 5).
 
-An open item that a check judges would stand in `signoff/pending` with
-its figure and the run that gave it; none does in run 060.
+An open item that a check judges stands in `signoff/pending` with its
+figure and the run that gave it: none in run 060, and run 061's two slack
+misses of the top.
 
 ## Using the repository
 
@@ -144,12 +167,12 @@ project's sign-off and which the project does not wrap or copy.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the stop-and-restart results, the hand-off, the report excerpts, the boundary comparer, the view joiner (`tests/test_view_tables.sh`), and `signoff run --early` at both levels |
+| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the `scan_en` timing check on the placed tile with its bad input (`tests/test_scan_enable_timing.sh`), the stop-and-restart results, the hand-off, the report excerpts, the boundary comparer, the view joiner (`tests/test_view_tables.sh`), and `signoff run --early` at both levels |
 | `signoff run signoff/covey_dbf.toml --only lock,design,bench` | the testbench on the RTL |
 | `make tile-gds tile-abstract` | the tile to GDS and its views, one Liberty view a corner whose setup and hold constraints are tables over the input slew (`flow/scripts/view_tables.py`) |
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
 | `make model-test` | the reference model's own test |
-| `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`, both forms' port budgets from the same reference registers), the report of those, scan flush, tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
+| `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`, both forms' port budgets from the same reference registers), the report of those, scan flush, a setup and a hold check from `scan_en` at every SCE pin in shift mode (`check-scan-enable`), tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
 | `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, the top's once the tile's has ended, since it judges the tiles by it; `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; the top's ECO rounds are `TOP_ECO_MODES="func func_2"` by default, a second func round on sign-off's extraction of the first (`TOP_ECO_MODES=` leaves them out) |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest (`scripts/handoff.sh`) |
 | `python3 scripts/restart_results.py --out DIR` | the stop-and-restart results document from a bench run's logs |
