@@ -24,16 +24,42 @@ if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable pins of the scan flops and clock gates
+# Scan enable pins in the fanout of scan_en through its buffer tree: SCE
+# of the scan flops and clock gates, and the scan_en pins of hardened
+# blocks. The tiles' clock gates at the top take scan_mode on SCE, which
+# shift mode holds at 1, so they are not counted.
+set block [ord::get_db_block]
 set enables {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set iterm [$inst findITerm SCE]
-  if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-    lappend enables [get_pins [$inst getName]/SCE]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set seen [dict create]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if { [dict exists $seen [$net getName]] } {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin == "SCE" || ([$master isBlock] && $pin == "scan_en") } {
+      lappend enables [get_pins [$inst getName]/$pin]
+    } elseif { [string match {sg13g2_buf_*} [$master getName]]
+               || [string match {sg13g2_inv_*} [$master getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          lappend nets [$out getNet]
+        }
+      }
+    }
   }
 }
 if { [llength $enables] == 0 } {
-  utl::error FLW 950 "no connected SCE pin in $stage"
+  utl::error FLW 950 "no SCE or scan_en pin in the fanout of scan_en in $stage"
 }
 
 # A pin held constant, or not reached from a constrained scan_en, has no
@@ -55,12 +81,12 @@ foreach pin $enables {
   set worst_setup [expr { min($worst_setup, $setup) }]
   set worst_hold  [expr { min($worst_hold, $hold) }]
 }
-puts [format "SCAN ENABLE %s: %d SCE pins, %d untimed, worst setup %s, worst hold %s" \
+puts [format "SCAN ENABLE %s: %d scan enable pins, %d untimed, worst setup %s, worst hold %s" \
   $stage [llength $enables] $untimed \
   [expr { $untimed == [llength $enables] ? "none" : [format %.3f $worst_setup] }] \
   [expr { $untimed == [llength $enables] ? "none" : [format %.3f $worst_hold] }]]
 if { $untimed > 0 } {
-  utl::error FLW 951 "$untimed of [llength $enables] SCE pins have no setup or hold check from scan_en in shift mode"
+  utl::error FLW 951 "$untimed of [llength $enables] scan enable pins have no setup or hold check from scan_en in shift mode"
 }
 
 set sink [open $marker w]
