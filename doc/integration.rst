@@ -368,11 +368,14 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 7.3 Open items
 --------------
 
-The hand-off below is that of release 1.2. The top RTL changed after it
-(commit 60f4895, specification Sections 6.3 and 7.2) and ``scan_en`` is
-timed in shift mode from commit e4a9b55; run 061 signs off the tile on
-them but not the top, whose recovery and setup misses stand in
-``signoff/pending``.
+The hand-off described below is that of release 1.2. The top RTL changed
+after it (commit 60f4895, specification Sections 6.3 and 7.2), and
+``scan_en`` is timed in shift mode from commit e4a9b55. Run 062 (commit
+9492c88, run record 062) builds the tile of run 061 and a new top on them;
+its hand-off is written after its whole run, which had not ended when this
+was written. Two of the project's own checks miss on run 062 and stand in
+``signoff/pending``: the flat clock skew is 0.774 ns (slow) against
+0.6 ns, and the strict antenna deck finds 10 items on 2 gates.
 
 The hand-off of run 060 (release 1.2: ``make -k signoff`` from an empty
 build folder, commit cad1278; run record 060) carries both levels at

@@ -132,9 +132,12 @@ no longer leaves a wrong next state in the shadows, and a tile restarting
 beside a switch ends with the running tiles' active and shadow states
 whatever table write lands around its loads (specification, Sections 6.3
 and 7.2). Commit e4a9b55 times ``scan_en`` in shift mode at both levels.
-Run 061 (run record 061) built both levels on them: the tile is signed off
-(whole run 29 passed, release run 30 passed), the top is not (whole run
-SIGNOFF FAIL on slack: recovery -0.401 ns and setup -0.076 ns, func, slow,
-both in ``signoff/pending``). Commit 9492c88 swaps the weak buffers of the
-failing reset tree in the top's ECO rounds. No release has been made
-since 1.2.
+Run 061 (run record 061) built both levels on them; the tile is signed off
+there (whole run 29 passed, release run 30 passed), and the top's whole run
+failed slack (recovery -0.401 ns). Run 062 (run record 062) built the top
+again with the reset-tree buffers of commit 9492c88: its slack passes
+(recovery +0.413 ns, setup +0.064 ns, hold +0.073 ns), and its whole and
+release runs had not ended when these notes were written. The flat
+clock skew (0.774 ns against 0.6 ns) and the strict antenna deck (10 items
+on 2 gates) miss and stand in ``signoff/pending``. No release has been
+made since 1.2.

@@ -9,9 +9,9 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 060, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 062, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-![Routed tile (run 054; the picture has not changed since run 038, and the tile's database is that of runs 045 to 060): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
+![Routed tile (run 061): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
 Release 1.2 (tag `v1.2`, notes in `doc/release_notes.rst`) is run 060:
 one `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of
@@ -29,20 +29,28 @@ pin's own data and clock slews. Release 1.1 (tag `v1.1`) is run 058 and
 release 1.0 (tag `v1.0`) run 054. Figures in the table below name their
 run.
 
-**After 1.2 the top is not signed off.** Commits 4233fd3 to 60f4895 mend
-two beam-state defects of the top's RTL (a `SEQ_LEN` write beside an apply
-left a wrong next state in every shadow, and a tile restarting beside a
-switch could end in another state than the running tiles; specification,
-Sections 6.3 and 7.2) and commit e4a9b55 times `scan_en` in shift mode at
-both levels. Run 061 (run record 061) built both levels on them from an
-empty build folder: the tile's whole and release runs end in SIGNOFF PASS
-(29 and 30 passed), and the top's whole run in SIGNOFF FAIL on slack
-alone, recovery -0.401 ns at 56 registers of the top sum behind a reset
-tree of weak buffers and setup -0.076 ns at 3 endpoints (func, slow).
-Both misses stand in `signoff/pending`. Commit 9492c88 swaps those
-buffers in the top's ECO rounds; no whole run of it had ended when this
-was written. The top RTL is that of commit 60f4895; the tile RTL has not
-changed since d6ae4a7.
+**After 1.2.** Commits 4233fd3 to 60f4895 mend two beam-state defects of
+the top's RTL (a `SEQ_LEN` write beside an apply left a wrong next state in
+every shadow, and a tile restarting beside a switch could end in another
+state than the running tiles; specification, Sections 6.3 and 7.2), and
+commit e4a9b55 times `scan_en` in shift mode at both levels. Run 061 (run
+record 061) built both levels on them from an empty build folder: the
+tile's whole and release runs end in SIGNOFF PASS (29 and 30 passed), the
+top's whole run failed slack (recovery -0.401 ns behind a reset tree of
+weak buffers, setup -0.076 ns). Run 062 (run record 062) built the top
+again at commit 9492c88, whose ECO rounds swap those buffers: recovery
++0.413 ns, setup +0.064 ns, hold +0.073 ns. When this was written the
+top's whole run of run 062 had passed the 17 items that had ended (slack,
+electrical, clocks, corners, constraints, exceptions, equivalence,
+structure, placement, crossings, antenna and the rest), and DRC, LVS,
+routing, gate-level simulation, bench, coverage, mutants, power and IR
+drop were still running, as was its release run; neither verdict is
+stated here. Two of the project's own checks miss on run 062 and stand in
+`signoff/pending`: the
+flat clock skew is 0.774 ns against 0.6 ns, and the strict antenna deck
+finds 10 items on 2 gates. No release has been made since 1.2. The top
+RTL is that of commit 60f4895; the tile RTL has not changed since
+d6ae4a7.
 
 ## Targets and results
 
@@ -72,15 +80,15 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.248 ns, hold +0.106 ns, `scan_en` in shift +16.591 ns and +0.276 ns (release 1.2, run 054: +0.377 ns, +0.092 ns) | run 061, e4a9b55 |
-| Top setup and hold, every mode and corner | no negative slack | **missed in run 061**: recovery -0.401 ns and setup -0.076 ns (func, slow), hold +0.069 ns, `scan_en` in shift +13.331 ns and +0.244 ns; release 1.2 (run 060): setup +0.156 ns (func, slow), hold +0.100 ns (func, fast), recovery, removal and gating met in func and shift at every corner | run 061, 60f4895; run 060, cad1278 |
+| Top setup and hold, every mode and corner | no negative slack | setup +0.064 ns (func, slow), hold +0.073 ns (func and shift, fast), recovery +0.413 ns (func, slow), `scan_en` in shift +13.263 ns and +0.248 ns (run 061: recovery -0.401 ns, setup -0.076 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 062, 9492c88 |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.508 ns (slow), 0.303 ns (fast) (run 059: 0.672 ns, missed; run 058: 0.525 ns; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 060, cad1278 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 3.306 ns (slow) | `make check-flat` in run 060, cad1278 |
-| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.156 ns (func, slow), hold +0.097 ns (func, fast) and +0.068 ns (shift, fast), beam outputs +0.127 ns (hold, fast); recovery, removal and gating met (runs 054 to 059: met as well) | `make check-flat` in run 060, cad1278 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,459 pins judged, each within 0.050 ns, worst 0.046 ns (shift hold, slow, element input, pessimistic); both forms take the port budgets from the same reference registers, whose offset from the flat design's own mean is reported, up to 0.169 ns (shift, slow; not judged) (run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 060, cad1278 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | **0.774 ns (slow), missed**, 0.504 ns (fast), in `signoff/pending` (release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 062, 9492c88 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.473 ns (slow) (run 060: 3.306 ns) | `make check-flat` in run 062, 9492c88 |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.064 ns (func, slow), hold +0.073 ns (func and shift, fast), beam outputs +0.152 ns (hold, fast); recovery, removal and gating met (runs 054 to 060: met as well) | `make check-flat` in run 062, 9492c88 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,452 pins judged, each within 0.050 ns; reference offsets (not judged) up to 0.247 ns (func, slow) (run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 062, 9492c88 |
 | Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.381 % (run 060; runs 055 to 058: 0.369 %) | runs 054 to 060 |
 | DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 060 (057 aside) |
-| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds 0 items (run 056: 8 items on 2 gates, ratio 200.86 against 200) | runs 058 and 060 (`make check-antenna`), cad1278 |
+| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds **10 items on 2 gates**, in `signoff/pending` (runs 058 and 060: 0 items; run 056: 8 items on 2 gates) | run 062 (`make check-antenna`), 9492c88 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
 | Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 % (run 061, on the mended RTL); tile 100 % and 95 % (runs 054 and 055) | runs 061, 054 and 055 |
@@ -88,9 +96,9 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 
 ## Status
 
-Open first: the top's sign-off after the mends of run 061 (above and in
-`signoff/pending`). The rest of this section describes release 1.2 (run
-060), whose top RTL is that of d6ae4a7.
+Open first: the flat clock skew and the strict antenna deck of run 062
+(above and in `signoff/pending`). The rest of this section describes
+release 1.2 (run 060), whose top RTL is that of d6ae4a7.
 
 Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (d6ae4a7 in release 1.2), the reference model and
@@ -123,8 +131,7 @@ never reset) was read, not proved: the read address counts from the write
 pointer, so its start value only chooses which stale words the line
 returns before the tile's term rejoins.
 
-Open in release 1.2 (none of them judged by a check; run 061's project
-checks were not run, since its top failed sign-off):
+Open in release 1.2 (none of them judged by a check):
 
 - The flat skew has 0.092 ns of margin (0.508 ns against 0.6 ns in run
   060). Runs 058 and 059 show that a change of the tile's views moves both
@@ -155,8 +162,8 @@ checks were not run, since its top failed sign-off):
   (design review, Section 5).
 
 An open item that a check judges stands in `signoff/pending` with its
-figure and the run that gave it: none in run 060, and run 061's two slack
-misses of the top.
+figure and the run that gave it: none in run 060, and run 062's flat
+clock skew and strict antenna items.
 
 ## Using the repository
 
