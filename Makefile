@@ -117,8 +117,13 @@ eco_chain_covey_dbf := ECO_CHAIN=1 ECO_CHAIN_CELL=sg13g2_buf_8 ECO_CHAIN_NETS=sc
 # antenna rule or above (antenna_near.tcl): the strict deck read the D input
 # of u_sum.p23_i[2] at 200.86 against 200 in run 055, where OpenROAD's
 # checker read 199.91. The tile's nets gave the strict deck no item in runs
-# 048 to 055, and its signed-off database is left as it is.
-eco_antenna_covey_dbf := ECO_ANTENNA_NEAR=0.9
+# 048 to 055, and its signed-off database is left as it is. The checker
+# sees no gate at a tile input, whose abstract has no antenna areas, so the
+# round gives each tile input a gate area of 0.05 um2 (ECO_TILE_GATE_AREA,
+# antenna_near.tcl), which stands in for the input cell's gate and the
+# tile's wire in front of it: the strict deck read u_tile2/acc_wdata[30] of
+# run 062 at 272 against 200, where its diode was joined on Metal4.
+eco_antenna_covey_dbf := ECO_ANTENNA_NEAR=0.9 ECO_TILE_GATE_AREA=0.05
 # Levels whose func rounds swap the weak buffers on recovery paths under the
 # repair's margin (eco.tcl), ahead of the repair
 eco_recovery_covey_dbf := ECO_RECOVERY_BUFFER=sg13g2_buf_4

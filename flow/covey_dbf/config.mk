@@ -133,6 +133,16 @@ export SCAN_CHAINS = *u_gate_tile0* 1 *u_gate_tile1* 2 *u_gate_tile2* 3 *u_gate_
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# The top's clk_sample registers lie in the east channel and the north
+# band, an L around the tiles. With the tree builder's default cluster
+# diameter, run 061's tree placed buffers of its upper levels in the
+# channel, far from the clusters they drive (a level-5 buffer at y 1266 um
+# drove a leaf at y 2272 um), and the top's registers spread from 2.87 to
+# 3.68 ns at the tree stage (slow, placement parasitics) and from 3.04 to
+# 3.47 ns in run 062's flat timing, the late end of its 0.774 ns skew. At
+# 100 um the same placement gave 2.98 to 3.38 ns at the tree stage (60 um:
+# 2.86 to 3.37 ns, 150 um: 2.96 to 3.69 ns; scratch trees of this session).
+export CTS_CLUSTER_DIAMETER   = 100
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/pre_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts_top.tcl
@@ -168,8 +178,11 @@ export TOP_TILE_STAGES        ?= 6 8 7 5
 # tile 3: tile 2's synchronizers were the earliest sinks of the tree in
 # runs 058 and 059 (2.757 and 2.681 ns at the slow corner, 0.05 and 0.14 ns
 # ahead of tile 2's own registers, where the other tiles' lay among
-# theirs), so tile 2 has one stage more.
-export TOP_SYNC_STAGES        ?= 17 17 18 17
+# theirs), so tile 2 has one stage more. In run 062 tile 1's synchronizers
+# were the earliest sinks (2.699 ns, 0.11 ns ahead of tile 1's registers;
+# 2.53 ns at the tree stage, where the others read 2.61 to 2.76 ns), so
+# tile 1 has one stage more too (2.67 ns at the tree stage).
+export TOP_SYNC_STAGES        ?= 17 18 18 17
 
 # Buffers ahead of the clk_cfg multiplexer's test input, which stand in for
 # the divider and its gate in shift mode (1.85 ns at the slow corner in run

@@ -125,7 +125,21 @@ proc antenna_near_diodes { near route_args } {
   set nets {}
   foreach target $targets {
     lassign $target net iterm
-    set location [[$iterm getInst] getLocation]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      # A tile input: just outside the tile edge that holds the pin, as
+      # tile_antennas_top.tcl places the diode of every tile input
+      set box [$iterm getBBox]
+      set tile_box [$inst getBBox]
+      if { [$box xMin] - [$tile_box xMin] < [$tile_box xMax] - [$box xMax] } {
+        set x [expr { [$tile_box xMin] - [ord::microns_to_dbu 6.0] }]
+      } else {
+        set x [expr { [$tile_box xMax] + [ord::microns_to_dbu 3.0] }]
+      }
+      set location [list $x [$box yMin]]
+    } else {
+      set location [$inst getLocation]
+    }
     # Each round of the stage runs in a session of its own, so the name
     # goes past those that an earlier round gave
     while { [$block findInst antenna_near_[incr ::antenna_near_count]] != "NULL" } {}
@@ -155,3 +169,56 @@ proc antenna_near_diodes { near route_args } {
   return $count
 }
 set ::antenna_near_count 0
+
+# ============================================================================
+# Gate area at the tile inputs
+# ============================================================================
+
+# The tile's abstract carries no antenna areas, so the checker sees no gate
+# at a tile input. In run 062 the strict deck read the input of the delay
+# cell behind u_tile2/acc_wdata[30] at 272 against 200 on Metal3: the top
+# net's diode, beside the pin (tile_antennas_top.tcl), was joined on Metal4,
+# which no rule credits below Metal4. Given the real gate area of that cell
+# (0.1092 um2), the checker read 182 on Metal3; the tile's own wire from the
+# pin to the gate (Metal1 to Metal3) is the rest. Every signal input of a
+# block master is given the gate area ECO_TILE_GATE_AREA here, which stands
+# in for the input gate and the tile's wire in front of it: at 0.05 um2 the
+# checker read that pin at 1.98 of the rule on run 062's routed top, and no
+# other tile input at 0.9 of it or above. The checker and the repair of the
+# round then see the tile inputs, and antenna_near_diodes puts a diode
+# outside the tile edge beside such a pin. The area stays on the master in
+# the database that the round writes (the LEF views are not changed), and a
+# later round, which finds the model there, leaves it as it is.
+proc antenna_tile_gate_areas { area } {
+  if { ![string is double -strict $area] || $area <= 0 } {
+    utl::error FLW 718 "ECO_TILE_GATE_AREA '$area' is not a positive area"
+  }
+  set inputs 0
+  set kept 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { ![$master isBlock] } {
+        continue
+      }
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getIoType] != "INPUT" || [$mterm getSigType] != "SIGNAL" } {
+          continue
+        }
+        if { [$mterm getDefaultAntennaModel] != "NULL" } {
+          incr kept
+          continue
+        }
+        $mterm createDefaultAntennaModel
+        [$mterm getDefaultAntennaModel] addGateAreaEntry $area
+        incr inputs
+      }
+    }
+  }
+  if { $inputs + $kept == 0 } {
+    utl::error FLW 719 "no signal input of a block master to give a gate area"
+  }
+  utl::info FLW 720 "gate area $area um2 at $inputs block inputs; $kept had an antenna model already"
+}
+if { [env_var_exists_and_non_empty ECO_TILE_GATE_AREA] } {
+  antenna_tile_gate_areas $::env(ECO_TILE_GATE_AREA)
+}

@@ -336,4 +336,5 @@ utl::info FLW 954 "trees under: [join $tree_nets {, }]"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -clk_nets $tree_nets]
