@@ -7,7 +7,8 @@
 # Feeds flow/scripts/antenna_near.tcl's reader short reports in the form of
 # OpenROAD's check_antennas -verbose: one whose pins it must pick out, and
 # bad ones (an unknown line, a ratio without its rule, no pin, no file) on
-# which it must stop.
+# which it must stop; and the tile inputs' gate area, which must stop the
+# session on an area that is not positive or with no block master loaded.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -126,6 +127,25 @@ expect_fail no_ratio     "FLW-0702"
 expect_fail no_pin       "FLW-0704"
 expect_fail empty        "FLW-0704"
 expect_fail missing      "FLW-0701"
+
+# The tile inputs' gate area: an area that is not a positive number, and a
+# session with no block master to give it to, must stop the session
+gate_area_fail() {
+    local name=$1 area=$2 text=$3
+    echo "source $PWD/flow/scripts/antenna_near.tcl" > "$work/$name.tcl"
+    echo 'puts "SOURCED"' >> "$work/$name.tcl"
+    ECO_TILE_GATE_AREA=$area openroad -no_init -no_splash -exit "$work/$name.tcl" > "$work/$name.log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q "$text" "$work/$name.log" && ! grep -q "^SOURCED" "$work/$name.log"; then
+        echo "test_antenna_near: $name stops as expected"
+    else
+        echo "test_antenna_near: $name did not stop with \"$text\" (status $status), see $work/$name.log"
+        failures=$((failures + 1))
+    fi
+}
+gate_area_fail gate_area_word  x    "FLW-0718"
+gate_area_fail gate_area_zero  0    "FLW-0718"
+gate_area_fail gate_area_no_db 0.05 "FLW-0719"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL test_antenna_near: $failures cases"

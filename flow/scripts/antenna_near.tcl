@@ -219,6 +219,6 @@ proc antenna_tile_gate_areas { area } {
   }
   utl::info FLW 720 "gate area $area um2 at $inputs block inputs; $kept had an antenna model already"
 }
-if { [env_var_exists_and_non_empty ECO_TILE_GATE_AREA] } {
+if { [info exists ::env(ECO_TILE_GATE_AREA)] && $::env(ECO_TILE_GATE_AREA) != "" } {
   antenna_tile_gate_areas $::env(ECO_TILE_GATE_AREA)
 }
