@@ -427,13 +427,20 @@ TOP_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_2
 # hold slacks read on them. Its first round alone took 57 minutes in run
 # 052, whose single round left -0.151 ns of setup through a net that the
 # round had timed on placement estimates (EST-0027), so the second round is
-# in the default from run 053 on.
-TOP_ECO_MODES ?= func func_2
+# in the default from run 053 on. A third func round (func_3) repairs on
+# sign-off's extraction of the second: in run 063 the second round read
+# +0.177 ns after its repair, and sign-off then read -0.090 ns at six u_sum
+# endpoints behind an sg13g2_nand3_1 that drove 78 fF at a 1.07 ns slew
+# (u_sum.t23_i[5] to zs_i[24]); the kit has no larger nand3, and the slew
+# buffers of a round (setup_slew_buffers) take the nets on paths under the
+# repair's margin as that round reads them.
+TOP_ECO_MODES ?= func func_2 func_3
 
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(if $(filter func,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),func))
 	$(if $(filter func_2,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),func,_2,ECO_FORWARD_KEEP=1))
+	$(if $(filter func_3,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),func,_3,ECO_FORWARD_KEEP=1))
 	$(if $(filter shift,$(TOP_ECO_MODES)),$(call eco_round,$(TOP),shift))
 	$(call orfs,$(TOP)) ADDITIONAL_GDS="$(TOP_GDS_FILES)" do-gds
 	touch $@

@@ -180,7 +180,7 @@ project's sign-off and which the project does not wrap or copy.
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
 | `make model-test` | the reference model's own test |
 | `make -k checks` | the project's own checks on the outputs of the whole sign-off runs: reset four-state simulation on the RTL and the final netlists, flat timing with skew, insertion, gating, recovery and removal, hierarchical against flat slack at every tile pin (`check-boundary`, both forms' port budgets from the same reference registers), the report of those, scan flush, a setup and a hold check from `scan_en` at every SCE pin in shift mode (`check-scan-enable`), tile abstract pin sides, top global-route overflow, the strict antenna deck on the top's GDS, the routed floorplans with the synchronizer pairs, and the bad-input tests |
-| `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, the top's once the tile's has ended, since it judges the tiles by it; `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; the top's ECO rounds are `TOP_ECO_MODES="func func_2"` by default, a second func round on sign-off's extraction of the first (`TOP_ECO_MODES=` leaves them out) |
+| `make -k signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs (the tile's beside the top's flow, the top's once the tile's has ended, since it judges the tiles by it; `SIGNOFF_JOBS` cores each, `SIGNOFF_FLAGS=--record` to record their figures), then the own checks (`CHECK_JOBS` at a time, the gating, recovery and removal report last) and the hand-off views in `build/handoff/`; the top's ECO rounds are `TOP_ECO_MODES="func func_2 func_3"` by default, each func round after the first on sign-off's extraction of the one before (`TOP_ECO_MODES=` leaves them out) |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest (`scripts/handoff.sh`) |
 | `python3 scripts/restart_results.py --out DIR` | the stop-and-restart results document from a bench run's logs |
 | `make check-timing-report` | the gating, recovery and removal report from the sign-off runs and flat timing |
