@@ -391,7 +391,7 @@ suggested.
        2.427 ns, ``clk_cfg`` registers 2.452 to 2.613 ns, tiles 2.715 to
        3.087 ns, the top's ``clk_sample`` registers 2.949 to 3.344 ns, so
        closing it was a rebalancing of the top's trunks. The measure fails
-       on its bad input. Earlier: 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns). Open again in run 062 (commit 9492c88, the top RTL of 60f4895): 0.774 ns (slow), from tile 1's reset synchronizer at 2.699 ns to a ``clk_sample`` control register at 3.473 ns, in ``signoff/pending``
+       on its bad input. Earlier: 1.019 ns (slow) and 0.538 ns (fast) in run 050, from a reset synchronizer's second stage (2.195 ns) to the cascade SRAM's clock pin (3.214 ns, L19) (run 048: 1.043 and 0.520 ns; run 040: 1.114 and 0.613 ns; run 033: 2.47 ns). With the RTL of commit d6ae4a7 the divider drives ``clk_cfg`` alone, and its data paths meet setup (+3.511 ns) and hold (+0.603 ns) flat at the slow corner in run 048 (run 040: -0.827 ns). Open again in run 062 (commit 9492c88, the top RTL of 60f4895): 0.774 ns (slow), from tile 1's reset synchronizer at 2.699 ns to a ``clk_sample`` control register at 3.473 ns, behind a top tree whose upper levels lay in the east channel far from their clusters. Fixed again in run 063 (commits ace87fc and b6af0e7: a cluster diameter of 100 um for the top's tree, one more stage on tile 1's synchronizer chain): 0.576 ns (slow) and 0.349 ns (fast), 0.024 ns of margin (run record 063)
    * - L3
      - The tile's views were timed on the flow's own extraction, without the
        derates and with a strong driver on every input, so hierarchical
@@ -498,7 +498,7 @@ suggested.
        passed). OpenROAD's checker reads that net's Metal5 cumulative ratio
        as 199.95 against 200, so the ECO round's antenna repair had no
        violation there, and a scratch ``repair_antennas`` with ratio margins
-       of 1, 5 and 10 on the final database found none either. Run 048: on its GDS (cascade-input diodes placed again, antenna repair at global route and in the ECO round) the strict deck finds no item at the tile boundary or on the cascade inputs; it finds 6 items on 2 gates, the input of one hold cell on the ``axi_wdata[1]`` port net (ratio 202.7 against 200), against 685 on 165 gates on run 040's. Sign-off's own antenna check passes. Open again in run 062 (commit 9492c88): the strict deck finds 10 items on 2 gates (Ant.b, Metal3 to TopMetal2), in ``signoff/pending``
+       of 1, 5 and 10 on the final database found none either. Run 048: on its GDS (cascade-input diodes placed again, antenna repair at global route and in the ECO round) the strict deck finds no item at the tile boundary or on the cascade inputs; it finds 6 items on 2 gates, the input of one hold cell on the ``axi_wdata[1]`` port net (ratio 202.7 against 200), against 685 on 165 gates on run 040's. Sign-off's own antenna check passes. Open again in run 062 (commit 9492c88): the strict deck finds 10 items on 2 gates (Ant.b, Metal3 to TopMetal2), the delay cell behind ``u_tile2/acc_wdata[30]``, whose diode was joined on Metal4 while OpenROAD's checker saw no gate at the tile pin. Fixed again in run 063: each ECO round gives the tile inputs a stand-in gate area of 0.05 um2 (``ECO_TILE_GATE_AREA``), so the near-limit step sees them (one diode at ``u_tile2/acc_wdata[31]`` in the first round), and the strict deck finds 0 items (run record 063)
    * - L6
      - The tile passed setup by 0.005 ns, which a rebuild or a change of its
        views could turn negative.

@@ -370,12 +370,15 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 
 The hand-off described below is that of release 1.2. The top RTL changed
 after it (commit 60f4895, specification Sections 6.3 and 7.2), and
-``scan_en`` is timed in shift mode from commit e4a9b55. Run 062 (commit
-9492c88, run record 062) builds the tile of run 061 and a new top on them;
-its hand-off is written after its whole run, which had not ended when this
-was written. Two of the project's own checks miss on run 062 and stand in
-``signoff/pending``: the flat clock skew is 0.774 ns (slow) against
-0.6 ns, and the strict antenna deck finds 10 items on 2 gates.
+``scan_en`` is timed in shift mode from commit e4a9b55. Run 063 (commit
+b6af0e7, run record 063) builds a new top on the tile of run 061 and
+writes its hand-off with ``dbf_tile`` at SIGNOFF PASS and ``covey_dbf``
+at SIGNOFF FAIL: the top misses setup by 0.080 ns at 3 endpoints of the
+top sum (func, slow), in sign-off and in flat timing, and stands in
+``signoff/pending``. Every other item of its whole run and every other
+own check passes there, the flat clock skew (0.576 ns against 0.6 ns) and
+the strict antenna deck (no item) among them. That hand-off is not for
+integration until the setup miss is met.
 
 The hand-off of run 060 (release 1.2: ``make -k signoff`` from an empty
 build folder, commit cad1278; run record 060) carries both levels at

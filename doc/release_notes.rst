@@ -135,9 +135,12 @@ and 7.2). Commit e4a9b55 times ``scan_en`` in shift mode at both levels.
 Run 061 (run record 061) built both levels on them; the tile is signed off
 there (whole run 29 passed, release run 30 passed), and the top's whole run
 failed slack (recovery -0.401 ns). Run 062 (run record 062) built the top
-again with the reset-tree buffers of commit 9492c88: its slack passes
-(recovery +0.413 ns, setup +0.064 ns, hold +0.073 ns), and its whole and
-release runs had not ended when these notes were written. The flat
-clock skew (0.774 ns against 0.6 ns) and the strict antenna deck (10 items
-on 2 gates) miss and stand in ``signoff/pending``. No release has been
+again with the reset-tree buffers of commit 9492c88 and has no verdict,
+since its tile's GDS was written again and no tile run had judged it. Run
+063 (run record 063) judged that tile GDS (whole run 29 passed, release
+run 30 passed) and built the top again with a new clock tree clustering,
+a stand-in gate area at the tile inputs in the ECO rounds and a third ECO
+round: the flat clock skew (0.576 ns) and the strict antenna deck (no
+item) pass, and the top's whole run fails setup alone (-0.080 ns at 3
+endpoints of the top sum), which stands in ``signoff/pending``. No release has been
 made since 1.2.

@@ -18,23 +18,40 @@ A clean clone at commit 9492c88 took a copy of run 061's ``build/flow``
 and the tile's sign-off folders, and ran ``make top-gds top-abstract``
 from 04:39 to 05:35. The stage hashes decided what ran: the tile's GDS
 stage ran again, since it counts ``eco.tcl``, and wrote the same final
-database (``c795ea2f...``), so its views and its whole and release runs
-of run 061 stand; the top ran from its GDS stage. The first func round
-swapped 19 buffers on 23 recovery paths, the second found none under
-0.3 ns. The top's whole run (``signoff run --record``) and release run
-then ran side by side, and the own checks were started once the whole
-run had passed its slack check.
+database (``c795ea2f...``) but a GDS with another SHA-256 (``64543ffb...``
+in run 061, ``57f217bc...`` here; the two files differ in 1,962 bytes,
+all of them in the dates of the library and cell headers), so
+the tile's whole run of run 061 no longer judges the GDS that the top
+merges; the top ran from its GDS stage. The first func round swapped 19
+buffers on 23 recovery paths, the second found none under 0.3 ns. The
+top's whole run (``signoff run --record``) and release run then ran side
+by side, and the own checks were started once the whole run had passed
+its slack check.
 
 =============================  ==========================================================
 Step                           Result
 =============================  ==========================================================
 top GDS stage                  final database ``3ea4c0eb...``
-top whole run                  17 items passed when this record was written (slack
-                               among them); DRC, LVS, routing, gate-level simulation,
-                               bench, coverage, mutants, power and IR drop still running
-top release run                7 items passed when this record was written, the rest
-                               still running
+top whole run                  no verdict: the session stopped while its DRC ran; LVS had
+                               ended in error ("nothing shows that this macro is clean"
+                               for ``dbf_tile``), and every other item had passed
+top release run                ``SIGNOFF FAIL covey_dbf: 27 passed; failed: drc, lvs,
+                               levels, record``
+tile whole run on this GDS     started after the top's runs, stopped by the end of the
+                               session before its verdict
 =============================  ==========================================================
+
+Each failure of the release run follows from the tile's GDS that no run
+of the tile had judged (``levels``: "no run of its own has judged this
+GDS"): LVS found nothing that shows the macro clean; DRC checked the
+tile's contents as part of the top and found 4,096 shapes of
+``metal1_pin`` off the 5 nm grid (rule 3.1) inside tile 0, which lie in
+both tile GDS files alike (1,446 such shapes in each); the power, 39.363
+mW, left out the tiles, whose power comes from their own run (run 061's
+whole run read 160.721 mW with them); and ``record`` compared that power,
+the 9 exceptions and the 15,536 timed endpoints with the figures of run
+060 that commit 9492c88 holds. Run 063 (run record 063) judges the same
+tile GDS by a whole run of its own ahead of the top's runs.
 
 3 Sign-off figures
 ==================
@@ -97,10 +114,10 @@ set for run 059's tree and were not tuned again for this one.
 5 Notes
 =======
 
-- The flat skew and the strict antenna items stand in ``signoff/pending``.
-  Both need another top build (trunk stages, and diodes at the two gates),
-  which was not started.
+- The flat skew and the strict antenna items stand in ``signoff/pending``
+  until run 063 (run record 063), which builds the top again for both.
 - ``check-tests``, ``check-timing-report``, the hand-off and the report
-  excerpts follow the whole run, which had not ended when this record was
-  written; the excerpts and ``doc/timing_checks.rst`` in the repository
-  are still those of run 060.
+  excerpts were not run on this build, whose whole run has no verdict.
+- A change to a script that the tile's GDS stage counts writes the tile's
+  GDS again, with the same shapes and another date, and the tile's
+  sign-off must then run again on it before the top's runs.

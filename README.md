@@ -9,7 +9,7 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 062, after its two ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 063, after its three ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
 ![Routed tile (run 061): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
@@ -38,19 +38,21 @@ record 061) built both levels on them from an empty build folder: the
 tile's whole and release runs end in SIGNOFF PASS (29 and 30 passed), the
 top's whole run failed slack (recovery -0.401 ns behind a reset tree of
 weak buffers, setup -0.076 ns). Run 062 (run record 062) built the top
-again at commit 9492c88, whose ECO rounds swap those buffers: recovery
-+0.413 ns, setup +0.064 ns, hold +0.073 ns. When this was written the
-top's whole run of run 062 had passed the 17 items that had ended (slack,
-electrical, clocks, corners, constraints, exceptions, equivalence,
-structure, placement, crossings, antenna and the rest), and DRC, LVS,
-routing, gate-level simulation, bench, coverage, mutants, power and IR
-drop were still running, as was its release run; neither verdict is
-stated here. Two of the project's own checks miss on run 062 and stand in
-`signoff/pending`: the
-flat clock skew is 0.774 ns against 0.6 ns, and the strict antenna deck
-finds 10 items on 2 gates. No release has been made since 1.2. The top
-RTL is that of commit 60f4895; the tile RTL has not changed since
-d6ae4a7.
+again with those buffers swapped in its ECO rounds and has no verdict:
+its tile's GDS was written again, which no tile run had judged. Run 063
+(run record 063) built the top again with a new clock tree clustering,
+one more synchronizer stage for tile 1, a stand-in gate area at the tile
+inputs in the ECO rounds and a third ECO round, and judged the tile's GDS
+first: the tile's whole and release runs end in SIGNOFF PASS (29 and 30
+passed), and the top's whole run ends in **SIGNOFF FAIL on setup alone**
+(-0.080 ns at 3 endpoints of the top sum, func, slow; 29 items passed,
+DRC, LVS and the tile levels among them), as does its release run (30
+passed; failed: slack). Flat timing misses the same
+path; its clock skew is 0.576 ns against 0.6 ns, and the strict antenna
+deck finds no item. The setup miss stands in `signoff/pending`, so the
+mended top RTL is not signed off. No release has been made since 1.2.
+The top RTL is that of commit 60f4895; the tile RTL has not changed
+since d6ae4a7.
 
 ## Targets and results
 
@@ -66,7 +68,9 @@ run 060 with the views timed at the tile pins' own slews and the clock
 trunk stages of commit cad1278 (run record 060). Up to
 run 060 the RTL is that of d6ae4a7 and the testbench that of be84b58; run
 061 is on the top RTL and testbench of 60f4895, and its tile's final
-database is `c795ea2f...`, its top's `af6cddc8...`. The tile's final
+database is `c795ea2f...`, its top's `af6cddc8...`; run 063 is on the
+same tile database (GDS `57f217bc...`, judged by run 063's tile runs)
+and its top's is `30e4e722...`. The tile's final
 database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 `c9bf6e3e...` in runs 053 and 054, `8f681b77...` in runs 055 and 056 and
 `e6b06d81...` in run 058 and `f2dc07da...` in run 060.
@@ -80,24 +84,25 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.248 ns, hold +0.106 ns, `scan_en` in shift +16.591 ns and +0.276 ns (release 1.2, run 054: +0.377 ns, +0.092 ns) | run 061, e4a9b55 |
-| Top setup and hold, every mode and corner | no negative slack | setup +0.064 ns (func, slow), hold +0.073 ns (func and shift, fast), recovery +0.413 ns (func, slow), `scan_en` in shift +13.263 ns and +0.248 ns (run 061: recovery -0.401 ns, setup -0.076 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 062, 9492c88 |
+| Top setup and hold, every mode and corner | no negative slack | **setup -0.080 ns (func, slow, 3 endpoints), missed**, in `signoff/pending`; hold +0.029 ns (func, fast), recovery +1.049 ns (func, slow), `scan_en` in shift +13.603 ns and +0.842 ns (slow, `make check-scan-enable`) (run 062: setup +0.064 ns, hold +0.073 ns, no verdict; run 061: recovery -0.401 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 063, b6af0e7 |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | **0.774 ns (slow), missed**, 0.504 ns (fast), in `signoff/pending` (release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 062, 9492c88 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 3.473 ns (slow) (run 060: 3.306 ns) | `make check-flat` in run 062, 9492c88 |
-| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.064 ns (func, slow), hold +0.073 ns (func and shift, fast), beam outputs +0.152 ns (hold, fast); recovery, removal and gating met (runs 054 to 060: met as well) | `make check-flat` in run 062, 9492c88 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,452 pins judged, each within 0.050 ns; reference offsets (not judged) up to 0.247 ns (func, slow) (run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 062, 9492c88 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.576 ns (slow), 0.349 ns (fast) (run 062: 0.774 ns, missed; release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 063, b6af0e7 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.361 ns (slow) (run 062: 3.473 ns; run 060: 3.306 ns) | `make check-flat` in run 063, b6af0e7 |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | **setup -0.080 ns (func, slow), missed** (the path of the whole run), in `signoff/pending`; hold +0.029 ns (func, fast) and +0.058 ns (shift, fast); recovery, removal and gating met (runs 054 to 060 and 062: met) | `make check-flat` in run 063, b6af0e7 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,460 pins judged, each within 0.050 ns (worst 0.048 ns); reference offsets (not judged) up to 0.177 ns (shift, slow) (run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 063, b6af0e7 |
 | Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.381 % (run 060; runs 055 to 058: 0.369 %) | runs 054 to 060 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 060 (057 aside) |
-| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds **10 items on 2 gates**, in `signoff/pending` (runs 058 and 060: 0 items; run 056: 8 items on 2 gates) | run 062 (`make check-antenna`), 9492c88 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 061 (057 aside) and 063 |
+| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds no item (run 062: 10 items on 2 gates; runs 058 and 060: 0 items) | run 063 (`make check-antenna`), b6af0e7 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 90 % and 100 % (run 061, on the mended RTL); tile 100 % and 95 % (runs 054 and 055) | runs 061, 054 and 055 |
-| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (run 061); tile 100 % and 100 % (runs 054 and 055) | runs 061, 054 and 055 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 93 % and 100 % (run 063; run 061: 90 %); tile 100 % and 95 % (runs 054 and 055) | runs 063, 054 and 055 |
+| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (runs 061 and 063); tile 100 % and 100 % (runs 054 and 055) | runs 061, 063, 054 and 055 |
 
 ## Status
 
-Open first: the flat clock skew and the strict antenna deck of run 062
-(above and in `signoff/pending`). The rest of this section describes
+Open first: the top's setup miss of run 063, -0.080 ns at 3 endpoints of
+the top sum, in sign-off and in flat timing (above and in
+`signoff/pending`); the mended top RTL is not signed off until it is met. The rest of this section describes
 release 1.2 (run 060), whose top RTL is that of d6ae4a7.
 
 Closed: the specification, the interface, the design review table, the
@@ -122,11 +127,16 @@ reader in `tests/test_antenna_near.sh`); their results are in run record
 060 (Section 4). The hand-off (`make handoff`, `doc/integration.rst`,
 Section 7) was written by run 060.
 
-Three mutants of the top survive (9, 23 and 30) and one control mutant of
-the tile (109); the rates are above their bars at both levels. The top's
-three were traced by reading and no port stimulus was found that tells
-them apart from the design, and the command's prover did not decide them
-(design review, Section 5). Tile survivor 109 (`u_delay.write_pointer`
+Two mutants of the top survive in run 063 (23 and 30; mutant 9 of
+earlier runs, `u_tile2.u_gain.scaled_q` never reset, was set aside by the
+command's rule and redrawn) and one control mutant of the tile (109); the
+rates are above their bars at both levels. Survivors 9 and 23 of release
+1.2 were traced by reading and no port stimulus was found that tells them
+apart from the design, and the command's prover did not decide them
+(design review, Section 5). Survivor 30 has been
+`u_control.g_tile[0].u_tile_ctrl.shadow_issued` never reset since the RTL
+of 60f4895 (runs 061 to 063); it has not been traced, and no test tells
+it apart yet. Tile survivor 109 (`u_delay.write_pointer`
 never reset) was read, not proved: the read address counts from the write
 pointer, so its start value only chooses which stale words the line
 returns before the tile's term rejoins.
@@ -162,8 +172,8 @@ Open in release 1.2 (none of them judged by a check):
   (design review, Section 5).
 
 An open item that a check judges stands in `signoff/pending` with its
-figure and the run that gave it: none in run 060, and run 062's flat
-clock skew and strict antenna items.
+figure and the run that gave it: none in run 060, and run 063's setup
+miss (sign-off and flat timing).
 
 ## Using the repository
 
