@@ -180,8 +180,16 @@ PASS and ``covey_dbf`` at SIGNOFF FAIL.
   registers (``t23_i[5]``, ``scale_held[7]``) whose clock arrives 0.30 and
   0.47 ns after that of their capture registers (sign-off's late and
   early arrivals), a spread inside the top's ``clk_sample`` tree that the
-  ECO rounds do not change. Not attempted in this run: a tree that clocks
-  the top sum's stages together, or a fourth round.
+  ECO rounds do not change. A fourth func round on this run's routed top,
+  in a scratch copy of the build folder (the third round's steps with
+  ``_4``, not committed), read +0.185 ns after its repair (2 cells resized,
+  44 pin swaps, no slew buffer), and sign-off's slack item then read
+  -0.034 ns on the same path at 2 endpoints. 1.14 ns of that path lies in
+  its first three stages after ``scale_held[7]``, ``sg13g2_buf_16`` cells
+  of which the first two drive 327 and 317 fF of long nets, which no
+  round moves; the remedy lies
+  in the placement or the tree, not in more rounds, and was not tried in
+  this run.
 - The skew's margin of 0.024 ns is less than run 060's 0.092 ns.
 - Every stage of the top counts its ``config.mk``, so a change to a
   setting of a late stage runs synthesis and placement again; both wrote
