@@ -158,8 +158,9 @@ Address            Name           Access  Contents
 
 A write of 1 to a sticky bit of ``CASC_STATUS`` or ``SEQ_STATUS`` clears it in
 the cycle R in which the write takes effect (specification, Section 8.1). A
-loss, a crossing that sets UNSAFE or an overrun in that same cycle leaves the
-bit set.
+loss (specification, Section 5.3) or a crossing that sets UNSAFE
+(specification, Section 5.5) in cycle R - 1 or R, or an overrun in cycle R,
+leaves the bit set.
 
 4 Ordering
 ==========
