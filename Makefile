@@ -348,7 +348,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum
 $(TOP_STAMPS)/gpl.sum: $(TOP_STAMPS)/floorplan.done FORCE
 	$(call content_sum,$(TOP_CONFIG) $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.sdc \
 	  flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/clock_root_top.tcl \
-	  flow/scripts/capture_regs_top.tcl)
+	  flow/scripts/capture_regs_top.tcl flow/scripts/place_scale_top.tcl)
 
 $(TOP_STAMPS)/gpl.done: $(TOP_STAMPS)/gpl.sum
 	$(call orfs,$(TOP)) do-3_1_place_gp_skip_io

@@ -2,6 +2,9 @@
 # scan_stitch_top.tcl : top chains, tile first on the tile chains
 # ----------------------------------------------------------------------------
 
+# The chains are stitched by location, so the top sum's scale copies go
+# beside their products first
+source [file join [file dirname [info script]] place_scale_top.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # scan_stitch.tcl runs a tile chain through the top's flops of that tile's
