@@ -747,8 +747,10 @@ proc forward_from_earliest { clock_port data_pattern } {
       set earliest $leaf
       set earliest_arrival $arrival
     }
-    # The port buffer already counts among the loads of its present leaf
-    if { $leaf != $old_net && $count >= 8 } {
+    # The port buffer already counts among the loads of its present leaf,
+    # which has room if it is not over the limit with it (run 064's first
+    # round found the buffer on a leaf with eight beam registers besides)
+    if { ($leaf != $old_net && $count >= 8) || ($leaf == $old_net && $count > 8) } {
       continue
     }
     if { $arrival < $best_arrival } {
