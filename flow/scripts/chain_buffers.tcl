@@ -758,6 +758,41 @@ proc forward_from_earliest { clock_port data_pattern } {
       set best_arrival $arrival
     }
   }
+  # No leaf has room: the buffer goes one stage up, on the net that drives
+  # the earliest leaf's buffer, if that net has room. The data registers
+  # are then clocked one stage after the forwarded clock, which the ports'
+  # setup budget takes (run 064: each of the ten leaves of the beam
+  # registers drove eight loads after the tree)
+  if { $best == "" && $earliest != "" } {
+    set leaf_buffer ""
+    foreach t [$earliest getITerms] {
+      if { [$t isOutputSignal] } {
+        set leaf_buffer [$t getInst]
+      }
+    }
+    set parent "NULL"
+    if { $leaf_buffer != "" && [$leaf_buffer findITerm A] != "NULL" } {
+      set parent [[$leaf_buffer findITerm A] getNet]
+    }
+    if { $parent != "NULL" } {
+      set count [llength [$parent getBTerms]]
+      set driver ""
+      foreach t [$parent getITerms] {
+        if { [$t isInputSignal] } {
+          incr count
+        } else {
+          set driver $t
+        }
+      }
+      if { $driver != "" && (($parent != $old_net && $count < 8) || ($parent == $old_net && $count <= 8)) } {
+        set best $parent
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set best_arrival [get_property $pin arrival_min_rise]
+        set earliest $parent
+        utl::info FLW 735 "$clock_port: no leaf of its registers has room, [$parent getName], which drives the earliest [$leaf_buffer getName], taken ([format %.3f $best_arrival] ns)"
+      }
+    }
+  }
   if { $best == "" } {
     set best $earliest
     set best_arrival $earliest_arrival
