@@ -884,7 +884,9 @@ the decision point                                                      the boar
 Hierarchical against flat timing on every boundary path    L3           run in run 060: passes, within 0.046 ns
 A whole top sign-off run with the decks and gatesim        L1 to L21    run 054: SIGNOFF PASS, decks and gatesim
                                                                         included, and the release run too; run 055:
-                                                                        SIGNOFF PASS (no release run)
+                                                                        SIGNOFF PASS (no release run); run 064, on
+                                                                        the top RTL of 60f4895: SIGNOFF PASS, and the
+                                                                        release run too
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by
@@ -892,9 +894,13 @@ Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives
 Mutant 23: state SRAM model's read data on a write         mutants      survives; every use of the state word
                                                                         follows a fresh read (traced by reading;
                                                                         prover undecided)
-Mutant 30: ``shadow_issued`` of tile 0 never reset         mutants      survives; masked in the stopped state and
-                                                                        cleared by the restart (traced by reading;
-                                                                        prover undecided)
+Mutant 30: ``shadow_issued`` of tile 0 never reset         mutants      survives in sign-off (the command's prover
+                                                                        undecided); masked in the stopped state and
+                                                                        cleared by the restart: proved to change no
+                                                                        output of ``dbf_tile_ctrl`` under any inputs
+                                                                        after a reset, from any start, by
+                                                                        ``tests/test_mutant_reset.sh`` (SymbiYosys,
+                                                                        ABC PDR), which CI runs
 Tile mutant 109: ``u_delay.write_pointer`` never reset     mutants      survives (run 045); the pointer only chooses
                                                                         which stale words the line returns in the
                                                                         first cycles after release, before the

@@ -370,15 +370,16 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 
 The hand-off described below is that of release 1.2. The top RTL changed
 after it (commit 60f4895, specification Sections 6.3 and 7.2), and
-``scan_en`` is timed in shift mode from commit e4a9b55. Run 063 (commit
-b6af0e7, run record 063) builds a new top on the tile of run 061 and
-writes its hand-off with ``dbf_tile`` at SIGNOFF PASS and ``covey_dbf``
-at SIGNOFF FAIL: the top misses setup by 0.080 ns at 3 endpoints of the
-top sum (func, slow), in sign-off and in flat timing, and stands in
-``signoff/pending``. Every other item of its whole run and every other
-own check passes there, the flat clock skew (0.576 ns against 0.6 ns) and
-the strict antenna deck (no item) among them. That hand-off is not for
-integration until the setup miss is met.
+``scan_en`` is timed in shift mode from commit e4a9b55. Run 064 (commit
+3f66ec7, run record 064) builds a new top on the tile of runs 061 to 063
+and writes its hand-off with both levels at SIGNOFF PASS, in their whole
+runs and in their release runs; every one of the project's own checks
+passes on it (flat clock skew 0.532 ns against 0.6 ns, every tile pin
+within 0.050 ns of flat timing, the strict antenna deck without an item),
+and ``signoff/pending`` holds no row. Run 064 was built from a copy of
+run 063's build folder and is not a release; its hand-off carries the
+mended top RTL of commit 60f4895. Run 063's hand-off (top at SIGNOFF
+FAIL, setup -0.080 ns) is replaced by it.
 
 The hand-off of run 060 (release 1.2: ``make -k signoff`` from an empty
 build folder, commit cad1278; run record 060) carries both levels at

@@ -142,5 +142,12 @@ run 30 passed) and built the top again with a new clock tree clustering,
 a stand-in gate area at the tile inputs in the ECO rounds and a third ECO
 round: the flat clock skew (0.576 ns) and the strict antenna deck (no
 item) pass, and the top's whole run fails setup alone (-0.080 ns at 3
-endpoints of the top sum), which stands in ``signoff/pending``. No release has been
-made since 1.2.
+endpoints of the top sum). Run 064 (run record 064) built the top again
+with the top sum's scale copies placed beside their products (commit
+b6e550f) and a mended leaf choice for the forwarded clock in the ECO
+rounds (commits aa5046c and df867d7), on the same tile GDS, which its
+tile runs judged again: both levels end in SIGNOFF PASS in their whole
+and release runs (tile 29 and 30 passed, top 30 and 31 passed), every own
+check passes, and ``signoff/pending`` holds no row. Run 064 was built from
+a copy of run 063's build folder, not from an empty one, so no release
+has been made since 1.2.

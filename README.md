@@ -9,7 +9,7 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 063, after its three ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 064, after its three ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
 ![Routed tile (run 061): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
@@ -47,12 +47,23 @@ first: the tile's whole and release runs end in SIGNOFF PASS (29 and 30
 passed), and the top's whole run ends in **SIGNOFF FAIL on setup alone**
 (-0.080 ns at 3 endpoints of the top sum, func, slow; 29 items passed,
 DRC, LVS and the tile levels among them), as does its release run (30
-passed; failed: slack). Flat timing misses the same
-path; its clock skew is 0.576 ns against 0.6 ns, and the strict antenna
-deck finds no item. The setup miss stands in `signoff/pending`, so the
-mended top RTL is not signed off. No release has been made since 1.2.
-The top RTL is that of commit 60f4895; the tile RTL has not changed
-since d6ae4a7.
+passed; failed: slack). Run 064 (run record 064) built the top again
+with the top sum's scale copies placed beside their products (commit
+b6e550f; run 063's miss ran from a copy that the placer had left 1,300 um
+from its loads) and the forwarded clock's leaf choice of commits aa5046c
+and df867d7, on the same tile GDS, which its tile runs judged again
+(SIGNOFF PASS, 29 and 30 passed). The top's whole run ends in
+**SIGNOFF PASS** (30 passed: DRC with the kit's extra rules, LVS, levels,
+slack with setup +0.051 ns and hold +0.047 ns, gatesim, bench, coverage
+and mutants among them), and so does its release run (31 passed).
+Every own check passes on the same build: flat timing (skew 0.532 ns
+against 0.6 ns), the boundary comparison, the strict antenna deck,
+`scan_en`, reset, scan flush and the rest (`make -k checks`), and
+`signoff/pending` holds no row. The mended top RTL is therefore signed
+off at both levels in run 064; run 064 is not a release, since it was not
+built from an empty folder, and no release has been made since 1.2. The
+top RTL is that of commit 60f4895; the tile RTL has not changed since
+d6ae4a7.
 
 ## Targets and results
 
@@ -68,9 +79,9 @@ run 060 with the views timed at the tile pins' own slews and the clock
 trunk stages of commit cad1278 (run record 060). Up to
 run 060 the RTL is that of d6ae4a7 and the testbench that of be84b58; run
 061 is on the top RTL and testbench of 60f4895, and its tile's final
-database is `c795ea2f...`, its top's `af6cddc8...`; run 063 is on the
-same tile database (GDS `57f217bc...`, judged by run 063's tile runs)
-and its top's is `30e4e722...`. The tile's final
+database is `c795ea2f...`, its top's `af6cddc8...`; runs 063 and 064
+are on the same tile database (GDS `57f217bc...`, judged by each run's
+tile runs), and their tops' are `30e4e722...` and `c66f887a...`. The tile's final
 database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 `c9bf6e3e...` in runs 053 and 054, `8f681b77...` in runs 055 and 056 and
 `e6b06d81...` in run 058 and `f2dc07da...` in run 060.
@@ -84,26 +95,28 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.248 ns, hold +0.106 ns, `scan_en` in shift +16.591 ns and +0.276 ns (release 1.2, run 054: +0.377 ns, +0.092 ns) | run 061, e4a9b55 |
-| Top setup and hold, every mode and corner | no negative slack | **setup -0.080 ns (func, slow, 3 endpoints), missed**, in `signoff/pending`; hold +0.029 ns (func, fast), recovery +1.049 ns (func, slow), `scan_en` in shift +13.603 ns and +0.842 ns (slow, `make check-scan-enable`) (run 062: setup +0.064 ns, hold +0.073 ns, no verdict; run 061: recovery -0.401 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 063, b6af0e7 |
+| Top setup and hold, every mode and corner | no negative slack | setup +0.051 ns (func, slow), hold +0.047 ns (func, fast), recovery +1.616 ns (func, slow), `scan_en` in shift +12.976 ns and +0.662 ns (slow, `make check-scan-enable`) (run 063: setup -0.080 ns, missed; run 062: setup +0.064 ns, hold +0.073 ns, no verdict; run 061: recovery -0.401 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 064, 3f66ec7 |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.576 ns (slow), 0.349 ns (fast) (run 062: 0.774 ns, missed; release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 063, b6af0e7 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 3.361 ns (slow) (run 062: 3.473 ns; run 060: 3.306 ns) | `make check-flat` in run 063, b6af0e7 |
-| Flat timing across the tile boundaries | clean in func and shift at both corners | **setup -0.080 ns (func, slow), missed** (the path of the whole run), in `signoff/pending`; hold +0.029 ns (func, fast) and +0.058 ns (shift, fast); recovery, removal and gating met (runs 054 to 060 and 062: met) | `make check-flat` in run 063, b6af0e7 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,460 pins judged, each within 0.050 ns (worst 0.048 ns); reference offsets (not judged) up to 0.177 ns (shift, slow) (run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 063, b6af0e7 |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.381 % (run 060; runs 055 to 058: 0.369 %) | runs 054 to 060 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 061 (057 aside) and 063 |
-| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds no item (run 062: 10 items on 2 gates; runs 058 and 060: 0 items) | run 063 (`make check-antenna`), b6af0e7 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.532 ns (slow), 0.344 ns (fast) (run 063: 0.576 ns; run 062: 0.774 ns, missed; release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 064, 3f66ec7 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.253 ns (slow) (run 063: 3.361 ns; run 062: 3.473 ns; run 060: 3.306 ns) | `make check-flat` in run 064, 3f66ec7 |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.051 ns (func, slow), hold +0.047 ns (func, fast) and +0.051 ns (shift, fast); recovery, removal and gating met (run 063: setup -0.080 ns, missed; runs 054 to 060 and 062: met) | `make check-flat` in run 064, 3f66ec7 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,508 pins judged, each within 0.050 ns (worst 0.048 ns); reference offsets (not judged) up to 0.352 ns (func, slow) (run 063: 1,460 pins, offsets up to 0.177 ns; run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 064, 3f66ec7 |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.402 % (run 064; run 060: 0.381 %; runs 055 to 058: 0.369 %) | runs 054 to 060 and 064 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 061 (057 aside), 063 and 064 |
+| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds no item (run 063: 0 items; run 062: 10 items on 2 gates; runs 058 and 060: 0 items) | run 064 (`make check-antenna`), 3f66ec7 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 93 % and 100 % (run 063; run 061: 90 %); tile 100 % and 95 % (runs 054 and 055) | runs 063, 054 and 055 |
-| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (runs 061 and 063); tile 100 % and 100 % (runs 054 and 055) | runs 061, 063, 054 and 055 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 93 % and 100 % (runs 063 and 064; run 061: 90 %); tile 100 % and 95 % (runs 054 and 055) | runs 064, 054 and 055 |
+| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (runs 061, 063 and 064); tile 100 % and 100 % (runs 054 and 055) | runs 064, 054 and 055 |
 
 ## Status
 
-Open first: the top's setup miss of run 063, -0.080 ns at 3 endpoints of
-the top sum, in sign-off and in flat timing (above and in
-`signoff/pending`); the mended top RTL is not signed off until it is met. The rest of this section describes
-release 1.2 (run 060), whose top RTL is that of d6ae4a7.
+The mended top RTL of 60f4895 is signed off at both levels in run 064
+(whole and release runs SIGNOFF PASS at both levels, every own check
+passing, `signoff/pending` empty); run 064 was built from a copy of run
+063's build folder, not from an empty one, so it is not a release. The
+rest of this section describes release 1.2 (run 060), whose top RTL is
+that of d6ae4a7.
 
 Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (d6ae4a7 in release 1.2), the reference model and
@@ -127,7 +140,7 @@ reader in `tests/test_antenna_near.sh`); their results are in run record
 060 (Section 4). The hand-off (`make handoff`, `doc/integration.rst`,
 Section 7) was written by run 060.
 
-Two mutants of the top survive in run 063 (23 and 30; mutant 9 of
+Two mutants of the top survive in runs 063 and 064 (23 and 30; mutant 9 of
 earlier runs, `u_tile2.u_gain.scaled_q` never reset, was set aside by the
 command's rule and redrawn) and one control mutant of the tile (109); the
 rates are above their bars at both levels. Survivors 9 and 23 of release
@@ -135,11 +148,23 @@ rates are above their bars at both levels. Survivors 9 and 23 of release
 apart from the design, and the command's prover did not decide them
 (design review, Section 5). Survivor 30 has been
 `u_control.g_tile[0].u_tile_ctrl.shadow_issued` never reset since the RTL
-of 60f4895 (runs 061 to 063); it has not been traced, and no test tells
-it apart yet. Tile survivor 109 (`u_delay.write_pointer`
+of 60f4895 (runs 061 to 064); no test can tell it apart, since
+`tests/test_mutant_reset.sh` proves (SymbiYosys with ABC's PDR, in CI)
+that the mutated `dbf_tile_ctrl` drives every output as the RTL does under
+any inputs after a reset, from any start, and that a copy which also
+skips the clear on restart does not. Tile survivor 109 (`u_delay.write_pointer`
 never reset) was read, not proved: the read address counts from the write
 pointer, so its start value only chooses which stale words the line
 returns before the tile's term rejoins.
+
+Margins of run 064, none of them a miss: the top's worst setup slack is
++0.051 ns (tile 0's scale product, `u_sum.g_tile[0].scale_held[4]` to
+`sc_i[22]`, func, slow), its worst hold +0.047 ns (`axi_rdata[25]`, func,
+fast), and the flat skew has 0.068 ns to spare; the boundary comparison's
+reference offsets, which it reports and does not judge, reach 0.352 ns
+(func, slow; 0.177 ns in run 063). The scale copies are placed by a
+script after global placement (`flow/scripts/place_scale_top.tcl`), which
+stops when no instance matches their names.
 
 Open in release 1.2 (none of them judged by a check):
 
@@ -172,19 +197,18 @@ Open in release 1.2 (none of them judged by a check):
   (design review, Section 5).
 
 An open item that a check judges stands in `signoff/pending` with its
-figure and the run that gave it: none in run 060, and run 063's setup
-miss (sign-off and flat timing).
+figure and the run that gave it: none in runs 060 and 064.
 
 ## Using the repository
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, the IHP
+(`$FLOW_HOME`), OpenROAD, Yosys, SymbiYosys, Verilator, Icarus Verilog, KLayout, the IHP
 SG13G2 kit (`$PDK_ROOT`) and the sign-off command `signoff`, which is the
 project's sign-off and which the project does not wrap or copy.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the `scan_en` timing check on the placed tile with its bad input (`tests/test_scan_enable_timing.sh`), the stop-and-restart results, the hand-off, the report excerpts, the boundary comparer, the view joiner (`tests/test_view_tables.sh`), and `signoff run --early` at both levels |
+| `bash .ci/run` | the CI checks: testbench, mutants and coverage at both levels, the tile through global placement with its checks, the floorplan check, the bad-input tests of the floorplan check, the `scan_en` timing check on the placed tile with its bad input (`tests/test_scan_enable_timing.sh`), the stop-and-restart results, the hand-off, the report excerpts, the boundary comparer, the view joiner (`tests/test_view_tables.sh`), the near-limit antenna reader (`tests/test_antenna_near.sh`), the scale copies' placement (`tests/test_place_scale.sh`), the proof that the top's mutant 30 changes no output (`tests/test_mutant_reset.sh`), and `signoff run --early` at both levels |
 | `signoff run signoff/covey_dbf.toml --only lock,design,bench` | the testbench on the RTL |
 | `make tile-gds tile-abstract` | the tile to GDS and its views, one Liberty view a corner whose setup and hold constraints are tables over the input slew (`flow/scripts/view_tables.py`) |
 | `make top-gds top-abstract` | the top to GDS with the tiles merged, and its views |
