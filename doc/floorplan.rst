@@ -27,7 +27,7 @@ Region           Place                                Size (um)            Conte
 North band       full width, north edge               1,689.6 x 238.14     cascade SRAM at the west end, capture and read
                                                                            logic below it, AXI slave, registers and
                                                                            sequencer in the middle, final sum, beam
-                                                                           registers and the ``clk_beam`` leaf at the east end
+                                                                           registers and their clock leaves at the east end
 East spine       east edge, below the band            110.4 x 2,203.74     clock root and tile gates, reset synchronizers,
                                                                            tile sample registers, scales and pair sums
                                                                            beside the tiles, access bus
@@ -349,10 +349,16 @@ the top's registers by about the tile's own insertion, so that top and tile
 registers are clocked together. SRAM clock pins are clocked with their
 registers and counted in the skew.
 
-``clk_beam`` is taken from the leaf that clocks the register behind
-``beam_valid``, and ``clk_cfg`` at its port from the leaf that clocks the
-register behind ``axi_bvalid``, so that only the clock-to-output and the
-port buffer count against those budgets.
+``clk_beam``, and ``clk_cfg`` at its port, are each taken from the clock
+tree of the registers behind their data ports (``beam_*``, and the
+``axi_*`` outputs): from the earliest of those registers' leaves that has
+room for the port buffer under the fanout limit of eight, or, where no leaf
+has room, from the net one clock stage above the earliest leaf. The
+clock-to-output, the port buffer and, where the buffer hangs one stage up,
+that stage count against those ports' setup budgets; where the buffer
+hangs on a leaf that is not the earliest, the registers of earlier leaves
+are clocked before the forwarded clock by the difference, which counts
+against their hold budgets.
 
 ``clk_casc`` passes its own test multiplexer at the west end of the band and
 clocks the capture registers beside the pins and the strobe and lap array

@@ -610,7 +610,14 @@ its scan chain. The sampler's reset comes from a register beside it that
 itself, so that the half-period path from a rising edge to the sampler's
 reset pins is a short one; in test mode the reset passes from ``rst_n`` as
 it does for every synchronizer.
-``clk_beam`` is taken from a leaf that is balanced with the beam registers.
+``clk_beam`` is taken from the clock tree of the beam registers: from the
+earliest of their leaves that has room for its port buffer under the fanout
+limit of eight, or, where no leaf has room, from the net one clock stage
+above the earliest leaf. Where the buffer hangs one stage up, no beam
+register is clocked before ``clk_beam``, and that stage counts against the
+beam outputs' setup budget; where it hangs on a leaf that is not the
+earliest, the registers of earlier leaves are clocked before ``clk_beam``
+by the difference, which counts against their hold budget.
 
 The ``clk_cfg`` domain is synchronous to ``clk_sample``: every ``clk_cfg``
 rising edge is a ``clk_sample`` rising edge, and the ``clk_sample`` logic

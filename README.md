@@ -59,11 +59,11 @@ and mutants among them), and so does its release run (31 passed).
 Every own check passes on the same build: flat timing (skew 0.532 ns
 against 0.6 ns), the boundary comparison, the strict antenna deck,
 `scan_en`, reset, scan flush and the rest (`make -k checks`), and
-`signoff/pending` holds no row. The mended top RTL is therefore signed
-off at both levels in run 064; run 064 is not a release, since it was not
-built from an empty folder, and no release has been made since 1.2. The
-top RTL is that of commit 60f4895; the tile RTL has not changed since
-d6ae4a7.
+`signoff/pending` holds no row. Run 064's build was made from a copy of
+run 063's build folder: no `make signoff` from a clean checkout has been
+run on the top RTL of commit 60f4895, so by the requirements' rule it is
+not yet signed off, and no release has been made since 1.2. The tile RTL
+has not changed since d6ae4a7.
 
 ## Targets and results
 
@@ -111,12 +111,9 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 
 ## Status
 
-The mended top RTL of 60f4895 is signed off at both levels in run 064
-(whole and release runs SIGNOFF PASS at both levels, every own check
-passing, `signoff/pending` empty); run 064 was built from a copy of run
-063's build folder, not from an empty one, so it is not a release. The
-rest of this section describes release 1.2 (run 060), whose top RTL is
-that of d6ae4a7.
+Run 064, on the top RTL of 60f4895, is described above. The rest of
+this section describes release 1.2 (run 060), whose top RTL is that of
+d6ae4a7.
 
 Closed: the specification, the interface, the design review table, the
 full-size RTL of both levels (d6ae4a7 in release 1.2), the reference model and
