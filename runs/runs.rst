@@ -9,7 +9,7 @@ following table, with a record of its own where one was written. Timing is
 in ns at the slow corner for setup and the worse of both corners for hold,
 placed figures with estimated parasitics, global-route figures with
 global-route parasitics and final figures with the extracted SPEF. Every run is from 2026-12-20 but runs 038 to 049 (2026-12-21), runs 050 to 052
-(2026-12-22) runs 053 to 055 (2026-12-22 and 2026-12-23), runs 056 to 060 (2026-12-23) and runs 061 to 064 (2026-12-24). Runs 001 to 006 were
+(2026-12-22) runs 053 to 055 (2026-12-22 and 2026-12-23), runs 056 to 060 (2026-12-23) and runs 061 to 065 (2026-12-24). Runs 001 to 006 were
 made before the post-placement repair entered the flow and before the RTL of
 commit 0242202, runs 007 to 014 on that RTL, and runs 015 to 022 on the RTL
 of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
@@ -17,7 +17,7 @@ of commit 676cc6a, which is unchanged at 8dc73bd. Run 023 is a whole
 of commit 1dc812e (the top's scale copy) with the scan stitch of commit
 3c0835a, and runs 026 to 028 on commit 9a190bf (repair margins) with the
 testbench of the commit after it. The RTL is unchanged from commit 1dc812e
-in every later run up to run 060; runs 061 to 064 are on the top RTL of
+in every later run up to run 060; runs 061 to 065 are on the top RTL of
 commit 60f4895 (sequencer and restart loads). From run 029 on, the tile is the one of run 026, built
 again from a clean build folder on the same files.
 
@@ -102,4 +102,6 @@ Run    Date    Level  Stage reached       WNS      TNS      Hold     Overflow  D
 064    12-24   top    clock tree          0.20     0.00     n/a      n/a       n/a    n/a                  b6e550f, scale copies beside their products
 064    12-24   tile   sign-off            0.248    0.00     0.106    0         0      57.5 %               run 063's tile GDS judged again, whole and release PASS
 064    12-24   top    sign-off            0.051    0.00     0.047    0         0      n/a                  3f66ec7; whole and release PASS; every own check passes
+065    12-24   tile   sign-off            0.248    0.00     0.106    0         0      57.5 %               ``make -k signoff``, empty folder, 01b9dd6; release PASS
+065    12-24   top    sign-off            0.051    0.00     0.047    0         0      n/a                  the same build (release 1.3); whole and release PASS; every own check passes
 =====  ======  =====  ==================  =======  =======  =======  ========  =====  ===================  ==============================================
