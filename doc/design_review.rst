@@ -881,12 +881,12 @@ Slow drift of the edge across a decision point             C3           not run;
                                                                         it in both directions every few cycles
 An edge inside the guard band that never crosses           C3           not detectable by design, so calibrated over
 the decision point                                                      the board's range (Section 5.5)
-Hierarchical against flat timing on every boundary path    L3           run in run 060: passes, within 0.046 ns
+Hierarchical against flat timing on every boundary path    L3           runs 060 and 065: pass, within 0.050 ns
 A whole top sign-off run with the decks and gatesim        L1 to L21    run 054: SIGNOFF PASS, decks and gatesim
                                                                         included, and the release run too; run 055:
-                                                                        SIGNOFF PASS (no release run); run 064, on
-                                                                        the top RTL of 60f4895: SIGNOFF PASS, and the
-                                                                        release run too
+                                                                        SIGNOFF PASS (no release run); runs 064 and
+                                                                        065 (release 1.3), on the top RTL of 60f4895:
+                                                                        SIGNOFF PASS, and the release runs too
 Mutant 9: ``u_gain.scaled_q`` of tile 2 never reset        mutants      survives; differs only between a tile reset
                                                                         and the tile's next edge, where the product
                                                                         is zero, so no port shows it (traced by

@@ -368,36 +368,30 @@ Scan ports          ``scan_in``, ``scan_en`` and ``scan_out`` are timed at    th
 7.3 Open items
 --------------
 
-The hand-off described below is that of release 1.2. The top RTL changed
-after it (commit 60f4895, specification Sections 6.3 and 7.2), and
-``scan_en`` is timed in shift mode from commit e4a9b55. Run 064 (commit
-3f66ec7, run record 064) builds a new top on the tile of runs 061 to 063
-and writes its hand-off with both levels at SIGNOFF PASS, in their whole
-runs and in their release runs; every one of the project's own checks
-passes on it (flat clock skew 0.532 ns against 0.6 ns, every tile pin
-within 0.050 ns of flat timing, the strict antenna deck without an item),
-and ``signoff/pending`` holds no row. Run 064 was built from a copy of
-run 063's build folder and is not a release; its hand-off carries the
-mended top RTL of commit 60f4895. Run 063's hand-off (top at SIGNOFF
-FAIL, setup -0.080 ns) is replaced by it.
-
-The hand-off of run 060 (release 1.2: ``make -k signoff`` from an empty
-build folder, commit cad1278; run record 060) carries both levels at
-SIGNOFF PASS, in their whole runs and in their release runs, and every one
-of the project's own checks passes in the same run: flat timing of the top
-with the tiles' netlists meets every path in func and shift at both
-corners with a clock skew of 0.508 ns (slow) against 0.6 ns, the strict
+The hand-off described below is that of release 1.3 (run 065: ``make -k
+signoff`` from an empty build folder, commit 01b9dd6; run record 065),
+with the top RTL of commit 60f4895 (specification, Sections 6.3 and 7.2)
+and ``scan_en`` timed in shift mode at both levels. It carries both levels
+at SIGNOFF PASS, in their whole runs and in their release runs, and every
+one of the project's own checks passes in the same run: flat timing of the
+top with the tiles' netlists meets every path in func and shift at both
+corners with a clock skew of 0.532 ns (slow) against 0.6 ns, the strict
 antenna deck finds no item, and the tile's views agree with flat timing at
-every tile pin to within 0.050 ns (worst 0.046 ns). Open, with no check
-failing:
+every tile pin to within 0.050 ns (worst 0.048 ns). Release 1.2's
+hand-off (run 060) carries the top RTL of d6ae4a7 and is replaced by it.
+Open, with no check failing:
 
 - The views assume the clock slew that the top delivers at the tile's
   clock pin (Section 7.1); a top whose clock trunks change is to be
   compared again (``make check-boundary``) and timed flat.
 - Sign-off's port budgets at the top count from the mean clock arrival
   over the top's registers only; over every register of the flat design
-  the same budgets would count from up to 0.169 ns earlier (``clk_scan``,
+  the same budgets would move by up to 0.352 ns (``clk_tile0``, func,
   slow). Flat timing, with its own mean, passes.
+- The ``clk_beam`` port buffer hangs one clock stage above the beam
+  registers' earliest leaf (specification, Section 8.1), so that stage
+  counts against the beam outputs' setup budget; flat timing gives them
+  setup +2.627 ns (slow) and hold +0.198 ns (fast).
 - The flat skew has 0.092 ns of margin against 0.6 ns.
 
 The hand-off of run 058 (release 1.1) had the boundary comparison open

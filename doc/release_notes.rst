@@ -149,5 +149,43 @@ rounds (commits aa5046c and df867d7), on the same tile GDS, which its
 tile runs judged again: both levels end in SIGNOFF PASS in their whole
 and release runs (tile 29 and 30 passed, top 30 and 31 passed), every own
 check passes, and ``signoff/pending`` holds no row. Run 064 was built from
-a copy of run 063's build folder, not from an empty one, so no release
-has been made since 1.2.
+a copy of run 063's build folder, not from an empty one; release 1.3
+(Section 6) is the same flow built from an empty folder.
+
+6 Release 1.3
+=============
+
+Release 1.3 (tag ``v1.3``) is run 065 (run record 065): one ``make -k
+signoff`` from a clean checkout of commit 01b9dd6 into an empty build
+folder, without a stop, with each level's release run beside it. Over 1.2
+it carries the changes of Section 5: the top RTL of commit 60f4895 (the
+``SEQ_LEN`` write beside an apply and the tile restart beside a switch,
+specification, Sections 6.3 and 7.2), ``scan_en`` timed in shift mode at
+both levels, the recovery-path buffers, the clock tree clustering, the
+stand-in gate area at the tile inputs and the third ECO round, the scale
+copies placed beside their products, and the forwarded clock's leaf
+choice, by which the ``clk_beam`` port buffer hangs one clock stage above
+the beam registers' earliest leaf (specification, Section 8.1). The tile
+RTL is that of d6ae4a7, as in 1.2.
+
+=============  ================================  ================================
+Level          Whole ``signoff`` run             ``signoff run --release``
+=============  ================================  ================================
+``dbf_tile``   SIGNOFF PASS, 29 passed           SIGNOFF PASS, 30 passed
+``covey_dbf``  SIGNOFF PASS, 30 passed           SIGNOFF PASS, 31 passed
+=============  ================================  ================================
+
+The top meets setup by +0.051 ns (func, slow; tile 0's scale product) and
+hold by +0.047 ns (func, fast; ``axi_rdata[25]``), the tile by +0.248 ns
+and +0.106 ns. Every one of the project's own checks passes in the same
+run (``make signoff`` exited 0): flat timing in func and shift at both
+corners with a clock skew of 0.532 ns (slow) against 0.6 ns, the gating,
+recovery and removal report, the strict antenna deck (no item), the
+hierarchical against flat comparison at every tile pin (within 0.048 ns),
+``scan_en`` at every scan-enable pin in shift mode, reset, scan flush and
+the bad-input tests. ``signoff/pending`` holds no row. The figures are
+those of run 064, which built the same flow from a copy of run 063's
+build folder. Open: the mutant survivors (top 23 and 30, tile 109; 30 is
+proved to change no output by ``tests/test_mutant_reset.sh``), the
+margins named in the README's Status, and the items of the integration
+document, Section 7.3.

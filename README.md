@@ -9,25 +9,26 @@ upstream chip and sends the sum downstream as 16-bit I/Q. The top level
 SRAMs in all, the cascade alignment buffer, the beam-state sequencer, an
 AXI4-Lite slave and the clock and reset controller.
 
-![Routed top level (run 064, after its three ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
+![Routed top level (run 065, release 1.3, after its three ECO rounds): north band with the cascade SRAM at its west end, east spine and four tiles with their SRAMs](doc/images/covey_dbf_final.png)
 
-![Routed tile (run 061): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
+![Routed tile (runs 061 to 065, one database): SRAMs along the north edge above the data path](doc/images/dbf_tile_final.png)
 
-Release 1.2 (tag `v1.2`, notes in `doc/release_notes.rst`) is run 060:
+Release 1.3 (tag `v1.3`, notes in `doc/release_notes.rst`) is run 065:
 one `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit cad1278 into an empty build folder, without a stop (run record
-060), with `signoff run --release` at both levels beside it. Both levels
+commit 01b9dd6 into an empty build folder, without a stop (run record
+065), with `signoff run --release` at both levels beside it. Both levels
 are **signed off** there: whole runs SIGNOFF PASS (tile 29 passed, top 30
 passed, DRC with the kit's extra rules and LVS among them) and release
 runs SIGNOFF PASS (30 and 31 passed). Every one of the project's own
 checks (`make -k checks`) passes in the same run: flat timing of the top
-with the tiles' netlists (skew 0.508 ns against 0.6 ns), the gating,
-recovery and removal report, the strict antenna deck (no item), and the
-hierarchical against flat comparison at the tile pins (every pin within
-0.050 ns, design review L3), whose tile views are now timed at each tile
-pin's own data and clock slews. Release 1.1 (tag `v1.1`) is run 058 and
-release 1.0 (tag `v1.0`) run 054. Figures in the table below name their
-run.
+with the tiles' netlists (skew 0.532 ns against 0.6 ns), the gating,
+recovery and removal report, the strict antenna deck (no item), the
+hierarchical against flat comparison at every tile pin (within 0.050 ns),
+`scan_en` in shift, reset, scan flush and the rest. Its top RTL is that
+of commit 60f4895 and its tile RTL that of d6ae4a7. Release 1.2 (tag
+`v1.2`) is run 060, on the RTL of d6ae4a7 at both levels; release 1.1
+(tag `v1.1`) is run 058 and release 1.0 (tag `v1.0`) run 054. Figures in
+the table below name their run.
 
 **After 1.2.** Commits 4233fd3 to 60f4895 mend two beam-state defects of
 the top's RTL (a `SEQ_LEN` write beside an apply left a wrong next state in
@@ -60,10 +61,9 @@ Every own check passes on the same build: flat timing (skew 0.532 ns
 against 0.6 ns), the boundary comparison, the strict antenna deck,
 `scan_en`, reset, scan flush and the rest (`make -k checks`), and
 `signoff/pending` holds no row. Run 064's build was made from a copy of
-run 063's build folder: no `make signoff` from a clean checkout has been
-run on the top RTL of commit 60f4895, so by the requirements' rule it is
-not yet signed off, and no release has been made since 1.2. The tile RTL
-has not changed since d6ae4a7.
+run 063's build folder; run 065 (release 1.3, above) then built the same
+flow from a clean checkout into an empty build folder and gave the same
+figures.
 
 ## Targets and results
 
@@ -79,9 +79,11 @@ run 060 with the views timed at the tile pins' own slews and the clock
 trunk stages of commit cad1278 (run record 060). Up to
 run 060 the RTL is that of d6ae4a7 and the testbench that of be84b58; run
 061 is on the top RTL and testbench of 60f4895, and its tile's final
-database is `c795ea2f...`, its top's `af6cddc8...`; runs 063 and 064
-are on the same tile database (GDS `57f217bc...`, judged by each run's
-tile runs), and their tops' are `30e4e722...` and `c66f887a...`. The tile's final
+database is `c795ea2f...`, its top's `af6cddc8...`; runs 063 to 065
+are on the same tile database (judged by each run's tile runs), and their
+tops' are `30e4e722...`, `c66f887a...` and `09e8e726...`. Run 065 (run
+record 065, release 1.3) built commit 01b9dd6 from a clean checkout into
+an empty build folder in one `make -k signoff`, as run 054 did. The tile's final
 database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 `c9bf6e3e...` in runs 053 and 054, `8f681b77...` in runs 055 and 056 and
 `e6b06d81...` in run 058 and `f2dc07da...` in run 060.
@@ -94,50 +96,51 @@ database has the SHA-256 of runs 045 to 060 (`1fea5574...`); the top's is
 | Tile restart | at most 320 cycles | 301 (`TILE_RUN`), 305 from a `TILE_RESET` request | run 054 (bench `+test=restart`, `+test=stops` at seeds 1 to 3), 5af7e10; `doc/restart_results.rst` (run 054's bench logs at 5af7e10, with the gate-level repeat of sign-off's gatesim on the synthesized and final netlists) |
 | Tile size | about 17,000 cells | 17,206 cells, buffers and ties aside | run 054, 5af7e10 |
 | Top size | about 12,000 cells | 16,135 cells, buffers and ties aside, besides the four tiles | run 054, 5af7e10 |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.248 ns, hold +0.106 ns, `scan_en` in shift +16.591 ns and +0.276 ns (release 1.2, run 054: +0.377 ns, +0.092 ns) | run 061, e4a9b55 |
-| Top setup and hold, every mode and corner | no negative slack | setup +0.051 ns (func, slow), hold +0.047 ns (func, fast), recovery +1.616 ns (func, slow), `scan_en` in shift +12.976 ns and +0.662 ns (slow, `make check-scan-enable`) (run 063: setup -0.080 ns, missed; run 062: setup +0.064 ns, hold +0.073 ns, no verdict; run 061: recovery -0.401 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 064, 3f66ec7 |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.248 ns, hold +0.106 ns, `scan_en` in shift +16.591 ns and +0.276 ns (release 1.2, run 054: +0.377 ns, +0.092 ns) | run 061, e4a9b55; setup and hold the same on the same database in runs 063 to 065 (release 1.3) |
+| Top setup and hold, every mode and corner | no negative slack | setup +0.051 ns (func, slow), hold +0.047 ns (func, fast), recovery +1.616 ns (func, slow), `scan_en` in shift +12.976 ns and +0.662 ns (slow, `make check-scan-enable`) (run 063: setup -0.080 ns, missed; run 062: setup +0.064 ns, hold +0.073 ns, no verdict; run 061: recovery -0.401 ns, missed; release 1.2, run 060: setup +0.156 ns, hold +0.100 ns) | run 065 (release 1.3), 01b9dd6 |
 | Tile clock skew and latency (tile alone) | within the 0.6 ns and 4.6 ns of the whole tree | port skew 0.132 ns, mean latency 1.54 ns (slow) | run 054, 5af7e10 |
-| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.532 ns (slow), 0.344 ns (fast) (run 063: 0.576 ns; run 062: 0.774 ns, missed; release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 064, 3f66ec7 |
-| Clock insertion from `clk_sample` | at most 4.6 ns | 3.253 ns (slow) (run 063: 3.361 ns; run 062: 3.473 ns; run 060: 3.306 ns) | `make check-flat` in run 064, 3f66ec7 |
-| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.051 ns (func, slow), hold +0.047 ns (func, fast) and +0.051 ns (shift, fast); recovery, removal and gating met (run 063: setup -0.080 ns, missed; runs 054 to 060 and 062: met) | `make check-flat` in run 064, 3f66ec7 |
-| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,508 pins judged, each within 0.050 ns (worst 0.048 ns); reference offsets (not judged) up to 0.352 ns (func, slow) (run 063: 1,460 pins, offsets up to 0.177 ns; run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 064, 3f66ec7 |
-| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.402 % (run 064; run 060: 0.381 %; runs 055 to 058: 0.369 %) | runs 054 to 060 and 064 |
-| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 061 (057 aside), 063 and 064 |
-| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds no item (run 063: 0 items; run 062: 10 items on 2 gates; runs 058 and 060: 0 items) | run 064 (`make check-antenna`), 3f66ec7 |
+| Clock skew across `clk_sample`, the tile branches and `clk_cfg`, the divider left out | at most 0.6 ns | 0.532 ns (slow), 0.344 ns (fast) (run 063: 0.576 ns; run 062: 0.774 ns, missed; release 1.2, run 060: 0.508 ns; run 059: 0.672 ns, missed; run 054: 1.048 ns, missed, L2) | `make check-flat` in run 065 (release 1.3), 01b9dd6 |
+| Clock insertion from `clk_sample` | at most 4.6 ns | 3.253 ns (slow) (run 063: 3.361 ns; run 062: 3.473 ns; run 060: 3.306 ns) | `make check-flat` in run 065 (release 1.3), 01b9dd6 |
+| Flat timing across the tile boundaries | clean in func and shift at both corners | met: setup +0.051 ns (func, slow), hold +0.047 ns (func, fast) and +0.051 ns (shift, fast); recovery, removal and gating met (run 063: setup -0.080 ns, missed; runs 054 to 060 and 062: met) | `make check-flat` in run 065 (release 1.3), 01b9dd6 |
+| Hierarchical against flat slack at the tile pins | within about 0.05 ns | met: 1,508 pins judged, each within 0.050 ns (worst 0.048 ns); reference offsets (not judged) up to 0.352 ns (func, slow) (run 063: 1,460 pins, offsets up to 0.177 ns; run 060: 1,459 pins; run 058: 0.255 ns, 474 pins over 0.05 ns; L3) | `make check-boundary` in run 065 (release 1.3), 01b9dd6 |
+| Static IR drop | at most 1.5 % at each level | tile 0.098 % (run 054), top 0.402 % (runs 064 and 065; run 060: 0.381 %; runs 055 to 058: 0.369 %) | runs 054 to 060, 064 and 065 |
+| DRC and LVS | clean, no waiver | tile clean; top DRC (with the kit's extra rules) and LVS clean, the tiles judged by the tile's whole run on the same GDS | whole runs of runs 054 to 061 (057 aside) and 063 to 065 |
+| Antenna | the kit's rules | sign-off's antenna check passes at both levels; the strict deck with no credit for late diodes finds no item (run 063: 0 items; run 062: 10 items on 2 gates; runs 058 and 060: 0 items) | run 065 (`make check-antenna`, release 1.3), 01b9dd6 |
 | Outline | about 1.4:1, taller than wide, 53 % at start; at most 4,200,000 um2 (top) and 850,000 um2 (tile) | 1,708.8 x 2,457.0 um (4,198,522 um2, 1.44:1); tile 1,560 x 536.76 um (837,346 um2) | run 054, 5af7e10 |
 | Channels between tiles | under 40 um | 18.9 um | `make check-final-top` in runs 054 and 055 |
-| Mutants caught | 85 % of 30, 70 % of 20 in control | top 93 % and 100 % (runs 063 and 064; run 061: 90 %); tile 100 % and 95 % (runs 054 and 055) | runs 064, 054 and 055 |
-| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (runs 061, 063 and 064); tile 100 % and 100 % (runs 054 and 055) | runs 064, 054 and 055 |
+| Mutants caught | 85 % of 30, 70 % of 20 in control | top 93 % and 100 % (runs 063 to 065; run 061: 90 %); tile 100 % and 95 % (runs 054 and 055) | runs 065, 054 and 055 |
+| Coverage | 90 % of lines and branches | top 99.75 % and 98.03 % (runs 061 and 063 to 065); tile 100 % and 100 % (runs 054 and 055) | runs 065, 054 and 055 |
 
 ## Status
 
-Run 064, on the top RTL of 60f4895, is described above. The rest of
-this section describes release 1.2 (run 060), whose top RTL is that of
-d6ae4a7.
-
 Closed: the specification, the interface, the design review table, the
-full-size RTL of both levels (d6ae4a7 in release 1.2), the reference model and
-the self-checking testbench with its twelve runs, the cascade phase setting
-(design review C3), the stop-and-restart runs (`doc/restart_results.rst`),
-and sign-off of both levels: in runs 054 (release 1.0), 056, 058
-(release 1.1), 059 and 060 (release 1.2), each from an empty build folder, the tile's and the top's
-whole runs and release runs end in SIGNOFF PASS, on databases that a build
-from an empty folder repeats exactly at the pinned thread counts. The top's
-whole run passes every item: DRC with the kit's extra rules, LVS with the
-tiles judged by the tile's whole run on the same GDS, equivalence,
-gate-level simulation, bench, coverage, mutants, antenna, clocks, slack,
-electrical, IR drop and the goals. Flat timing of the top with the tiles'
-netlists meets setup, hold, recovery, removal, gating and the skew target
-in func and shift at both corners (run 060), so `check-flat` and the
-gating, recovery and removal report pass, the strict antenna deck passes
-(L5), and the tile's views agree with flat timing at every tile pin to
-within 0.050 ns (L3), so `make -k checks` passes in full. The project's own checks in `make checks` each fail on a bad
-input; `tests/` holds those cases and CI runs them (the near-limit antenna
-reader in `tests/test_antenna_near.sh`); their results are in run record
-060 (Section 4). The hand-off (`make handoff`, `doc/integration.rst`,
-Section 7) was written by run 060.
+full-size RTL of both levels (top 60f4895 and tile d6ae4a7 in release
+1.3), the reference model and the self-checking testbench with its twelve
+runs, the cascade phase setting (design review C3), the stop-and-restart
+runs (`doc/restart_results.rst`), and sign-off of both levels: in runs
+054 (release 1.0), 056, 058 (release 1.1), 059 and 060 (release 1.2) on
+the RTL of d6ae4a7, and in run 065 (release 1.3) on the top RTL of
+60f4895, each from an empty build folder, the tile's and the top's whole
+runs and release runs end in SIGNOFF PASS. At the pinned thread counts
+run 065 repeated run 064's tile database, the top's final DEF and
+netlist byte for byte and every figure that run 064's whole runs
+recorded, though not the hash of the top's database file (run record
+065, Section 2). The top's whole run passes every item:
+DRC with the kit's extra rules, LVS with the tiles judged by the tile's
+whole run on the same GDS, equivalence, gate-level simulation, bench,
+coverage, mutants, antenna, clocks, slack, electrical, IR drop and the
+goals. Flat timing of the top with the tiles' netlists meets setup, hold,
+recovery, removal, gating and the skew target in func and shift at both
+corners (run 065), so `check-flat` and the gating, recovery and removal
+report pass, the strict antenna deck passes (L5), and the tile's views
+agree with flat timing at every tile pin to within 0.050 ns (L3), so
+`make -k checks` passes in full. The project's own checks in `make
+checks` each fail on a bad input; `tests/` holds those cases and CI runs
+them (the near-limit antenna reader in `tests/test_antenna_near.sh`);
+their results are in run record 065 (Section 4). The hand-off (`make
+handoff`, `doc/integration.rst`, Section 7) was written by run 065.
 
-Two mutants of the top survive in runs 063 and 064 (23 and 30; mutant 9 of
+Two mutants of the top survive in runs 063 to 065 (23 and 30; mutant 9 of
 earlier runs, `u_tile2.u_gain.scaled_q` never reset, was set aside by the
 command's rule and redrawn) and one control mutant of the tile (109); the
 rates are above their bars at both levels. Survivors 9 and 23 of release
@@ -145,7 +148,7 @@ rates are above their bars at both levels. Survivors 9 and 23 of release
 apart from the design, and the command's prover did not decide them
 (design review, Section 5). Survivor 30 has been
 `u_control.g_tile[0].u_tile_ctrl.shadow_issued` never reset since the RTL
-of 60f4895 (runs 061 to 064); no test can tell it apart, since
+of 60f4895 (runs 061 to 065); no test can tell it apart, since
 `tests/test_mutant_reset.sh` proves (SymbiYosys with ABC's PDR, in CI)
 that the mutated `dbf_tile_ctrl` drives every output as the RTL does under
 any inputs after a reset, from any start, and that a copy which also
@@ -154,7 +157,8 @@ never reset) was read, not proved: the read address counts from the write
 pointer, so its start value only chooses which stale words the line
 returns before the tile's term rejoins.
 
-Margins of run 064, none of them a miss: the top's worst setup slack is
+Margins of release 1.3 (run 065, the same as run 064), none of them a
+miss: the top's worst setup slack is
 +0.051 ns (tile 0's scale product, `u_sum.g_tile[0].scale_held[4]` to
 `sc_i[22]`, func, slow), its worst hold +0.047 ns (`axi_rdata[25]`, func,
 fast), and the flat skew has 0.068 ns to spare; the boundary comparison's
@@ -163,10 +167,10 @@ reference offsets, which it reports and does not judge, reach 0.352 ns
 script after global placement (`flow/scripts/place_scale_top.tcl`), which
 stops when no instance matches their names.
 
-Open in release 1.2 (none of them judged by a check):
+Open in release 1.3 (none of them judged by a check):
 
-- The flat skew has 0.092 ns of margin (0.508 ns against 0.6 ns in run
-  060). Runs 058 and 059 show that a change of the tile's views moves both
+- The flat skew has 0.068 ns of margin (0.532 ns against 0.6 ns in run
+  065; 0.508 ns in run 060). Runs 058 and 059 show that a change of the tile's views moves both
   ends of the top's tree by about 0.07 ns through the timing-driven
   placement; run 059 missed the target (0.672 ns) before the trunk stages
   of commit cad1278 (run record 059).
@@ -177,12 +181,19 @@ Open in release 1.2 (none of them judged by a check):
 - Sign-off's port budgets at the top count from the mean clock arrival
   over the top's registers only, since the tiles' registers lie inside
   their views; counted over every register of the flat design, the same
-  budgets would start up to 0.169 ns earlier (`clk_scan`, slow, run 060).
+  budgets would move by up to 0.352 ns (`clk_tile0`, func, slow, run 065;
+  0.169 ns in run 060).
   The boundary comparison reports that offset and takes the same
   reference in both forms; flat timing, with its own mean, passes.
-- The near-limit antenna step leaves clock nets out; in run 060 no pin was
-  at 0.9 of the rule or above at the end of either ECO round (run 058: one
-  clock pin at 0.911, without a diode), and the strict deck passes.
+- The near-limit antenna step leaves clock nets out; in run 065 no pin was
+  at 0.9 of the rule or above at the end of any of the three ECO rounds
+  (run 058: one clock pin at 0.911, without a diode), and the strict deck
+  passes.
+- Every leaf of the beam registers drives eight loads, so the `clk_beam`
+  port buffer hangs one clock stage above the earliest of them
+  (specification, Section 8.1), and the beam outputs' setup budget takes
+  that stage: flat timing gives them setup +2.627 ns (slow) and hold
+  +0.198 ns (fast) in run 065.
 - The cascade inputs carry four delay cells each, set by shift mode: the
   `clk_scan` chain ahead of the `clk_casc` multiplexer overshoots by 0.9 ns
   at the fast corner since the multiplexer moved to its pin (run 047).
@@ -194,7 +205,7 @@ Open in release 1.2 (none of them judged by a check):
   (design review, Section 5).
 
 An open item that a check judges stands in `signoff/pending` with its
-figure and the run that gave it: none in runs 060 and 064.
+figure and the run that gave it: none in runs 060, 064 and 065.
 
 ## Using the repository
 
@@ -232,5 +243,5 @@ the flow runs are in `runs/`.
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/restart_results.rst` | stop-and-restart results (generated) |
 | `doc/timing_checks.rst` | gating, recovery and removal timing (generated) |
-| `doc/release_notes.rst` | releases 1.0 to 1.2: what was signed off and what stays open |
+| `doc/release_notes.rst` | releases 1.0 to 1.3: what was signed off and what stays open |
 | `runs/runs.rst` | the table of flow runs and their records |
